@@ -1,0 +1,258 @@
+Trace decoder interface
+=======================
+
+This is what the trace decoder shows at its ports and registers. The
+behaviour behind it is in the specification (*Trace decoder
+specification*).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 12 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     -
+     - south
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - south
+     - core-domain reset, active low
+   * - ``msg_data[63:0]``
+     - in
+     - ``clk``
+     - south
+     - four beats, beat *b* in bits [16b+15:16b]
+   * - ``msg_mark[7:0]``
+     - in
+     - ``clk``
+     - south
+     - mark of beat *b* in bits [2b+1:2b]
+   * - ``msg_valid``
+     - in
+     - ``clk``
+     - south
+     - the cycle carries four beats
+   * - ``rec_data[127:0]``
+     - out
+     - ``clk``
+     - south
+     - two records, the older in [63:0]
+   * - ``rec_keep[1:0]``
+     - out
+     - ``clk``
+     - south
+     - bit 0 for [63:0], bit 1 for [127:64]; ``2'b01`` or ``2'b11``
+   * - ``rec_valid``
+     - out
+     - ``clk``
+     - south
+     - a word is offered
+   * - ``rec_ready``
+     - in
+     - ``clk``
+     - south
+     - the trace store takes the word
+   * - ``ring_clk``
+     - in
+     -
+     - west
+     - register ring clock, 25 MHz
+   * - ``ring_rst_n``
+     - in
+     - async
+     - west
+     - ring interface reset, active low
+   * - ``ring_frame``
+     - in
+     - ``ring_clk``
+     - west
+     - high for the 41 bits of a command
+   * - ``ring_in``
+     - in
+     - ``ring_clk``
+     - west
+     - command bits, MSB first
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - west
+     - response: start bit, status, 32 data bits
+   * - ``test_mode``
+     - in
+     - static
+     - east
+     - 1 bypasses the reset synchronizers for scan
+   * - ``scan_en``
+     - in
+     - static
+     - east
+     - 1 shifts the scan chains; test enable of every clock gate
+   * - ``scan_in[8:0]``
+     - in
+     - ``clk``, ``ring_clk``
+     - east
+     - chain inputs; chain 8 is on ``ring_clk``
+   * - ``scan_out[8:0]``
+     - out
+     - ``clk``, ``ring_clk``
+     - east
+     - chain outputs
+
+South pins run west to east in the order of the capture block's ports:
+beats 0 to 3, each as its 16 data bits from bit 0 and then its two mark
+bits, then ``msg_valid``; ``clk`` and ``rst_n``; ``rec_ready``,
+``rec_valid``, ``rec_keep[1:0]``, ``rec_data[0]`` to ``rec_data[127]``.
+
+Register ring frames
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Direction
+     - Bits
+     - Content, MSB first
+   * - command (``ring_in``)
+     - 41
+     - write flag, address [7:0], data [31:0]; ``ring_frame`` high for
+       exactly these 41 ``ring_clk`` cycles
+   * - response (``ring_out``)
+     - 34
+     - start bit 1, status (1 done, 0 refused), read data [31:0]
+
+``ring_out`` is 0 between responses. A frame of another length, or one
+that starts before the previous response has been sent, is ignored and
+gets no response.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5452_4401
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - [0] armed, [1] triggered (rings frozen), [2] draining, [3] drained,
+       [15:8] synchronized flag of core 0 to ``CORES``-1 (all 0)
+   * - 0x02
+     - ``FILTER``
+     - RW
+     - [0] ownership, [1] program trace, [2] data write, [3] watchpoint,
+       [4] raw; 1 enables the class (0x1F)
+   * - 0x03
+     - ``TRIGGER``
+     - RW
+     - write: [0] ARM, [1] FORCE, each acting when 1; read: [0] armed (0)
+   * - 0x04
+     - ``TRIG_MASK``
+     - RW
+     - watchpoint hits that fire the trigger (0)
+   * - 0x05
+     - ``DROP_COUNT``
+     - RO, write clears
+     - [15:0] live records not streamed, saturating (0)
+   * - 0x06
+     - ``ERROR_COUNT``
+     - RO, write clears
+     - [15:0] malformed messages and hunts, saturating (0)
+   * - 0x10 + 4c
+     - ``PROGRAM_BASE`` of core c
+     - RO
+     - program base (0)
+   * - 0x11 + 4c
+     - ``DATA_BASE`` of core c
+     - RO
+     - data base (0)
+   * - 0x12 + 4c
+     - ``TIMESTAMP`` of core c
+     - RO
+     - absolute timestamp (0)
+   * - 0x13 + 4c
+     - ``OWNERSHIP`` of core c
+     - RO
+     - ownership ID (0)
+
+Bits not listed read 0. Addresses not listed, and core addresses of c at
+or above ``CORES``, read 0 and ignore writes; the access is still answered
+as done. A write to a read-only register is ignored, except that a write
+to a counter clears it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - counter write and increment in one cycle
+     - the clear wins; the events of that cycle are not counted
+   * - counter at 0xFFFF and another event
+     - it stays at 0xFFFF
+   * - ``FILTER`` write while records flow
+     - records built from the second cycle after the write follow the new
+       value
+   * - two lanes of one core in one cycle
+     - lane 1 sees lane 0's result; the state written is lane 1's
+   * - a message of a core in the cycle after its previous one
+     - it sees the state written by the previous one
+   * - a stream discard and messages in one cycle
+     - messages older than the discard see the old synchronized flags;
+       the next message after it sees all flags cleared
+   * - trigger while records are written to a ring
+     - records of the triggering S6 cycle are stored, later ones are not
+   * - ``TRIGGER.ARM`` written while a drain runs
+     - ignored; the drain completes
+   * - ``TRIGGER.ARM`` written while armed
+     - the rings are emptied again
+   * - ``TRIGGER.FORCE`` written while not armed
+     - ignored
+   * - ``ARM`` and ``FORCE`` in one write
+     - the rings are emptied and the trigger fires at once
+   * - watchpoint trigger and ``FORCE`` write in one cycle
+     - one trigger
+   * - drain while messages arrive
+     - only drained words leave; live records are decoded, update state
+       and are counted in ``DROP_COUNT``
+   * - ``rec_ready`` low while streaming
+     - the word is held; the skid register takes the next word; further
+       live words are dropped and counted
+   * - ``rec_ready`` low while draining
+     - the drain waits; no drained record is lost
+   * - register access while ``rst_n`` is low, or before the ring has seen
+       the core reset end
+     - refused
+   * - register access in flight when ``rst_n`` falls
+     - executed once before the reset (and then undone by the reset) or
+       not at all; the response is refused
+   * - register access in flight when ``ring_rst_n`` falls
+     - no response; a request already taken by the core is executed once
+   * - first ``clk`` cycle after the core reset ends
+     - the core leaves reset at the second rising ``clk`` edge after
+       ``rst_n`` rises; a message whose header is sampled at that edge is
+       decoded when the last beat sampled before it was idle or
+       end-of-message
+   * - first ``ring_clk`` cycle after ``ring_rst_n`` rises
+     - a frame that starts in it is taken

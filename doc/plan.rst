@@ -1,0 +1,469 @@
+Trace decoder specification
+===========================
+
+The trace decoder takes the Nexus auxiliary-port message stream of up to
+five target cores, four 16-bit beats per cycle, finds the message
+boundaries, decodes the Class 2 and 3 messages into fixed fields and turns
+each message into one 64-bit record. Full addresses and absolute
+timestamps are rebuilt from per-core state. Records stream to the trace
+store as they are made and are also written into a per-core record ring of
+the last 512 records. On a trigger the rings freeze and are drained to the
+same output port.
+
+The block is one flat level, ``trace_decoder``, in IHP SG13G2 at 140 MHz.
+It tracks ``CORES`` = 4 cores and holds eight 256x64 single-port SRAMs.
+Ports and registers are tabled in the interface description
+(*Trace decoder interface*); this document gives the behaviour behind them.
+
+Units and pipeline
+------------------
+
+Every stage is one ``clk`` cycle. Lane 0 always carries the older of the
+two messages of a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Stage
+     - Module
+     - Work
+   * - S0
+     - ``trace_decoder``
+     - input registers for ``msg_*``, no reset
+   * - S1, S2
+     - ``beat_aligner``
+     - mark classification, message ends, partial message, packing into
+       two 12-beat slots
+   * - S3, S4
+     - ``field_decoder`` (two)
+     - TCODE and SRC, field ends, extraction into fixed slots, history
+       normalization, same-core compare between lanes
+   * - S5
+     - ``reconstruction``
+     - per-core state read, address rebuild, absolute timestamp,
+       forwarding from lane 0 to lane 1, state write
+   * - S6
+     - ``record_builder``
+     - 64-bit records, filters, trigger detection, counter events
+   * - S7
+     - ``output_port``, ring write request
+     - output word with skid buffer, write request on the record bus
+   * - W1, W2
+     - ``record_ring`` (one per core)
+     - write register at the channel mouth, bank write
+   * - D0 to D2
+     - ``record_ring``, ``ring_drain``
+     - bank read, capture at the SRAM pins, drain bus
+   * - ring_clk
+     - ``register_ring``
+     - serial frame interface, request and acknowledge
+   * - clk
+     - ``register_file``
+     - configuration, trigger, counters, status, state read-back
+
+A record leaves ``rec_data`` nine cycles after the cycle in which the last
+beat of its message is at the ``msg_*`` pins, when the output is not
+stalled. The specification's limit is 12 cycles.
+
+Wrappers hide every kit cell: ``sram_256x64``, ``clock_gate``
+(sg13g2_slgcp_1), ``sync_2ff`` and ``reset_sync``. Sizes and codes are in
+``trace_pkg``.
+
+Beats and marks
+---------------
+
+Beat *b* (0 to 3, beat 0 earliest) is ``msg_data[16b+15:16b]`` and its
+mark is ``msg_mark[2b+1:2b]``. When ``msg_valid`` is low the cycle carries
+no beat and the marks are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mark
+     - Meaning
+   * - ``00``
+     - start or normal transfer
+   * - ``01``
+     - last beat of a variable-length field
+   * - ``11``
+     - last beat of the message (also ends its last field)
+   * - ``10``
+     - idle, no message data
+
+A message starts on the first non-idle beat after an end-of-message or
+idle beat. It is 2 to 12 beats long. Its first beat is the header:
+TCODE in bits [5:0], SRC in bits [9:6] and the type's fixed fields from
+bit 10. The header beat's mark may be ``00`` or ``01``. Each later field
+is variable-length: it starts at bit 0 of the beat after the previous
+field's end and ends on a beat marked ``01`` or ``11``. A field of *k*
+beats has the value of its beats concatenated with the first beat least
+significant. The decoder keeps the first two beats of a field (32 bits);
+a field of three or more beats is cut.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+* A message of one beat (a header marked ``11``) or of more than 12 beats
+  is malformed. It is dropped and ``ERROR_COUNT`` counts one.
+* An idle beat inside a message ends it as malformed, with one error.
+* After a core-domain reset the aligner hunts: it discards beats up to and
+  including the next end-of-message or idle beat. One error is counted
+  when the hunt discarded at least one beat that was not idle. A stream
+  that starts in mid-message is handled by the same hunt, and so is the
+  rest of a message longer than 12 beats.
+* The core domain leaves reset at the second rising ``clk`` edge after
+  ``rst_n`` rises. The S0 registers keep sampling during reset, together
+  with a flag that tells whether the last valid beat was idle or
+  end-of-message. When it was, the hunt is already over: a message whose
+  header is sampled at that edge is decoded.
+* Every dropped or discarded message is a stream discard. A discard
+  clears the synchronized flag of every core, because the SRC of a
+  damaged message cannot be trusted. The clear travels down the pipeline
+  in stream order with the next message that is decoded, so a message
+  older than the discard still sees the old flags.
+
+At most two legal messages end in one cycle, so the aligner has two
+output slots.
+
+Decoded messages
+----------------
+
+TCODE numbers are those of IEEE-ISTO 5001-2003. Bracketed fields are
+optional: a message may end before them. A missing field reads as zero.
+Fields after the last one listed are ignored and set the record's
+overflow flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 30 36
+
+   * - TCODE
+     - Message
+     - Header fixed fields (beat 0)
+     - Variable fields in order
+   * - 2
+     - Ownership trace
+     - none
+     - PROCESS, [TSTAMP]
+   * - 3
+     - Direct branch
+     - none
+     - I-CNT, [TSTAMP]
+   * - 4
+     - Indirect branch
+     - B-TYPE [11:10]
+     - I-CNT, U-ADDR, [TSTAMP]
+   * - 5
+     - Data write
+     - DSZ [12:10]
+     - U-ADDR, DATA, [TSTAMP]
+   * - 9
+     - Direct branch with sync
+     - SYNC [13:10]
+     - I-CNT, F-ADDR, [TSTAMP]
+   * - 10
+     - Indirect branch with sync
+     - SYNC [13:10], B-TYPE [15:14]
+     - I-CNT, F-ADDR, [TSTAMP]
+   * - 11
+     - Data write with sync
+     - DSZ [12:10]
+     - F-ADDR, DATA, [TSTAMP]
+   * - 13
+     - Watchpoint
+     - none
+     - WPHIT, [TSTAMP]
+   * - 28
+     - Indirect branch with history
+     - B-TYPE [11:10]
+     - I-CNT, U-ADDR, HIST, [TSTAMP]
+   * - 29
+     - Indirect branch with history and sync
+     - SYNC [13:10], B-TYPE [15:14]
+     - I-CNT, F-ADDR, HIST, [TSTAMP]
+
+Every other TCODE, and a decoded TCODE whose SRC is ``CORES`` or more, is
+passed through as a raw record.
+
+Per-core state
+--------------
+
+Each tracked core (SRC 0 to ``CORES``-1) has these registers in
+``reconstruction``. All reset to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - State
+     - Bits
+     - Update
+   * - program base
+     - 32
+     - U-ADDR of TCODE 4 and 28 is XORed in; F-ADDR of TCODE 9, 10 and 29
+       replaces it
+   * - data base
+     - 32
+     - U-ADDR of TCODE 5 is XORed in; F-ADDR of TCODE 11 replaces it
+   * - timestamp
+     - 32
+     - TSTAMP of a sync message (9, 10, 11, 29) replaces it; TSTAMP of any
+       other decoded message is added to it, modulo 2^32; a message without
+       TSTAMP leaves it
+   * - ownership ID
+     - 32
+     - PROCESS of TCODE 2 replaces it
+   * - synchronized
+     - 1
+     - set by a sync message; cleared by a core-domain reset and by every
+       stream discard
+
+A U-ADDR is the unique portion of the address: the new address XOR the
+previous one, with leading zeros dropped. The rebuilt address is therefore
+the base XOR the zero-extended field. For example a program base of
+0x0003_FC01 and a U-ADDR of 0xF64 give 0x0003_F365.
+
+The state update is one cycle for both lanes, because the next message of
+a core can follow in the next cycle. When both lanes carry the same core,
+lane 1 sees lane 0's result: its base is lane 0's new base, its timestamp
+starts from lane 0's new timestamp, and the state written back is lane 1's
+result. Two relative updates in one cycle therefore give base XOR field 0
+XOR field 1 and timestamp + TSTAMP 0 + TSTAMP 1.
+
+The history field (HIST) holds taken/not-taken bits, oldest first from bit
+0, ended by a stop bit: the most significant 1. Normalization gives the
+history length (the stop bit's position) and the history bits below it. A
+HIST of zero has length zero.
+
+Records
+-------
+
+Every message that is not dropped gives exactly one 64-bit record. The
+header is the same for every type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Field
+     - Content
+   * - [5:0]
+     - TCODE
+     - the message's TCODE
+   * - [9:6]
+     - SRC
+     - the message's SRC
+   * - [10]
+     - SYNC
+     - the core's synchronized flag after this message; 0 for raw records
+   * - [11]
+     - OVF
+     - a field was cut or an extra field ignored
+   * - [12]
+     - DRN
+     - 0 when streamed live, 1 when sent by a drain
+   * - [63:13]
+     - payload
+     - by type, below
+
+The main field of each type is kept whole. Secondary fields sit in
+fixed-width slots. A value that does not fit its slot is cut to its low
+bits and sets OVF. The absolute timestamp is carried modulo its slot
+width, which is a wrap and does not set OVF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Type
+     - Payload
+   * - program trace (3, 4, 9, 10)
+     - [44:13] address, [52:45] I-CNT, [54:53] B-TYPE (0 for 3 and 9),
+       [63:55] timestamp modulo 512
+   * - program trace with history (28, 29)
+     - [44:13] address, [52:45] I-CNT, [54:53] B-TYPE, [58:55] history
+       length, [63:59] newest five history bits (history bit *n*-1 in bit
+       63 when the length *n* is 5 or less, right-aligned at bit 59)
+   * - data write (5, 11)
+     - [44:13] DATA, [60:45] data address bits [15:0], [63:61] DSZ
+   * - ownership (2)
+     - [44:13] PROCESS, [63:45] timestamp modulo 2^19
+   * - watchpoint (13)
+     - [44:13] WPHIT, [63:45] timestamp modulo 2^19
+   * - raw
+     - [16:13] beat count, [22:17] header bits [15:10], [38:23] beat 1,
+       [54:39] beat 2, [63:55] beat 3 bits [8:0]
+
+The address of TCODE 3 is the program base, which a direct branch does not
+change. The SYNC code of sync messages is not carried.
+
+OVF is set by: any variable field of three or more beats; a field listed
+after the last one of its type; an I-CNT of 256 or more; a history length
+above 5; a data address of 2^16 or more; a raw message of four
+or more beats. Each field is cut before its use: a U-ADDR of three beats
+rebuilds the address from its low 32 bits.
+
+For history the length slot saturates at 15 and the bits slot keeps the
+five newest bits, that is bits *n*-1 down to *n*-5 of the normalized
+history, placed at [63:59] with the newest in bit 63. With *n* of 5 or
+less the bits are right-aligned at bit 59 and the unused high bits are 0.
+
+Filters
+~~~~~~~
+
+``FILTER`` enables five classes: ownership, program trace (3, 4, 9, 10,
+28, 29), data write, watchpoint and raw. A record of a disabled class is
+neither streamed nor stored. State updates happen whatever the filter.
+
+Record rings
+------------
+
+Each tracked core keeps its last 512 records in two banks. Record *k* of
+a core (counted from the last arm or reset) goes to bank *k* mod 2 at
+address (*k* / 2) mod 256, so two records of one core in one cycle write
+both banks. Raw records of an untracked SRC are streamed but not stored.
+
+Rings record from reset on, whether armed or not. Writes stop when the
+trigger fires.
+
+Trigger, freeze and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The trigger is armed by writing 1 to ``TRIGGER.ARM``. Arming empties
+  every ring, clears ``STATUS.TRIGGERED`` and ``STATUS.DRAINED``, and
+  recording restarts.
+* While armed, the trigger fires on a watchpoint record (TCODE 13, of a
+  tracked core, not filtered) whose WPHIT ANDed with ``TRIG_MASK`` is
+  non-zero, or on a write of 1 to ``TRIGGER.FORCE``. Firing clears
+  ``armed`` and sets ``STATUS.TRIGGERED``.
+* The records of the triggering cycle in S6 (both lanes) are the last
+  stored. The rings freeze from the next cycle on.
+* The drain starts once the last write has reached the banks. It visits
+  the cores round-robin from core 0, one output word per turn, skipping
+  empty rings. A word holds two records of one core, the older in
+  ``rec_data[63:0]``; a core's last single record leaves with
+  ``rec_keep`` = ``2'b01``. Each ring drains from its oldest record
+  (the 512 newest when it has wrapped). Drained records have DRN set.
+* While the drain runs, the output port carries only drained words. Live
+  records are still decoded, state is still updated, and live records
+  are counted in ``DROP_COUNT`` instead of being streamed.
+* When every ring is empty the drain ends, ``STATUS.DRAINED`` is set and
+  streaming of live records resumes in the next cycle. The rings stay
+  frozen and empty until the next arm.
+
+Output port
+-----------
+
+``rec_data``, ``rec_keep`` and ``rec_valid`` come from registers. A
+transfer happens on a cycle with ``rec_valid`` and ``rec_ready`` both
+high. While ``rec_valid`` is high and ``rec_ready`` is low, the word is
+held unchanged.
+
+Live records of one S6 cycle form one word, packed from the low half: one
+record leaves with ``rec_keep`` = ``2'b01`` in ``rec_data[63:0]``, two with
+``2'b11``. The port holds two words (the output register and a skid
+register). A live word that finds both full is dropped, and
+``DROP_COUNT`` counts its records. A drained word is never dropped: the
+drain waits for space.
+
+Registers and the register ring
+-------------------------------
+
+Registers are 32 bits wide at 8-bit addresses and live in the core
+domain (``register_file``). The register map is in the interface
+description. Counters are 16 bits, saturate at 0xFFFF and clear on any
+write. When a clear and an increment fall in the same cycle, the clear
+wins and that cycle's events are not counted. A write to ``FILTER`` takes
+effect for records built in S6 from the second cycle after the write.
+
+Frame format
+~~~~~~~~~~~~
+
+The ring interface runs on ``ring_clk`` and samples ``ring_frame`` and
+``ring_in`` on its rising edge. A command frame is ``ring_frame`` high for
+exactly 41 cycles, carrying MSB first: the write flag, eight address bits
+and 32 data bits (ignored for a read). A frame of any other length is
+ignored. A frame that starts before the response to the previous one has
+been sent is ignored.
+
+When the frame ends, the command is held in the ring domain and a request
+crosses to the core domain. The response is sent on ``ring_out``, which
+changes after the rising edge of ``ring_clk`` and is 0 when idle: a start
+bit of 1, a status bit (1 done, 0 refused) and 32 read-data bits MSB
+first (zero for a write or a refused access).
+
+Crossing
+~~~~~~~~
+
+The ring to core crossing is a four-phase request and acknowledge through
+``sync_2ff``.
+
+* The command (address, data, write flag) is held in ring-domain
+  registers while the request is high. Read data is held in core-domain
+  registers while the acknowledge is high. These holding registers have no
+  reset, so a reset on one side cannot change them while the other side
+  samples them. Only the request, acknowledge, synchronizers and shift
+  logic are reset.
+* The core executes a request on a rising edge of its synchronized copy.
+  Both stages of that synchronizer and the core's record of the last
+  request reset to 1, so a request that was high across a core reset is
+  not taken: a new request is recognized only after a real low level has
+  been sampled.
+* The ring domain's core-ready flag is a reset synchronizer on
+  ``ring_clk``: the core reset clears it asynchronously and it is released
+  two ``ring_clk`` edges after the core reset ends. It then passes
+  through ``sync_2ff`` before any ring logic reads it, so its asynchronous
+  fall cannot reach the request, state and response flops in one cycle.
+* While the synchronized flag is clear, the ring drops its request and
+  answers the frame as refused. A request that has risen is therefore
+  executed exactly once, or refused. A request executed just before a core
+  reset and then answered as refused leaves no trace, because the core
+  reset returns every register to its reset value.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring interface.
+Both are active low, asserted asynchronously and released through
+``reset_sync``, which ``test_mode`` bypasses.
+
+* ``rst_n`` alone returns the core domain to its reset state: per-core
+  state, rings (empty, not frozen), counters, configuration, trigger.
+  Beats are discarded (the aligner hunts) and ``rec_valid`` is low. The
+  ring interface stays up and refuses frames while the core is not ready.
+* ``ring_rst_n`` alone resets the serial interface. A frame or response in
+  flight is lost. The core registers keep their values.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 7.14 ns
+     - every unit but the ring interface
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - register ring interface, asynchronous to ``clk``
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). Scan is full,
+with rising-edge scan flops only, in nine chains: ``scan_in[7:0]`` to
+``scan_out[7:0]`` on ``clk``, balanced within 5%, and ``scan_in[8]`` to
+``scan_out[8]`` on ``ring_clk``. No chain mixes clocks and none ends on a
+synchronizer's first stage.
+
+Clock gates take their test enable from ``scan_en``: one per record ring
+(write pointer and drain state), one for the SRAM clock of each core and
+one per group of configuration registers (enabled on write).

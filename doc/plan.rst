@@ -467,3 +467,84 @@ synchronizer's first stage.
 Clock gates take their test enable from ``scan_en``: one per record ring
 (write pointer and drain state), one for the SRAM clock of each core and
 one per group of configuration registers (enabled on write).
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height 1.3:1 and the long side
+south. Its core area is the standard-cell area of the scan-inserted
+netlist divided by 0.46, plus the SRAM footprints and their keep-outs.
+Utilization is measured the same way: standard-cell area at the
+floorplan over the core area less the SRAM footprints and keep-outs. The
+floorplan script derives the outline from the netlist and prints each
+term. The outline is fixed at RTL freeze.
+
+The SRAM (784.48 x 118.78 um) has its pins on its south edge in R0. Each
+core's two banks stand upright with their pin edges facing each other
+across a vertical channel: bank 0 on the west side with its pins facing
+east, bank 1 on the east side with its pins facing west. The four pairs
+stand side by side along the north core edge, core 0 westmost, flush with
+that edge and away from the south port edge.
+
+The channel carries up the write data, addresses and controls of both
+banks (about 150 wires) and down the 128-bit drain word, clocks, reset and
+scan (about 150). On Metal2 and Metal4 at a 0.48 um pitch, 300 wires at
+no more than 60% of the tracks need 300 / (2 x 0.6) x 0.48 = 120 um. A
+pair is then 2 x 118.78 + 120 = 357.6 um wide, and four pairs with their
+keep-outs make a field about 1.45 mm wide and 0.80 mm tall.
+
+With about 0.5 mm2 of standard cells the core is 0.5 / 0.46 + 8 x 0.0932
+= 1.83 mm2 plus keep-outs, which at 1.3:1 is about 1.55 mm wide and
+1.19 mm tall, so the field fits with logic below it and in the channels.
+
+The logic region below the field follows the data flow from west to east:
+input registers and the aligner next to the ``msg_*`` pins, the field
+decoders and reconstruction in the middle, the record builder under the
+middle of the field where the record bus starts, and the drain and output
+port in the east half next to the ``rec_*`` pins. The register ring and
+register file sit at the west edge next to the ``ring_*`` pins. In each
+channel the A_DIN drivers and A_DOUT capture registers line the pin edges.
+
+Pins are on Metal2 on the south edge in the interface description's
+order, and on Metal3 on the west (``ring_*``) and east (test) edges,
+never beside the SRAM field.
+
+Power grid
+----------
+
+The block has VDD and VSS. Metal1 followpins run along every row, and
+TopMetal1 vertical straps cover the whole core and are the block's supply
+pins. The SRAMs' Metal4 supply stripes (VDD!, VDDARRAY!, VSS!) run across
+each turned macro; Metal5 straps over the macros cross them and join the
+TopMetal1 straps through stacked vias. TopMetal2 belongs to the top level
+and is not used. Signals route on Metal1 to Metal5. Static IR drop is at
+most 3% on each rail.
+
+Clock tree
+----------
+
+The tree is built under the kit's fanout limit of 8. The SRAM clock pins
+hang on an early branch that arrives 0.3 to 0.8 ns before the mean
+register clock. That early clock adds to the SRAM read path and to the
+input hold margin and costs only input setup, where the SRAM has more
+than 1 ns to spare. At least ``CORES`` spare sink slots per ECO are kept
+on free-running leaves beside the per-core state registers in
+``reconstruction`` and beside the status registers in ``register_file``.
+
+Timing budgets
+--------------
+
+The period is 7.14 ns with 0.21 ns setup and 0.05 ns hold uncertainty and
+5% derates early and late. About 5.9 ns is left for logic and wire in a
+stage at the slow corner. The ``msg_*`` inputs arrive 2.9 ns after the
+clock and are registered at the pins. The ``rec_*`` outputs come from
+registers at the pins and leave 3.2 ns for the trace store; ``rec_ready``
+arrives 3.2 ns after the clock. The ring ports have 18 ns of the 40 ns
+period. Crossings and asynchronous inputs are bounded at one core period
+by a maximum delay that ignores clock latency, with no hold check.
+
+The SRAM read takes 5.15 ns from its clock at the slow corner, so A_DOUT
+feeds a register directly. A_DIN, A_ADDR and A_BM need about 1.0 ns of
+hold at the slow corner. At the first placement the slow-corner WNS must
+be within 5% of the period (0.36 ns); paths beyond that are fixed in the
+RTL.

@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each row is a fault they could show with a
+concrete case. The first round covered ordinary operation (O), limits,
+errors and mode changes (L) and budgets (B). A second reading of the plan
+added the R rows. Each fix is in the specification; the last column names
+the bench run or flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A four-beat data write needs 67 bits and an indirect branch with
+       history and timestamp more, so a 64-bit record cannot hold every
+       field. A raw four-beat message loses its last beat.
+     - high
+     - One record per message, since two records would exceed the port's
+       two a cycle on common traffic. A table per type keeps the main
+       field whole; secondary fields have slots and an overflow flag;
+       the timestamp wraps; raw records are cut and flagged. Each core's
+       full state is readable over the register ring.
+     - bench ``fields``, ``random``
+   * - O2
+     - A replace-low-bits merge turns base 0x0003_FC01 and field 0xF64
+       into 0x0003_FF64 instead of 0x0003_F365. A data write after a
+       branch takes the branch target as its base.
+     - high
+     - Address = base XOR field; full addresses replace the base; a
+       program base and a data base per core; lane 1 takes base XOR field
+       0 XOR field 1.
+     - bench ``fields`` (directed values, same-core pairs in one and in
+       consecutive cycles), ``random``
+   * - O3
+     - After 1025 records one shared drain address emits records 1024 and
+       513 as a pair.
+     - low
+     - A drain read address per bank; the older record in
+       ``rec_data[63:0]``; ``rec_keep`` = 01 for a last single record.
+     - bench ``trigger`` (odd and even counts, with and without wrap)
+   * - L1
+     - Reset released inside an eight-beat message leaves a six-beat
+       fragment that parses as a program sync at a false address.
+     - high
+     - Starts only after an end-of-message or idle beat; hunt after reset,
+       malformed messages and mid-message starts, one error counted. S0
+       samples during reset, so a message right after reset is decoded.
+     - bench ``core_reset`` (release at every beat offset, message in the
+       first cycle after reset)
+   * - L2
+     - A ring reset 3 ns before the core takes a command writes a wrong
+       address; a core reset while the ring captures read data answers a
+       wrong value.
+     - high
+     - Command and read-data holding registers have no reset. A risen
+       request is executed exactly once, or refused.
+     - bench ``ring_reset``, ``core_reset``
+   * - L3
+     - A 10 ns ``rst_n`` pulse is missed by a plain two-flop synchronizer
+       on a 40 ns clock, and a frame enters a core in reset.
+     - medium
+     - The ring's core-ready flag is a reset synchronizer, cleared
+       asynchronously; requests are dropped and frames refused while it
+       is clear; the core's last-request record resets asserted.
+     - bench ``short_reset``
+   * - L4
+     - ECO B's overflow flag placed on a configuration leaf that is gated
+       on write would miss every overflow without a write.
+     - medium
+     - At least ``CORES`` spare sink slots per ECO on free-running leaves
+       beside the core state and status registers, counted before freeze.
+     - spare-slot count after the clock tree (not built yet)
+   * - L5
+     - The ECO flops are new clock sinks, so a frozen clock tree fails
+       sign-off, and dropping the freeze leaves it unproven.
+     - low
+     - Keep ``clock_tree`` frozen and list the ECO flops as exceptions with
+       the reason.
+     - revision B sign-off (not built yet)
+   * - B1
+     - A 100 um spine needs 548 vertical tracks against 416 on Metal2 and
+       Metal4.
+     - high
+     - No spine. Each core's banks stand upright across a vertical channel
+       of about 120 um; drain words join a shared bus at each mouth.
+     - global route of the first floorplan, congestion map
+   * - B2
+     - Two SRAMs side by side need a 1.69 mm core, above the 1.61 mm of a
+       46% outline at 1.3:1; the plan's fallback eased utilization.
+     - high
+     - The outline comes from 46% and 1.3:1 and the upright field fits in
+       it; the fallback is deleted.
+     - floorplan report and the floorplan check
+   * - R1
+     - A malformed message is dropped, nothing tells reconstruction, and
+       the next relative address and timestamp are rebuilt from a stale
+       base while the record still claims synchronization.
+     - high
+     - Every stream discard clears the synchronized flag of every core, in
+       stream order, until the core's next sync message. Sync messages
+       carry a full timestamp.
+     - bench ``discard``
+   * - R2
+     - A one-cycle core reset with a write request held high: the request
+       synchronizer resets to 0, so the core sees a new rising request and
+       executes a write that the ring answers as refused.
+     - high
+     - Both stages of the core's request synchronizer reset to 1, like the
+       last-request record.
+     - bench ``short_reset``
+   * - R3
+     - The core-ready flag falls asynchronously into ring logic, so request
+       and response flops can disagree within one ``ring_clk`` edge.
+     - medium
+     - The flag passes through ``sync_2ff`` before ring logic reads it.
+     - crossings check of the sign-off run, bench ``short_reset``
+   * - R4
+     - The plan leaves open what happens to live records during a drain,
+       how they are counted, whether drained records can be told from
+       live ones, and when streaming and recording resume.
+     - medium
+     - The drain has the port; live records are decoded and counted in
+       ``DROP_COUNT``; drained records carry the DRN bit; streaming resumes
+       the cycle after the drain ends; recording resumes at the next arm.
+     - bench ``trigger``

@@ -40,4 +40,64 @@ package trace_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5452_4401;
 
+  // DECODE PATH TYPES
+  localparam int PAYLOAD_BITS = 51;          // record bits [63:13]
+
+  // Payload slots, as offsets into the payload
+  localparam int PAY_MAIN = 0;               // address, PROCESS, WPHIT or DATA, 32 bits
+  localparam int PAY_COUNT = 32;             // I-CNT, 8 bits
+  localparam int PAY_BRANCH = 40;            // B-TYPE, 2 bits
+  localparam int PAY_TIME_SHORT = 42;        // program trace timestamp, 9 bits
+  localparam int PAY_HISTORY_LENGTH = 42;    // 4 bits
+  localparam int PAY_HISTORY_BITS = 46;      // 5 bits
+  localparam int PAY_DATA_ADDRESS = 32;      // 16 bits
+  localparam int PAY_SIZE = 48;              // DSZ, 3 bits
+  localparam int PAY_TIME_LONG = 32;         // ownership and watchpoint timestamp, 19 bits
+
+  function automatic logic decoded_tcode(input logic [5:0] tcode);
+    return tcode inside {TC_OWNERSHIP, TC_DIRECT, TC_INDIRECT, TC_DATA_WRITE, TC_DIRECT_SYNC,
+                         TC_INDIRECT_SYNC, TC_DATA_WRITE_SYNC, TC_WATCHPOINT, TC_INDIRECT_HIST,
+                         TC_INDIRECT_HIST_SYNC};
+  endfunction
+
+  // Message after field extraction (S4)
+  typedef struct packed {
+    logic                    valid;
+    logic                    discard;            // a stream discard came just before
+    logic [5:0]              tcode;
+    logic [3:0]              src;
+    logic [CORES-1:0]        core;               // one-hot, zero for a raw record
+    logic                    same_core;          // lane 1 only: lane 0 updates the same core
+    logic                    ownership;
+    logic                    program_trace;      // TCODE 3, 4, 9, 10
+    logic                    history;            // TCODE 28, 29
+    logic                    data_write;
+    logic                    watchpoint;
+    logic                    sync;
+    logic                    overflow;
+    logic                    program_address;    // address goes to the program base, else the data base
+    logic                    replace_address;
+    logic [31:0]             address;            // zero-extended U-ADDR or F-ADDR
+    logic                    replace_timestamp;
+    logic [31:0]             timestamp;          // TSTAMP, zero when missing
+    logic [PAYLOAD_BITS-1:0] payload;            // state-independent record bits
+  } decoded_t;
+
+  // Message after reconstruction (S5)
+  typedef struct packed {
+    logic                    valid;
+    logic [5:0]              tcode;
+    logic [3:0]              src;
+    logic                    ownership;
+    logic                    program_trace;
+    logic                    history;
+    logic                    data_write;
+    logic                    watchpoint;
+    logic                    sync;               // synchronized flag after this message
+    logic                    overflow;
+    logic [31:0]             address;            // rebuilt program or data address
+    logic [18:0]             timestamp;          // absolute timestamp, low bits
+    logic [PAYLOAD_BITS-1:0] payload;
+  } rebuilt_t;
+
 endpackage

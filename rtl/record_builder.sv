@@ -1,0 +1,87 @@
+// Record builder: 64-bit records, class filter and watchpoint trigger for both lanes.
+module record_builder
+  import trace_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  rebuilt_t               lane0,
+  input  rebuilt_t               lane1,
+  input  logic [4:0]             filter,
+  input  logic                   trigger_armed,
+  input  logic [31:0]            trigger_mask,
+  output logic [1:0]             record_valid,
+  output logic [127:0]           record_data,
+  output logic [1:0]             record_store,
+  output logic [2*CORE_BITS-1:0] record_core,
+  output logic                   watch_trigger
+);
+
+  // FILTER CLASSES
+  localparam int CLASS_OWNERSHIP = 0;
+  localparam int CLASS_PROGRAM = 1;
+  localparam int CLASS_DATA = 2;
+  localparam int CLASS_WATCHPOINT = 3;
+  localparam int CLASS_RAW = 4;
+
+  rebuilt_t lane [2];
+
+  assign lane[0] = lane0;
+  assign lane[1] = lane1;
+
+  // RECORDS
+  logic [63:0] record [2];
+  logic [1:0]  enabled;
+  logic [1:0]  hit;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      record[i][5:0] = lane[i].tcode;
+      record[i][9:6] = lane[i].src;
+      record[i][10] = lane[i].sync;
+      record[i][11] = lane[i].overflow | (lane[i].data_write & |lane[i].address[31:16]);
+      record[i][12] = 1'b0;
+      record[i][63:13] = lane[i].payload;
+      if (lane[i].program_trace | lane[i].history) begin
+        record[i][13 + PAY_MAIN +: 32] = lane[i].address;
+      end
+      if (lane[i].program_trace) begin
+        record[i][13 + PAY_TIME_SHORT +: 9] = lane[i].timestamp[8:0];
+      end
+      if (lane[i].data_write) begin
+        record[i][13 + PAY_DATA_ADDRESS +: 16] = lane[i].address[15:0];
+      end
+      if (lane[i].ownership | lane[i].watchpoint) begin
+        record[i][13 + PAY_TIME_LONG +: 19] = lane[i].timestamp;
+      end
+
+      enabled[i] = (lane[i].ownership & filter[CLASS_OWNERSHIP])
+                 | ((lane[i].program_trace | lane[i].history) & filter[CLASS_PROGRAM])
+                 | (lane[i].data_write & filter[CLASS_DATA])
+                 | (lane[i].watchpoint & filter[CLASS_WATCHPOINT])
+                 | (~lane[i].ownership & ~lane[i].program_trace & ~lane[i].history & ~lane[i].data_write
+                    & ~lane[i].watchpoint & filter[CLASS_RAW]);
+      hit[i] = lane[i].valid & lane[i].watchpoint & filter[CLASS_WATCHPOINT]
+             & |(lane[i].payload[PAY_MAIN +: 32] & trigger_mask);
+    end
+  end
+
+  // S6 REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_data <= '0;
+      record_store <= '0;
+      record_core <= '0;
+      watch_trigger <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        record_valid[i] <= lane[i].valid & enabled[i];
+        record_data[64*i +: 64] <= record[i];
+        record_store[i] <= lane[i].valid & enabled[i] & (lane[i].src < 4'(CORES));
+        record_core[CORE_BITS*i +: CORE_BITS] <= lane[i].src[CORE_BITS-1:0];
+      end
+      watch_trigger <= trigger_armed & |hit;
+    end
+  end
+
+endmodule

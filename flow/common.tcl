@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+proc read_libraries {} {
+  foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# A query in the constraints that finds nothing stops the stage.
+proc read_constraints {} {
+  source $::wire_rc
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::loose_QUERY {*}$args]]
+      if {![llength $found] && "-quiet" ni $args} { error "QUERY $args matches nothing" }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $::sdc_func} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} { error $message }
+}
+
+# Each stage starts from the checkpoint of the one before.
+proc open_stage {previous} {
+  read_libraries
+  read_db $::build_dir/$previous.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+proc report_file {name} {
+  file mkdir $::build_dir/reports
+  return $::build_dir/reports/$name
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# CHECKS
+# Unconstrained endpoints, missing delays, illegal macros and unconnected supplies each stop the flow.
+proc check_design {stage {grid_mode -floorplanning}} {
+  set findings {}
+  set db_block [block]
+
+  with_output_to_variable constraints { check_setup -verbose }
+  if {[string trim $constraints] ne ""} { lappend findings $constraints }
+  with_output_to_variable unconstrained { report_checks -unconstrained -format end -path_delay max -group_path_count 1000 }
+  foreach line [split $unconstrained "\n"] {
+    if {[regexp {\(unconstrained\)} $line]} { lappend findings "unconstrained endpoint: $line" }
+  }
+
+  set core [$db_block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend findings "macro $name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend findings "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { lappend findings "macro $name is off the manufacturing grid" }
+    foreach {other other_box} $macros {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend findings "macros $name and $other overlap"
+      }
+    }
+    lappend macros $name $box
+  }
+
+  foreach inst [$db_block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend findings "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    # Before legalization the cells' own rails are off the rows, so only the grid itself is checked then.
+    if {[catch {check_power_grid -net $net {*}$grid_mode -error_file [report_file ${stage}_grid_$net.rpt]} message]} {
+      lappend findings "supply net $net: $message"
+    }
+  }
+
+  set report [open [report_file ${stage}_checks.rpt] w]
+  puts $report [join $findings "\n"]
+  close $report
+  if {[llength $findings]} {
+    puts [join [lrange $findings 0 20] "\n"]
+    error "$stage: [llength $findings] findings, see [report_file ${stage}_checks.rpt]"
+  }
+  puts "CHECKS $stage: constraints, macros and supplies clean"
+}
+
+proc report_timing_summary {stage} {
+  estimate_parasitics -placement
+  set path [report_file ${stage}_timing.rpt]
+  report_worst_slack -max > $path
+  report_tns >> $path
+  report_worst_slack -min >> $path
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $path
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $path
+  puts [format "TIMING %s wns %.3f tns %.2f hold %.3f" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}

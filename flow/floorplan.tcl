@@ -1,0 +1,231 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+read_lef $sram_lef
+read_libraries
+read_verilog $netlist
+link_design $design_top
+read_constraints
+set_dont_use $dont_use
+
+set db_block [block]
+set tech [[ord::get_db] getTech]
+set sram [[ord::get_db] findMaster $sram_master]
+# The banks stand upright, so a turned bank is as wide as the macro is high.
+set sram_width [microns [$sram getHeight]]
+set sram_height [microns [$sram getWidth]]
+
+# STANDARD-CELL AREA WITH SCAN
+set cell_area 0.0
+set scan_extra 0.0
+set flop_count 0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { continue }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    set scan_extra [expr {$scan_extra + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
+    incr flop_count
+  }
+}
+set scan_area [expr {$cell_area + $scan_extra}]
+
+# SRAM PAIRS
+# Core and bank come from the first two numbers in each macro's instance name.
+set pairs {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} { continue }
+  set numbers [regexp -all -inline {\d+} [$inst getName]]
+  if {[llength $numbers] < 2} { error "no core and bank index in [$inst getName]" }
+  dict set pairs [lindex $numbers 0] [lindex $numbers 1] $inst
+}
+set core_count [dict size $pairs]
+set cores [lsort -integer [dict keys $pairs]]
+
+# CHANNEL WIDTH
+# Constant pins (BIST port, mask, delay select) are tied and need no channel tracks.
+set channel_wires 0
+foreach core $cores {
+  set nets {}
+  foreach bank {0 1} {
+    foreach iterm [[dict get $pairs $core $bank] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[[[$driver getInst] getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} { set tied 1 }
+      }
+      if {!$tied} { dict set nets [$net getName] 1 }
+    }
+  }
+  set channel_wires [expr {max($channel_wires, [dict size $nets] + $channel_wires_extra)}]
+}
+set channel_raw [expr {$channel_wires * $channel_track_pitch / ($channel_layers * $channel_track_share)}]
+set channel_width [expr {ceil($channel_raw / $track_pitch_x) * $track_pitch_x}]
+
+# FIELD AND KEEP-OUTS
+set pair_width [expr {2 * $sram_width + $channel_width}]
+set pair_gap [expr {2 * $halo_back}]
+set field_width [expr {$core_count * $pair_width + ($core_count - 1) * $pair_gap}]
+set field_height $sram_height
+set sram_area [expr {2 * $core_count * $sram_width * $sram_height}]
+# Gaps between pairs, a back halo at each end of the field, a pin-side halo on each bank and a strip along the field's south edge.
+set keepout_area [expr {($core_count - 1) * $pair_gap * $field_height \
+  + 2 * $halo_back * $field_height \
+  + 2 * $core_count * $halo_pin_side * $field_height \
+  + ($field_width + 2 * $halo_back) * $halo_south}]
+
+# OUTLINE
+set core_area [expr {$scan_area / $utilization + $sram_area + $keepout_area}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} { set row_height [microns [$found getHeight]] }
+}
+set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {$field_width + 2 * $halo_back > $core_width} { error "SRAM field of $field_width um does not fit a core of $core_width um" }
+if {$field_height + $halo_south > 0.8 * $core_height} { error "SRAM field leaves too little room below it" }
+
+puts "FLOORPLAN standard cells $cell_area um2, scan flops add $scan_extra um2 over $flop_count flops"
+puts "FLOORPLAN scan-inserted cells $scan_area um2 / $utilization = [expr {$scan_area / $utilization}] um2"
+puts "FLOORPLAN channel $channel_wires wires x $channel_track_pitch / ($channel_layers x $channel_track_share) = $channel_raw um, taken as $channel_width um"
+puts "FLOORPLAN field $core_count pairs x $pair_width um + gaps = $field_width x $field_height um"
+puts "FLOORPLAN SRAM footprints $sram_area um2, keep-outs $keepout_area um2"
+puts "FLOORPLAN core $core_area um2 at $aspect:1 gives $core_width x $core_height um"
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# MACRO ORIENTATION
+# Turn the first bank both ways and keep the turn that puts its signal pins on the east edge.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} { continue }
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr count
+  }
+  set centre [expr {$sum / $count}]
+  return [expr {$centre > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+}
+set probe [dict get $pairs [lindex $cores 0] 0]
+$probe setOrient R90
+set east_turn [expr {[pin_side $probe] eq "east" ? "R90" : "R270"}]
+set west_turn [expr {$east_turn eq "R90" ? "R270" : "R90"}]
+puts "FLOORPLAN bank 0 turned $east_turn (pins east), bank 1 turned $west_turn (pins west)"
+
+# MACRO PLACEMENT
+set core_box [$db_block getCoreArea]
+set core_left [microns [$core_box xMin]]
+set core_bottom [microns [$core_box yMin]]
+set core_top [microns [$core_box yMax]]
+set field_left [expr {$core_left + round(($core_width - $field_width) / 2.0 / $track_pitch_x) * $track_pitch_x}]
+set sram_bottom [expr {$core_top - $sram_height}]
+set keepouts {}
+foreach core $cores {
+  set pair_left [expr {$field_left + $core * ($pair_width + $pair_gap)}]
+  set east_left [expr {$pair_left + $sram_width + $channel_width}]
+  foreach bank {0 1} left [list $pair_left $east_left] turn [list $east_turn $west_turn] {
+    set inst [dict get $pairs $core $bank]
+    $inst setOrient $turn
+    $inst setLocation [dbu $left] [dbu $sram_bottom]
+    $inst setPlacementStatus FIRM
+  }
+  set channel_left [expr {$pair_left + $sram_width}]
+  lappend keepouts [list $channel_left $sram_bottom [expr {$channel_left + $halo_pin_side}] $core_top]
+  lappend keepouts [list [expr {$east_left - $halo_pin_side}] $sram_bottom $east_left $core_top]
+  if {$core != [lindex $cores end]} {
+    set gap_left [expr {$east_left + $sram_width}]
+    lappend keepouts [list $gap_left $sram_bottom [expr {$gap_left + $pair_gap}] $core_top]
+  }
+}
+set field_right [expr {$field_left + $field_width}]
+lappend keepouts [list [expr {$field_left - $halo_back}] $sram_bottom $field_left $core_top]
+lappend keepouts [list $field_right $sram_bottom [expr {$field_right + $halo_back}] $core_top]
+lappend keepouts [list [expr {$field_left - $halo_back}] [expr {$sram_bottom - $halo_south}] [expr {$field_right + $halo_back}] $sram_bottom]
+
+# KEEP-OUTS
+set blocked 0.0
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $db_block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+}
+cut_rows -halo_width_x $halo_pin_side -halo_width_y $halo_south -row_min_width $row_min_width
+
+# PINS
+# Each group is spread evenly over its share of one edge, in the file's order.
+set groups {}
+set group ""
+set pin_channel [open $pin_file]
+foreach line [split [read $pin_channel] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  if {[lindex $line 0] eq "group"} {
+    set group [lindex $line 1]
+    dict set groups $group [list [lrange $line 2 end] {}]
+    continue
+  }
+  dict set groups $group [list [lindex [dict get $groups $group] 0] [concat [lindex [dict get $groups $group] 1] [list $line]]]
+}
+close $pin_channel
+
+set field_foot [expr {$sram_bottom - $halo_south}]
+dict for {group entry} $groups {
+  lassign $entry place names
+  lassign $place edge layer from to
+  set count [llength $names]
+  if {$edge in {south north}} {
+    set start [expr {$core_left + $from * $core_width}]
+    set span [expr {($to - $from) * $core_width}]
+    set pitch $track_pitch_x
+  } else {
+    set start [expr {$core_bottom + $from * $core_height}]
+    set span [expr {($to - $from) * $core_height}]
+    set pitch $track_pitch_y
+    if {$start + $span > $field_foot} { error "pin group $group would stand beside the SRAM field" }
+  }
+  set step [expr {$count > 1 ? $span / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {round(($start + $index * $step) / $pitch) * $pitch}]
+    switch $edge {
+      south { set location [list $along 0] }
+      north { set location [list $along $die_height] }
+      west { set location [list 0 $along] }
+      east { set location [list $die_width $along] }
+    }
+    if {[$db_block findBTerm $name] eq "NULL"} { error "pin file names $name, which the netlist lacks" }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+foreach bterm [$db_block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] eq "SIGNAL"} {
+    error "port [$bterm getName] is missing from the pin file"
+  }
+}
+
+# UTILIZATION
+set free_area [expr {$core_width * $core_height - $sram_area - $blocked}]
+puts "FLOORPLAN keep-outs drawn $blocked um2"
+puts [format "FLOORPLAN utilization %.1f%% (%.0f um2 of cells over %.0f um2)" [expr {100.0 * $scan_area / $free_area}] $scan_area $free_area]
+puts [format "FLOORPLAN die %.2f x %.2f um" $die_width $die_height]
+
+save_stage floorplan

@@ -1,0 +1,70 @@
+# DESIGN
+set design_top trace_decoder
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_dir/build/layout"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$project_dir/build/synth/$design_top.v"}]
+set sdc_func $project_dir/constraints/func.sdc
+set pin_file $flow_dir/$design_top.pins
+set thread_count 8
+
+# KIT
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+set wire_rc $platform_dir/setRC.tcl
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set tie_fanout 8
+
+# FLOORPLAN
+set utilization 0.46
+set aspect 1.3                       ;# width over height
+set core_margin 10.08                ;# 21 sites, 24 Metal1 tracks
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set channel_wires_extra 20           ;# clocks, resets and scan beside the bank pins
+set channel_track_pitch 0.48         ;# Metal2 and Metal4
+set channel_track_share 0.6
+set channel_layers 2
+set halo_pin_side 2.0                ;# keeps the turned pin edge free for access
+set halo_back 5.0                    ;# each side of the gap between pairs
+set halo_south 10.0
+set row_min_width 20.0               ;# no row slivers in the gaps between pairs
+set track_pitch_x 0.48               ;# on the cells' grid, not the platform's
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 30.0                 ;# at least one VDD strap over each 38.8 um periphery band of a turned SRAM
+set strap_spacing 11.0
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_clk_chains 8
+set scan_balance 0.05
+set synchronizer_first_stage {*stage1*}  ;# first flop of sync_2ff and reset_sync
+
+# GLOBAL PLACEMENT
+set place_density 0.60
+
+# DETAILED PLACEMENT
+set detail_max_displacement {200 40}

@@ -62,10 +62,10 @@ equiv: ci-flow
 	$(EQUIV_RUN) $(abspath $(EQUIV_DIR)) $(abspath $(LAYOUT_DIR)/scan_stitch.v)
 
 check-floorplan: ci-flow
-	$(PNR_RUN) scripts/check_floorplan.tcl $(LAYOUT_DIR)/scan_stitch.def
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/scan_stitch.def
 
 check-floorplan-selftest: ci-flow
-	$(PNR_RUN) scripts/check_floorplan_selftest.tcl $(LAYOUT_DIR)/scan_stitch.def
+	scripts/check_floorplan_selftest.sh $(LAYOUT_DIR)/scan_swap.def $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/selftest
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)

@@ -97,11 +97,16 @@ puts "FLOORPLAN field $core_count pairs x $pair_width um + gaps = $field_width x
 puts "FLOORPLAN SRAM footprints $sram_area um2, keep-outs $keepout_area um2"
 puts "FLOORPLAN core $core_area um2 at $aspect:1 gives $core_width x $core_height um"
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+set core_box [$db_block getCoreArea]
+if {abs([microns [$core_box dy]] - $core_height) > 0.01 || abs([microns [$core_box dx]] - $core_width) > 0.01} {
+  error "rows give a core of [microns [$core_box dx]] x [microns [$core_box dy]] um"
+}
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -131,7 +136,6 @@ set west_turn [expr {$east_turn eq "R90" ? "R270" : "R90"}]
 puts "FLOORPLAN bank 0 turned $east_turn (pins east), bank 1 turned $west_turn (pins west)"
 
 # MACRO PLACEMENT
-set core_box [$db_block getCoreArea]
 set core_left [microns [$core_box xMin]]
 set core_bottom [microns [$core_box yMin]]
 set core_top [microns [$core_box yMax]]

@@ -27,7 +27,8 @@ set tie_fanout 8
 # FLOORPLAN
 set utilization 0.46
 set aspect 1.3                       ;# width over height
-set core_margin 10.08                ;# 21 sites, 24 Metal1 tracks
+set core_margin_x 10.08              ;# 21 sites
+set core_margin_y 11.34              ;# 3 rows
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set channel_wires_extra 20           ;# clocks, resets and scan beside the bank pins
 set channel_track_pitch 0.48         ;# Metal2 and Metal4

@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+ORIENTS = {"N": 0, "W": 90, "S": 180, "E": 270}
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d*\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in match.group(1).split(";") if part.strip()]
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+class Lef:
+    def __init__(self, paths):
+        self.size = {}
+        self.block = set()
+        self.pins = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                self.pins[macro] = {}
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+            elif macro and words[0] == "SIZE":
+                self.size[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                self.block.add(macro)
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                self.pins[macro][pin] = {"direction": "INPUT", "use": "SIGNAL", "rects": []}
+            elif macro and pin and words[0] == "DIRECTION":
+                self.pins[macro][pin]["direction"] = words[1]
+            elif macro and pin and words[0] == "USE":
+                self.pins[macro][pin]["use"] = words[1]
+            elif macro and pin and words[0] == "RECT":
+                self.pins[macro][pin]["rects"].append([float(value) for value in words[1:5]])
+            elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(value) for value in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+        self.die = [value / self.units for value in die]
+        self.components = {}
+        for statement in statements(text, "COMPONENTS"):
+            words = statement.split()
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", statement)
+            entry = {"master": words[2], "status": None}
+            if place:
+                entry.update(status=place.group(1), x=int(place.group(2)), y=int(place.group(3)), orient=place.group(4))
+            self.components[clean(words[1])] = entry
+        self.pins = {}
+        for statement in statements(text, "PINS"):
+            name = clean(statement.split()[1])
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+            place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
+            net = re.search(r"\+\s+NET\s+(\S+)", statement)
+            use = re.search(r"\+\s+USE\s+(\S+)", statement)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+                "net": clean(net.group(1)) if net else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.blockages = []
+        for statement in statements(text, "BLOCKAGES"):
+            if "PLACEMENT" not in statement:
+                continue
+            for box in re.findall(r"RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                self.blockages.append([int(value) / self.units for value in box])
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "\n".join(statements(text, "SPECIALNETS"))))
+        self.nets = {}
+        self.net_layers = set()
+        for statement in statements(text, "NETS"):
+            name = clean(statement.split()[1])
+            head = statement.split("+")[0]
+            self.nets[name] = [(clean(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            self.net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
+
+
+def read_settings(path):
+    settings = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+        settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_pin_groups(path):
+    groups = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "group":
+            groups.append({"name": words[1], "edge": words[2], "layer": words[3], "pins": []})
+        else:
+            groups[-1]["pins"].append(line)
+    return groups
+
+
+def turned_box(lef, component, units):
+    width, height = lef.size[component["master"]]
+    if ORIENTS.get(component["orient"], 0) in (90, 270):
+        width, height = height, width
+    x0 = component["x"] / units
+    y0 = component["y"] / units
+    return [x0, y0, x0 + width, y0 + height]
+
+
+def pin_side(lef, component):
+    """The edge that the macro's signal pins face after its turn."""
+    width, height = lef.size[component["master"]]
+    xs = []
+    ys = []
+    for pin in lef.pins[component["master"]].values():
+        if pin["use"] != "SIGNAL":
+            continue
+        for rect in pin["rects"]:
+            xs.append((rect[0] + rect[2]) / 2)
+            ys.append((rect[1] + rect[3]) / 2)
+    x = sum(xs) / len(xs) - width / 2
+    y = sum(ys) / len(ys) - height / 2
+    angle = ORIENTS[component["orient"]]
+    for _ in range(angle // 90):
+        x, y = -y, x
+    if abs(x) > abs(y):
+        return "east" if x > 0 else "west"
+    return "north" if y > 0 else "south"
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, good, detail):
+        if good:
+            self.passed += 1
+            print("PASS %s: %s" % (name, detail))
+        else:
+            self.failed += 1
+            print("FAIL %s: %s" % (name, detail))
+
+
+def check_utilization(report, lef, floorplan, settings):
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    core = [floorplan.die[0] + margin_x, floorplan.die[1] + margin_y, floorplan.die[2] - margin_x, floorplan.die[3] - margin_y]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    sram_area = 0.0
+    for component in floorplan.components.values():
+        width, height = lef.size[component["master"]]
+        if component["master"] in lef.block:
+            sram_area += width * height
+        else:
+            cell_area += width * height
+    keepout_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in floorplan.blockages)
+    utilization = cell_area / (core_area - sram_area - keepout_area)
+    target = float(settings["utilization"])
+    report.check("utilization", abs(utilization - target) <= 0.015,
+                 "%.1f%% (%.0f um2 of cells over %.0f - %.0f - %.0f um2), target %.0f%%"
+                 % (100 * utilization, cell_area, core_area, sram_area, keepout_area, 100 * target))
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect = float(settings["aspect"])
+    report.check("aspect", width > height and abs(width / height - aspect) <= 0.02,
+                 "core %.2f x %.2f um, %.3f:1, long side south" % (width, height, width / height))
+    return core
+
+
+def check_macros(report, lef, placed, settings, core):
+    grid = 5
+    pairs = {}
+    for name, component in placed.components.items():
+        if component["master"] != settings["sram_master"]:
+            continue
+        numbers = re.findall(r"\d+", name)
+        pairs.setdefault(int(numbers[0]), {})[int(numbers[1])] = (name, component)
+    report.check("macro count", len(pairs) >= 3 and all(len(banks) == 2 for banks in pairs.values()),
+                 "%d cores, two banks each" % len(pairs))
+    previous_right = None
+    for core_index in sorted(pairs):
+        banks = pairs[core_index]
+        boxes = {}
+        for bank, (name, component) in sorted(banks.items()):
+            box = turned_box(lef, component, placed.units)
+            boxes[bank] = box
+            facing = pin_side(lef, component)
+            wanted = "east" if bank == 0 else "west"
+            report.check("orientation %s" % name, facing == wanted and component["orient"] in ("W", "E"),
+                         "turned %s, pins face %s" % (component["orient"], facing))
+            report.check("grid %s" % name, component["x"] % grid == 0 and component["y"] % grid == 0,
+                         "at (%.3f, %.3f)" % (box[0], box[1]))
+            report.check("north edge %s" % name, abs(box[3] - core[3]) < 0.01 and component["status"] in ("FIXED", "FIRM"),
+                         "top at %.3f, core top %.3f" % (box[3], core[3]))
+            below = [block for block in placed.blockages
+                     if abs(block[3] - box[1]) < 0.01 and block[0] <= box[0] + 0.01 and block[2] >= box[2] - 0.01]
+            report.check("south keep-out %s" % name, bool(below), "%d blockage(s) under the bank" % len(below))
+        channel = boxes[1][0] - boxes[0][2]
+        report.check("channel core %d" % core_index, channel > 0, "%.2f um between the pin edges" % channel)
+        if previous_right is not None:
+            gap = boxes[0][0] - previous_right
+            covered = [block for block in placed.blockages
+                       if block[0] <= previous_right + 0.01 and block[2] >= boxes[0][0] - 0.01 and block[3] >= core[3] - 0.01]
+            report.check("pair order core %d" % core_index, gap > 0 and bool(covered),
+                         "%.2f um keep-out west of core %d" % (gap, core_index))
+        previous_right = boxes[1][2]
+    field_bottom = min(turned_box(lef, component, placed.units)[1]
+                       for banks in pairs.values() for _, component in banks.values())
+    return field_bottom
+
+
+def check_pins(report, placed, groups, field_bottom):
+    die = placed.die
+    tolerance = 1.0
+    edges = {
+        "south": lambda pin: abs(pin["y"] - die[1]) < tolerance,
+        "north": lambda pin: abs(pin["y"] - die[3]) < tolerance,
+        "west": lambda pin: abs(pin["x"] - die[0]) < tolerance,
+        "east": lambda pin: abs(pin["x"] - die[2]) < tolerance,
+    }
+    listed = set()
+    for group in groups:
+        bad = []
+        for name in group["pins"]:
+            listed.add(name)
+            pin = placed.pins.get(name)
+            if pin is None or pin["x"] is None:
+                bad.append("%s unplaced" % name)
+            elif not edges[group["edge"]](pin) or pin["layer"] != group["layer"]:
+                bad.append("%s on %s at (%.2f, %.2f)" % (name, pin["layer"], pin["x"], pin["y"]))
+            elif group["edge"] in ("west", "east") and pin["y"] >= field_bottom:
+                bad.append("%s beside the SRAM field" % name)
+        report.check("pins %s" % group["name"], not bad,
+                     "%d on the %s edge, %s" % (len(group["pins"]), group["edge"], "; ".join(bad[:5]) or group["layer"]))
+    south = [name for group in groups if group["edge"] == "south" for name in group["pins"]]
+    placed_south = [name for name in south if placed.pins.get(name, {}).get("x") is not None]
+    order = sorted(placed_south, key=lambda name: placed.pins[name]["x"])
+    report.check("south order", order == south, "%d pins west to east in the pin file's order" % len(south))
+    signal = {name for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    report.check("pins listed", signal == listed, "ports not in the pin file: %s" % ", ".join(sorted(signal - listed)[:5]))
+
+
+def clock_of(placed, lef, net, seen=0):
+    """Follows a clock net back through buffers and clock gates to its port."""
+    if seen > 64:
+        return None
+    for inst, pin in placed.nets.get(net, []):
+        if inst == "PIN":
+            return pin
+        master = placed.components[inst]["master"]
+        if lef.pins[master][pin]["direction"] != "OUTPUT":
+            continue
+        inputs = [name for name, entry in lef.pins[master].items()
+                  if entry["direction"] == "INPUT" and entry["use"] in ("SIGNAL", "CLOCK")]
+        clock_pins = [name for name in inputs if name in ("A", "CLK")]
+        if not clock_pins:
+            return None
+        source = placed_net_of(placed, inst, clock_pins[0])
+        return clock_of(placed, lef, source, seen + 1) if source else None
+    return None
+
+
+def placed_net_of(placed, inst, pin):
+    return placed.pin_net.get((inst, pin))
+
+
+def check_chains(report, lef, placed, settings):
+    placed.pin_net = {}
+    for net, terms in placed.nets.items():
+        for term in terms:
+            placed.pin_net[term] = net
+    scan_masters = set(settings["scan_twins"].split()[1::2])
+    flops = {name for name, component in placed.components.items() if component["master"] in scan_masters}
+    # Each scan input is traced back through repair buffers to the flop or port that feeds it.
+    buffers = {name for name, component in placed.components.items() if re.match(r"sg13g2_buf_\d+$", component["master"])}
+    drivers = {}
+    for net, terms in placed.nets.items():
+        for inst, pin in terms:
+            if inst == "PIN" or (inst in buffers and pin == "X") or (inst in flops and pin == "Q"):
+                drivers[net] = (inst, pin)
+
+    def source(net):
+        for _ in range(64):
+            inst, pin = drivers.get(net, (None, None))
+            if inst in buffers:
+                net = placed.pin_net.get((inst, "A"))
+                continue
+            return "port:" + pin if inst == "PIN" else inst
+        return None
+
+    following = {}
+    for inst in flops:
+        following.setdefault(source(placed.pin_net.get((inst, "SCD"))), []).append(inst)
+    first_stage = settings["synchronizer_first_stage"]
+    chains = []
+    mixed = []
+    stuck = []
+    ends = []
+    for index in range(9):
+        members = []
+        at = "port:scan_in[%d]" % index
+        while following.get(at):
+            if len(following[at]) != 1:
+                stuck.append("%s feeds %d scan inputs" % (at, len(following[at])))
+                break
+            at = following[at][0]
+            members.append(at)
+            if len(members) > len(flops):
+                break
+        out_net = placed.pins.get("scan_out[%d]" % index, {}).get("net")
+        if not members or source(out_net) != members[-1]:
+            stuck.append("chain %d ends away from scan_out[%d]" % (index, index))
+        clocks = {clock_of(placed, lef, placed.pin_net.get((inst, "CLK"))) for inst in members}
+        if len(clocks) != 1:
+            mixed.append("chain %d: %s" % (index, sorted(str(clock) for clock in clocks)))
+        if members and fnmatch.fnmatch(members[-1], first_stage):
+            ends.append("chain %d ends on %s" % (index, members[-1]))
+        chains.append((members, clocks))
+    lengths = [len(members) for members, _ in chains]
+    report.check("chain count", len(chains) == 9 and not stuck, "lengths %s %s" % (lengths, "; ".join(stuck[:3])))
+    covered = set(inst for members, _ in chains for inst in members)
+    report.check("chain coverage", covered == flops, "%d of %d scan flops in the chains" % (len(covered), len(flops)))
+    clk_lengths = lengths[:8]
+    balance = float(settings["scan_balance"])
+    report.check("chain balance", min(clk_lengths) > 0 and max(clk_lengths) <= min(clk_lengths) * (1 + balance),
+                 "clk chains %d to %d" % (min(clk_lengths), max(clk_lengths)))
+    report.check("chain clocks", not mixed and all(chains[index][1] == {"clk"} for index in range(8)) and chains[8][1] == {"ring_clk"},
+                 "chains 0-7 on clk, chain 8 on ring_clk %s" % "; ".join(mixed[:3]))
+    report.check("chain ends", not ends, "no chain ends on a synchronizer's first stage %s" % "; ".join(ends))
+
+
+def check_layers(report, placed, settings):
+    layers = settings["signal_layers"]
+    report.check("signal layers setting", layers.split("-")[-1] == "Metal5", "signal routing %s" % layers)
+    report.check("supply layer setting", settings["strap_layer"] == "TopMetal1", "straps on %s" % settings["strap_layer"])
+    report.check("supply layers", "TopMetal2" not in placed.special_layers and "TopMetal1" in placed.special_layers,
+                 "grid on %s" % ", ".join(sorted(placed.special_layers)))
+    report.check("signal wires", not (placed.net_layers & {"TopMetal1", "TopMetal2"}),
+                 "wires on %s" % (", ".join(sorted(placed.net_layers)) or "none yet"))
+    pin_layers = {pin["layer"] for pin in placed.pins.values() if pin["use"] not in ("POWER", "GROUND")}
+    report.check("pin layers", pin_layers <= {"Metal2", "Metal3"}, "pins on %s" % ", ".join(sorted(str(layer) for layer in pin_layers)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, scan flops in")
+    parser.add_argument("--placed", required=True, help="DEF after placement with the chains stitched")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pins", default="flow/trace_decoder.pins")
+    arguments = parser.parse_args()
+
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    settings = read_settings(arguments.settings)
+    lef = Lef([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+               os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef")])
+    floorplan = Def(arguments.floorplan)
+    placed = Def(arguments.placed)
+    groups = read_pin_groups(arguments.pins)
+
+    report = Report()
+    core = check_utilization(report, lef, floorplan, settings)
+    field_bottom = check_macros(report, lef, placed, settings, core)
+    check_pins(report, placed, groups, field_bottom)
+    check_chains(report, lef, placed, settings)
+    check_layers(report, placed, settings)
+    print("%d passed, %d failed" % (report.passed, report.failed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -33,7 +33,7 @@ module beat_aligner
   logic [BEATS-1:0] first;
   logic [BEATS-1:0] clear_through;      // valid and no boundary up to this beat
   logic [BEATS-1:0] partial;            // one-hot length of the message left open, 0 to 3
-  logic [BEATS-1:0] head_field_end;
+  logic [BEATS-1:1] head_field_end;     // field ends up to the first boundary
   logic [BEATS-1:0] head_message_end;
 
   always_comb begin
@@ -50,8 +50,11 @@ module beat_aligner
     for (int b = 0; b < BEATS; b++) begin
       first[b] = boundary[b] & ~boundary_before[b];
       clear_through[b] = beat_valid & ~boundary[b] & ~boundary_before[b];
-      head_field_end[b] = beat_mark[2*b] & ~boundary_before[b];
       head_message_end[b] = message_end[b] & ~boundary_before[b];
+    end
+
+    for (int b = 1; b < BEATS; b++) begin
+      head_field_end[b] = beat_mark[2*b] & ~boundary_before[b];
     end
 
     partial[0] = boundary[3];
@@ -66,7 +69,7 @@ module beat_aligner
   logic                tail_valid;
   logic                tail_start2;
   logic                tail_long;
-  logic [5:0]          tail_mark;
+  logic [3:0]          tail_mark;      // the last beat's mark is always an end of message
   logic                tail_error_before;
   logic                tail_error_after;
   logic [1:0]          tail_error_count;
@@ -82,7 +85,6 @@ module beat_aligner
 
     tail_mark[1:0] = tail_start2 ? beat_mark[5:4] : beat_mark[3:2];
     tail_mark[3:2] = tail_start2 ? beat_mark[7:6] : beat_mark[5:4];
-    tail_mark[5:4] = tail_long ? beat_mark[7:6] : 2'b00;
 
     tail_error_before = (tail_end[2] & tail_error[1]) | (tail_end[3] & (tail_error[1] | tail_error[2]));
     tail_error_after = tail_valid ? (tail_end[2] & tail_error[3]) : |tail_error;
@@ -98,12 +100,12 @@ module beat_aligner
   logic             s1_first_end;
   logic [BEATS-1:0] s1_clear_through;
   logic [BEATS-1:0] s1_partial;
-  logic [BEATS-1:0] s1_head_field_end;
+  logic [BEATS-1:1] s1_head_field_end;
   logic [BEATS-1:0] s1_head_message_end;
   logic             s1_tail_valid;
   logic             s1_tail_start2;
   logic             s1_tail_long;
-  logic [5:0]       s1_tail_mark;
+  logic [3:0]       s1_tail_mark;
   logic             s1_tail_error_before;
   logic             s1_tail_error_after;
   logic [1:0]       s1_tail_error_count;
@@ -151,20 +153,32 @@ module beat_aligner
   end
 
   // S2: STATE
+  // Beats 3 and up of a held message stay in the slot 0 register, which takes the merged
+  // beats every cycle, so only the first three have a register of their own.
   logic [MAX_BEATS-1:0]  count;          // one-hot beats held, 0 to 11
-  logic [15:0]           held_data [HELD_BEATS];
+  logic [15:0]           held_data [TAIL_BEATS];
   logic [HELD_BEATS-1:0] held_field_end;
+  logic [15:0]           slot0_beat [MAX_BEATS];
+  logic [MAX_BEATS-1:0]  slot0_field_end;
+  logic [MAX_BEATS-1:0]  slot0_message_end;
+  logic [15:0]           slot1_beat [TAIL_BEATS];
+  logic [3:0]            slot1_mark_head;
+  logic                  slot1_long;
   logic                  hunting;
   logic                  hunt_dirty;     // the hunt has discarded a beat that was not idle
   logic                  pending;        // a discard waits for the next message
 
   // Beats of this cycle
-  logic [15:0] beat [BEATS];
+  logic [15:0]      beat [BEATS];
+  logic [BEATS-1:0] beat_field_end;
+  logic [5:0]       tail_mark_s2;
 
   always_comb begin
     for (int b = 0; b < BEATS; b++) begin
       beat[b] = s1_data[16*b +: 16];
     end
+    beat_field_end = {s1_head_field_end, s1_field_end[0]};
+    tail_mark_s2 = {{2{s1_tail_long}}, s1_tail_mark};
   end
 
   // Mode at the first beat
@@ -218,14 +232,19 @@ module beat_aligner
       merged_field_end[j] = 1'b0;
       merged_message_end[j] = 1'b0;
     end
-    for (int j = 0; j < HELD_BEATS; j++) begin
+    for (int j = 0; j < TAIL_BEATS; j++) begin
       merged_data[j] = held[j] ? held_data[j] : '0;
+    end
+    for (int j = TAIL_BEATS; j < HELD_BEATS; j++) begin
+      merged_data[j] = held[j] ? slot0_beat[j] : '0;
+    end
+    for (int j = 0; j < HELD_BEATS; j++) begin
       merged_field_end[j] = held[j] & held_field_end[j];
     end
     for (int j = 0; j < MAX_BEATS; j++) begin
       for (int k = 0; k <= j && k < BEATS; k++) begin
         merged_data[j] = merged_data[j] | (count[j-k] ? beat[k] : '0);
-        merged_field_end[j] = merged_field_end[j] | (count[j-k] & s1_head_field_end[k]);
+        merged_field_end[j] = merged_field_end[j] | (count[j-k] & beat_field_end[k]);
         merged_message_end[j] = merged_message_end[j] | (count[j-k] & s1_head_message_end[k]);
       end
     end
@@ -289,7 +308,7 @@ module beat_aligner
       hunting <= 1'b1;
       hunt_dirty <= 1'b0;
       pending <= 1'b0;
-      for (int j = 0; j < HELD_BEATS; j++) begin
+      for (int j = 0; j < TAIL_BEATS; j++) begin
         held_data[j] <= '0;
       end
       held_field_end <= '0;
@@ -308,19 +327,12 @@ module beat_aligner
         held_field_end[j] <= any_boundary ? open_field_end[j] : merged_field_end[j];
       end
       for (int j = TAIL_BEATS; j < HELD_BEATS; j++) begin
-        held_data[j] <= merged_data[j];
         held_field_end[j] <= merged_field_end[j];
       end
     end
   end
 
   // S2 REGISTERS: SLOTS
-  logic [15:0]          slot0_beat [MAX_BEATS];
-  logic [MAX_BEATS-1:0] slot0_field_end;
-  logic [MAX_BEATS-1:0] slot0_message_end;
-  logic [15:0]          slot1_beat [TAIL_BEATS];
-  logic [5:0]           slot1_mark_short;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot0_valid <= 1'b0;
@@ -335,16 +347,16 @@ module beat_aligner
       for (int j = 0; j < TAIL_BEATS; j++) begin
         slot1_beat[j] <= '0;
       end
-      slot1_mark_short <= '0;
-      slot1_beats <= '0;
+      slot1_mark_head <= '0;
+      slot1_long <= 1'b0;
       slot1_discard <= 1'b0;
       error_events <= '0;
     end else begin
       slot0_valid <= head_valid | s1_tail_valid;
       for (int j = 0; j < TAIL_BEATS; j++) begin
         slot0_beat[j] <= head_valid ? merged_data[j] : tail_beat[j];
-        slot0_field_end[j] <= head_valid ? merged_field_end[j] : s1_tail_mark[2*j];
-        slot0_message_end[j] <= head_valid ? merged_message_end[j] : s1_tail_mark[2*j+1];
+        slot0_field_end[j] <= head_valid ? merged_field_end[j] : tail_mark_s2[2*j];
+        slot0_message_end[j] <= head_valid ? merged_message_end[j] : tail_mark_s2[2*j+1];
       end
       for (int j = TAIL_BEATS; j < MAX_BEATS; j++) begin
         slot0_beat[j] <= merged_data[j];
@@ -358,8 +370,8 @@ module beat_aligner
       for (int j = 0; j < TAIL_BEATS; j++) begin
         slot1_beat[j] <= tail_beat[j];
       end
-      slot1_mark_short <= s1_tail_mark;
-      slot1_beats <= s1_tail_long ? 4'd3 : 4'd2;
+      slot1_mark_head <= s1_tail_mark;
+      slot1_long <= s1_tail_long;
       slot1_discard <= tail_discard;
 
       error_events <= {2'b00, head_error} + {1'b0, s1_tail_error_count};
@@ -377,7 +389,8 @@ module beat_aligner
     for (int j = 0; j < TAIL_BEATS; j++) begin
       slot1_data[16*j +: 16] = slot1_beat[j];
     end
-    slot1_mark = {18'd0, slot1_mark_short};
+    slot1_mark = {18'd0, {2{slot1_long}}, slot1_mark_head};
+    slot1_beats = {3'b001, slot1_long};
   end
 
 endmodule

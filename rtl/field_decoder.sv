@@ -1,7 +1,9 @@
 // Field decoder: splits one message into its TCODE, SRC and variable fields.
 module field_decoder
   import trace_pkg::*;
-(
+#(
+  parameter int SLOT_BEATS = MAX_BEATS  // longest message the slot carries (3 for lane 1)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         slot_valid,
@@ -16,13 +18,17 @@ module field_decoder
 
   localparam int FIELDS = 4;          // most variable fields of a decoded type
 
+  // Registers are kept only for what fits the slot.
+  localparam int OVER_BITS = (SLOT_BEATS - 2 < FIELDS) ? SLOT_BEATS - 2 : FIELDS;
+  localparam int COUNT_BITS = (SLOT_BEATS > 7) ? 4 : ((SLOT_BEATS > 3) ? 3 : 2);
+
   // S3: FIELD BOUNDARIES
-  logic [15:0]          beat [MAX_BEATS];
-  logic [MAX_BEATS-1:0] field_end;
-  logic [MAX_BEATS-1:0] in_message;
+  logic [15:0]           beat [SLOT_BEATS];
+  logic [SLOT_BEATS-1:0] field_end;
+  logic [SLOT_BEATS-1:0] in_message;
 
   always_comb begin
-    for (int j = 0; j < MAX_BEATS; j++) begin
+    for (int j = 0; j < SLOT_BEATS; j++) begin
       beat[j] = slot_data[16*j +: 16];
       field_end[j] = slot_mark[2*j];
       in_message[j] = slot_beats > 4'(j);
@@ -30,9 +36,9 @@ module field_decoder
   end
 
   // Field k starts on the beat after the (k-1)th field end, counted from beat 1.
-  logic [MAX_BEATS-1:0] field_start [1:FIELDS];
-  logic [FIELDS:0]      ends_seen;    // thermometer: at least m+1 field ends so far
-  logic [FIELDS:1]      fields_over;  // more than k fields
+  logic [SLOT_BEATS-1:0] field_start [1:FIELDS];
+  logic [FIELDS:0]       ends_seen;   // thermometer: at least m+1 field ends so far
+  logic [OVER_BITS:1]    fields_over; // more than k fields
 
   always_comb begin
     ends_seen = '0;
@@ -40,13 +46,15 @@ module field_decoder
       field_start[k] = '0;
     end
     field_start[1][1] = 1'b1;
-    for (int j = 2; j < MAX_BEATS; j++) begin
+    for (int j = 2; j < SLOT_BEATS; j++) begin
       ends_seen = ends_seen | ({ends_seen[FIELDS-1:0], 1'b1} & {(FIELDS+1){field_end[j-1]}});
       for (int k = 2; k <= FIELDS; k++) begin
         field_start[k][j] = field_end[j-1] & in_message[j] & ends_seen[k-2] & ~ends_seen[k-1];
       end
     end
-    fields_over = ends_seen[FIELDS:1] | (ends_seen[FIELDS-1:0] & {FIELDS{field_end[MAX_BEATS-1]}});
+    for (int k = 1; k <= OVER_BITS; k++) begin
+      fields_over[k] = ends_seen[k] | (ends_seen[k-1] & field_end[SLOT_BEATS-1]);
+    end
   end
 
   // The first two beats of each field
@@ -56,16 +64,16 @@ module field_decoder
   always_comb begin
     for (int k = 1; k <= FIELDS; k++) begin
       field[k] = '0;
-      for (int j = k; j < MAX_BEATS; j++) begin
+      for (int j = k; j < SLOT_BEATS; j++) begin
         field[k][15:0] = field[k][15:0] | (field_start[k][j] ? beat[j] : '0);
       end
-      for (int j = k; j < MAX_BEATS - 1; j++) begin
+      for (int j = k; j < SLOT_BEATS - 1; j++) begin
         field[k][31:16] = field[k][31:16] | (field_start[k][j] & ~field_end[j] ? beat[j+1] : '0);
       end
     end
 
     cut = 1'b0;
-    for (int j = 1; j < MAX_BEATS - 2; j++) begin
+    for (int j = 1; j < SLOT_BEATS - 2; j++) begin
       cut = cut | (in_message[j] & ~field_end[j] & ~field_end[j+1]);
     end
   end
@@ -82,12 +90,10 @@ module field_decoder
   logic        s3_valid;
   logic        s3_discard;
   logic [15:0] s3_header;
-  logic [3:0]  s3_beats;
-  logic [31:0] s3_field [1:FIELDS];
-  logic [FIELDS:1] s3_fields_over;    // more than k fields
+  logic [COUNT_BITS-1:0] s3_count;
+  logic [OVER_BITS:1]    s3_over;
   logic        s3_cut;
   logic [15:0] s3_raw_beat2;
-  logic [8:0]  s3_raw_beat3;
   logic        s3_same_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,29 +101,58 @@ module field_decoder
       s3_valid <= 1'b0;
       s3_discard <= 1'b0;
       s3_header <= '0;
-      s3_beats <= '0;
-      for (int k = 1; k <= FIELDS; k++) begin
-        s3_field[k] <= '0;
-      end
-      s3_fields_over <= '0;
+      s3_count <= '0;
+      s3_over <= '0;
       s3_cut <= 1'b0;
       s3_raw_beat2 <= '0;
-      s3_raw_beat3 <= '0;
       s3_same_core <= 1'b0;
     end else begin
       s3_valid <= slot_valid;
       s3_discard <= slot_valid & slot_discard;
       s3_header <= beat[0];
-      s3_beats <= slot_beats;
-      for (int k = 1; k <= FIELDS; k++) begin
-        s3_field[k] <= field[k];
-      end
-      s3_fields_over <= fields_over;
+      s3_count <= slot_beats[COUNT_BITS-1:0];
+      s3_over <= fields_over;
       s3_cut <= cut;
       s3_raw_beat2 <= in_message[2] ? beat[2] : '0;
-      s3_raw_beat3 <= in_message[3] ? beat[3][8:0] : '0;
       s3_same_core <= slot_valid & same_core;
     end
+  end
+
+  logic [3:0]      s3_beats;
+  logic [FIELDS:1] s3_fields_over;
+  logic [31:0]     s3_field [1:FIELDS];
+  logic [8:0]      s3_raw_beat3;
+
+  assign s3_beats = 4'(s3_count);
+  assign s3_fields_over = FIELDS'(s3_over);
+
+  for (genvar k = 1; k <= FIELDS; k++) begin : g_field
+    localparam int WIDTH = (k + 1 < SLOT_BEATS) ? 32 : ((k < SLOT_BEATS) ? 16 : 0);
+    if (WIDTH > 0) begin : g_held
+      logic [WIDTH-1:0] held;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held <= '0;
+        end else begin
+          held <= field[k][WIDTH-1:0];
+        end
+      end
+      assign s3_field[k] = 32'(held);
+    end else begin : g_empty
+      assign s3_field[k] = '0;
+    end
+  end
+
+  if (SLOT_BEATS > 3) begin : g_raw_beat3
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_raw_beat3 <= '0;
+      end else begin
+        s3_raw_beat3 <= in_message[3] ? beat[3][8:0] : '0;
+      end
+    end
+  end else begin : g_no_raw_beat3
+    assign s3_raw_beat3 = '0;
   end
 
   // S4: MESSAGE TYPE
@@ -253,7 +288,6 @@ module field_decoder
       decoded.sync <= sync;
       decoded.overflow <= overflow;
       decoded.program_address <= ~data_write;
-      decoded.replace_address <= sync;
       decoded.address <= data_write ? s3_field[1] : (address_second ? s3_field[2] : '0);
       decoded.replace_timestamp <= sync & has_timestamp;
       decoded.timestamp <= timestamp;

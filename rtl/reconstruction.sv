@@ -72,8 +72,8 @@ module reconstruction
 
   assign program_field0 = lane0.program_address ? lane0.address : '0;
   assign data_field0 = lane0.program_address ? '0 : lane0.address;
-  assign program_keep0 = ~(lane0.replace_address & lane0.program_address);
-  assign data_keep0 = ~(lane0.replace_address & ~lane0.program_address);
+  assign program_keep0 = ~(lane0.sync & lane0.program_address);
+  assign data_keep0 = ~(lane0.sync & ~lane0.program_address);
 
   assign program_after0 = (program_keep0 ? program_read0 : '0) ^ program_field0;
   assign data_after0 = (data_keep0 ? data_read0 : '0) ^ data_field0;
@@ -101,8 +101,8 @@ module reconstruction
 
   assign program_field1 = lane1.program_address ? lane1.address : '0;
   assign data_field1 = lane1.program_address ? '0 : lane1.address;
-  assign program_keep1 = ~(lane1.replace_address & lane1.program_address);
-  assign data_keep1 = ~(lane1.replace_address & ~lane1.program_address);
+  assign program_keep1 = ~(lane1.sync & lane1.program_address);
+  assign data_keep1 = ~(lane1.sync & ~lane1.program_address);
 
   assign program_base1 = ((program_keep0 | ~lane1.same_core) ? program_read1 : '0)
                        ^ (lane1.same_core ? program_field0 : '0);

@@ -29,29 +29,29 @@ module record_builder
   assign lane[1] = lane1;
 
   // RECORDS
-  logic [63:0] record [2];
-  logic [1:0]  enabled;
-  logic [1:0]  hit;
+  logic [11:0]  header [2];
+  logic [63:13] body [2];
+  logic [1:0]   enabled;
+  logic [1:0]   hit;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      record[i][5:0] = lane[i].tcode;
-      record[i][9:6] = lane[i].src;
-      record[i][10] = lane[i].sync;
-      record[i][11] = lane[i].overflow | (lane[i].data_write & |lane[i].address[31:16]);
-      record[i][12] = 1'b0;
-      record[i][63:13] = lane[i].payload;
+      header[i][5:0] = lane[i].tcode;
+      header[i][9:6] = lane[i].src;
+      header[i][10] = lane[i].sync;
+      header[i][11] = lane[i].overflow | (lane[i].data_write & |lane[i].address[31:16]);
+      body[i] = lane[i].payload;
       if (lane[i].program_trace | lane[i].history) begin
-        record[i][13 + PAY_MAIN +: 32] = lane[i].address;
+        body[i][13 + PAY_MAIN +: 32] = lane[i].address;
       end
       if (lane[i].program_trace) begin
-        record[i][13 + PAY_TIME_SHORT +: 9] = lane[i].timestamp[8:0];
+        body[i][13 + PAY_TIME_SHORT +: 9] = lane[i].timestamp[8:0];
       end
       if (lane[i].data_write) begin
-        record[i][13 + PAY_DATA_ADDRESS +: 16] = lane[i].address[15:0];
+        body[i][13 + PAY_DATA_ADDRESS +: 16] = lane[i].address[15:0];
       end
       if (lane[i].ownership | lane[i].watchpoint) begin
-        record[i][13 + PAY_TIME_LONG +: 19] = lane[i].timestamp;
+        body[i][13 + PAY_TIME_LONG +: 19] = lane[i].timestamp;
       end
 
       enabled[i] = (lane[i].ownership & filter[CLASS_OWNERSHIP])
@@ -66,21 +66,34 @@ module record_builder
   end
 
   // S6 REGISTERS
+  // DRN is 0 for live records, and the core index is taken from the SRC bits.
+  logic [63:13] record_payload [2];
+  logic [11:0]  record_header [2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= '0;
-      record_data <= '0;
       record_store <= '0;
-      record_core <= '0;
+      for (int i = 0; i < 2; i++) begin
+        record_payload[i] <= '0;
+        record_header[i] <= '0;
+      end
       watch_trigger <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
         record_valid[i] <= lane[i].valid & enabled[i];
-        record_data[64*i +: 64] <= record[i];
         record_store[i] <= lane[i].valid & enabled[i] & (lane[i].src < 4'(CORES));
-        record_core[CORE_BITS*i +: CORE_BITS] <= lane[i].src[CORE_BITS-1:0];
+        record_payload[i] <= body[i];
+        record_header[i] <= header[i];
       end
       watch_trigger <= trigger_armed & |hit;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      record_data[64*i +: 64] = {record_payload[i], 1'b0, record_header[i]};
+      record_core[CORE_BITS*i +: CORE_BITS] = record_header[i][6 +: CORE_BITS];
     end
   end
 

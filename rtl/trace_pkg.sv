@@ -76,7 +76,6 @@ package trace_pkg;
     logic                    sync;
     logic                    overflow;
     logic                    program_address;    // address goes to the program base, else the data base
-    logic                    replace_address;
     logic [31:0]             address;            // zero-extended U-ADDR or F-ADDR
     logic                    replace_timestamp;
     logic [31:0]             timestamp;          // TSTAMP, zero when missing

@@ -41,13 +41,21 @@ module record_ring
   assign both_store = low_store && high_store;
 
   // WRITE POINTER AND RECORD COUNT
+  // The oldest index and the empty and single flags are kept in registers
+  // rather than derived from the pointer and count, so the drain's grant and
+  // address select wait for no adder.
   logic [8:0]  write_pointer;   // index of the next record, mod 512
   logic [9:0]  record_count;    // records held, at most 512
-  logic [10:0] count_sum;
+  logic [8:0]  oldest;          // index of the oldest record held
+  logic [1:0]  store_count;
+  logic [8:0]  pointer_next;
+  logic        full_next;
   logic        pair;
 
-  assign count_sum = {1'b0, record_count} + {9'd0, both_store, any_store && !both_store};
-  assign pair = record_count[9:1] != '0;
+  assign store_count = {both_store, any_store && !both_store};
+  assign pointer_next = write_pointer + {7'd0, store_count};
+  assign full_next = record_count[9] || (record_count[8:1] == '1 && (record_count[0] ? any_store : both_store));
+  assign pair = drain_nonempty && !drain_single;
 
   // The gate also opens during reset, like those of the configuration.
   assign pointer_clock_enable = !rst_n || clear || drain_issue || any_store;
@@ -56,39 +64,38 @@ module record_ring
     if (!rst_n) begin
       write_pointer <= '0;
       record_count <= '0;
+      oldest <= '0;
+      drain_nonempty <= 1'b0;
+      drain_single <= 1'b0;
     end else if (clear) begin
       write_pointer <= '0;
       record_count <= '0;
+      oldest <= '0;
+      drain_nonempty <= 1'b0;
+      drain_single <= 1'b0;
     end else if (drain_issue) begin
-      record_count <= record_count - (pair ? 10'd2 : 10'd1);
+      record_count <= pair ? record_count - 10'd2 : '0;
+      oldest <= oldest + (pair ? 9'd2 : 9'd1);
+      drain_nonempty <= pair && record_count != 10'd2;
+      drain_single <= record_count == 10'd3;
     end else begin
-      write_pointer <= write_pointer + {7'd0, both_store, any_store && !both_store};
-      record_count <= count_sum > {1'b0, FULL} ? FULL : count_sum[9:0];
+      write_pointer <= pointer_next;
+      record_count <= full_next ? FULL : record_count + {8'd0, store_count};
+      drain_nonempty <= drain_nonempty || any_store;
+      drain_single <= drain_single ? !any_store : (!drain_nonempty && any_store && !both_store);
+      if (full_next) begin
+        oldest <= pointer_next;
+      end
     end
   end
 
-  // DRAIN VIEW
-  logic [8:0] oldest;
-
-  assign oldest = write_pointer - record_count[8:0];
-  assign drain_nonempty = record_count != '0;
-  assign drain_single = record_count == 10'd1;
   assign drain_odd = oldest[0];
 
-  // BANK REQUEST
-  // Record k sits in bank k mod 2 at address k / 2, so both requests start
-  // from one record index: bank 1 takes index / 2 and bank 0 (index + 1) / 2.
-  logic [8:0] first_index;
-  logic [7:0] second_address;
-  logic       first_taken;
-  logic       second_taken;
-
-  assign first_index = drain_issue ? oldest : write_pointer;
-  assign second_address = first_index[8:1] + 8'(first_index[0]);
-  assign first_taken = drain_issue || any_store;
-  assign second_taken = drain_issue ? pair : both_store;
-
   // BANK PIN REGISTERS
+  // Record k sits in bank k mod 2 at address k / 2, so a request that starts
+  // at index i reads or writes bank 1 at i / 2 and bank 0 at (i + 1) / 2.
+  logic [7:0]  write_address;
+  logic [7:0]  read_address;
   logic        bank0_enable;
   logic        bank1_enable;
   logic        bank_write;
@@ -96,6 +103,9 @@ module record_ring
   logic [7:0]  bank1_address;
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
+
+  assign write_address = write_pointer[8:1] + 8'(write_pointer[0]);
+  assign read_address = oldest[8:1] + 8'(oldest[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,13 +117,13 @@ module record_ring
       bank0_data <= '0;
       bank1_data <= '0;
     end else begin
-      bank0_enable <= first_index[0] ? second_taken : first_taken;
-      bank1_enable <= first_index[0] ? first_taken : second_taken;
+      bank0_enable <= drain_issue ? (pair || !oldest[0]) : (write_pointer[0] ? both_store : any_store);
+      bank1_enable <= drain_issue ? (pair || oldest[0]) : (write_pointer[0] ? any_store : both_store);
       bank_write <= !drain_issue;
-      bank0_address <= second_address;
-      bank1_address <= first_index[8:1];
-      bank0_data <= (first_index[0] || !low_store) ? bus_data[127:64] : bus_data[63:0];
-      bank1_data <= (first_index[0] && low_store) ? bus_data[63:0] : bus_data[127:64];
+      bank0_address <= drain_issue ? read_address : write_address;
+      bank1_address <= drain_issue ? oldest[8:1] : write_pointer[8:1];
+      bank0_data <= (write_pointer[0] || !low_store) ? bus_data[127:64] : bus_data[63:0];
+      bank1_data <= (write_pointer[0] && low_store) ? bus_data[63:0] : bus_data[127:64];
     end
   end
 

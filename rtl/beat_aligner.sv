@@ -31,7 +31,6 @@ module beat_aligner
   logic [BEATS-1:0] message_end;
   logic [BEATS-1:0] boundary_before;    // a boundary in an earlier beat of the cycle
   logic [BEATS-1:0] first;
-  logic [BEATS-1:0] clear_through;      // valid and no boundary up to this beat
   logic [BEATS-1:0] partial;            // one-hot length of the message left open, 0 to 3
   logic [BEATS-1:1] head_field_end;     // field ends up to the first boundary
   logic [BEATS-1:0] head_message_end;
@@ -49,7 +48,6 @@ module beat_aligner
 
     for (int b = 0; b < BEATS; b++) begin
       first[b] = boundary[b] & ~boundary_before[b];
-      clear_through[b] = beat_valid & ~boundary[b] & ~boundary_before[b];
       head_message_end[b] = message_end[b] & ~boundary_before[b];
     end
 
@@ -97,8 +95,6 @@ module beat_aligner
   logic             s1_valid;
   logic             s1_prev_ended;
   logic [BEATS-1:0] s1_first;
-  logic             s1_first_end;
-  logic [BEATS-1:0] s1_clear_through;
   logic [BEATS-1:0] s1_partial;
   logic [BEATS-1:1] s1_head_field_end;
   logic [BEATS-1:0] s1_head_message_end;
@@ -117,8 +113,6 @@ module beat_aligner
       s1_valid <= 1'b0;
       s1_prev_ended <= 1'b0;
       s1_first <= '0;
-      s1_first_end <= 1'b0;
-      s1_clear_through <= '0;
       s1_partial <= '0;
       s1_head_field_end <= '0;
       s1_head_message_end <= '0;
@@ -137,8 +131,6 @@ module beat_aligner
       s1_valid <= beat_valid;
       s1_prev_ended <= prev_ended;
       s1_first <= first;
-      s1_first_end <= |(first & message_end);
-      s1_clear_through <= clear_through;
       s1_partial <= partial;
       s1_head_field_end <= head_field_end;
       s1_head_message_end <= head_message_end;
@@ -182,20 +174,30 @@ module beat_aligner
   end
 
   // Mode at the first beat
-  logic hunt_now;
-  logic between;
-  logic in_message;
-  logic any_boundary;
-  logic overlong;
+  logic             hunt_now;
+  logic             between;
+  logic             in_message;
+  logic             any_boundary;
+  logic             first_end;
+  logic [BEATS-1:0] clear_through;       // valid and no boundary up to this beat
+  logic             overlong;
 
   assign hunt_now = hunting & ~s1_prev_ended;
   assign between = ~hunt_now & count[0];
   assign in_message = ~count[0];
   assign any_boundary = |s1_first;
-  assign overlong = in_message & ((count[11] & s1_clear_through[0])
-                                | (count[10] & s1_clear_through[1])
-                                | (count[9] & s1_clear_through[2])
-                                | (count[8] & s1_clear_through[3]));
+  assign first_end = |s1_head_message_end;
+
+  always_comb begin
+    for (int b = 0; b < BEATS; b++) begin
+      clear_through[b] = s1_valid & ~|(s1_first << (BEATS - 1 - b));
+    end
+  end
+
+  assign overlong = in_message & ((count[11] & clear_through[0])
+                                | (count[10] & clear_through[1])
+                                | (count[9] & clear_through[2])
+                                | (count[8] & clear_through[3]));
 
   // Message through the first boundary
   logic fresh_boundary;    // the first beat is a boundary and no message is open
@@ -203,16 +205,16 @@ module beat_aligner
   logic head_error;
 
   assign fresh_boundary = between & s1_first[0];
-  assign head_valid = ~hunt_now & ~overlong & s1_first_end & ~fresh_boundary;
+  assign head_valid = ~hunt_now & ~overlong & first_end & ~fresh_boundary;
   always_comb begin
     if (!any_boundary) begin
       head_error = 1'b0;
     end else if (hunt_now) begin
-      head_error = hunt_dirty | ~s1_first[0] | s1_first_end;
+      head_error = hunt_dirty | ~s1_first[0] | first_end;
     end else if (overlong) begin
       head_error = 1'b1;
     end else begin
-      head_error = fresh_boundary ? s1_first_end : ~s1_first_end;
+      head_error = fresh_boundary ? first_end : ~first_end;
     end
   end
 

@@ -18,7 +18,6 @@ module field_decoder
 
   localparam int FIELDS = 4;          // most variable fields of a decoded type
 
-  // Registers are kept only for what fits the slot.
   localparam int OVER_BITS = (SLOT_BEATS - 2 < FIELDS) ? SLOT_BEATS - 2 : FIELDS;
   localparam int COUNT_BITS = (SLOT_BEATS > 7) ? 4 : ((SLOT_BEATS > 3) ? 3 : 2);
 
@@ -87,14 +86,14 @@ module field_decoder
                    & (peer_header[9:6] == beat[0][9:6]);
 
   // S3 REGISTERS
-  logic        s3_valid;
-  logic        s3_discard;
-  logic [15:0] s3_header;
+  logic                  s3_valid;
+  logic                  s3_discard;
+  logic [15:0]           s3_header;
   logic [COUNT_BITS-1:0] s3_count;
   logic [OVER_BITS:1]    s3_over;
-  logic        s3_cut;
-  logic [15:0] s3_raw_beat2;
-  logic        s3_same_core;
+  logic                  s3_cut;
+  logic [15:0]           s3_raw_beat2;
+  logic                  s3_same_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,6 +117,7 @@ module field_decoder
     end
   end
 
+  // Fields that fit the slot
   logic [3:0]      s3_beats;
   logic [FIELDS:1] s3_fields_over;
   logic [31:0]     s3_field [1:FIELDS];
@@ -159,9 +159,9 @@ module field_decoder
   logic [5:0] tcode;
   logic [3:0] src;
   logic       tracked;
-  logic       listed2;
-  logic       listed3;
-  logic       listed4;
+  logic       two_fields;     // fields listed for the type, TSTAMP last
+  logic       three_fields;
+  logic       four_fields;
   logic       branch_low;     // B-TYPE in header bits [11:10]
   logic       branch_high;    // B-TYPE in header bits [15:14]
   logic       ownership;
@@ -175,14 +175,15 @@ module field_decoder
   assign tcode = s3_header[5:0];
   assign src = s3_header[9:6];
   assign tracked = decoded_tcode(tcode) & (src < 4'(CORES));
-  assign listed2 = tcode inside {TC_OWNERSHIP, TC_DIRECT, TC_WATCHPOINT};
-  assign listed3 = tcode inside {TC_INDIRECT, TC_DATA_WRITE, TC_DIRECT_SYNC, TC_INDIRECT_SYNC, TC_DATA_WRITE_SYNC};
-  assign listed4 = tcode inside {TC_INDIRECT_HIST, TC_INDIRECT_HIST_SYNC};
+  assign two_fields = tcode inside {TC_OWNERSHIP, TC_DIRECT, TC_WATCHPOINT};
+  assign three_fields = tcode inside {TC_INDIRECT, TC_DATA_WRITE, TC_DIRECT_SYNC, TC_INDIRECT_SYNC,
+                                     TC_DATA_WRITE_SYNC};
+  assign four_fields = tcode inside {TC_INDIRECT_HIST, TC_INDIRECT_HIST_SYNC};
   assign branch_low = tcode inside {TC_INDIRECT, TC_INDIRECT_HIST};
   assign branch_high = tcode inside {TC_INDIRECT_SYNC, TC_INDIRECT_HIST_SYNC};
   assign ownership = tracked & (tcode == TC_OWNERSHIP);
   assign program_trace = tracked & (tcode inside {TC_DIRECT, TC_INDIRECT, TC_DIRECT_SYNC, TC_INDIRECT_SYNC});
-  assign history = tracked & listed4;
+  assign history = tracked & four_fields;
   assign data_write = tracked & (tcode inside {TC_DATA_WRITE, TC_DATA_WRITE_SYNC});
   assign watchpoint = tracked & (tcode == TC_WATCHPOINT);
   assign address_second = tracked & (tcode inside {TC_INDIRECT, TC_DIRECT_SYNC, TC_INDIRECT_SYNC, TC_INDIRECT_HIST,
@@ -195,11 +196,11 @@ module field_decoder
   logic [31:0] timestamp;
 
   always_comb begin
-    if (listed2) begin
+    if (two_fields) begin
       has_timestamp = s3_fields_over[1];
       extra_field = s3_fields_over[2];
       timestamp = s3_field[2];
-    end else if (listed3) begin
+    end else if (three_fields) begin
       has_timestamp = s3_fields_over[2];
       extra_field = s3_fields_over[3];
       timestamp = s3_field[3];
@@ -211,6 +212,7 @@ module field_decoder
   end
 
   // History normalization
+  // The stop bit is the most significant 1. Five bits or fewer stay right-aligned.
   logic [31:0] hist;
   logic [31:0] stop_bit;
   logic [4:0]  history_length;

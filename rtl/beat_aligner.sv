@@ -380,6 +380,10 @@ module beat_aligner
     end
   end
 
+  // CHECKS
+  held_count_one_hot: assert property (@(posedge clk) disable iff (!rst_n) count != '0 && (count & (count - 1'b1)) == '0);
+  nothing_held_while_hunting: assert property (@(posedge clk) disable iff (!rst_n) hunting |-> count[0]);
+
   // Slot buses
   always_comb begin
     for (int j = 0; j < MAX_BEATS; j++) begin

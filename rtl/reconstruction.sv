@@ -192,6 +192,9 @@ module reconstruction
     end
   end
 
+  // CHECKS
+  same_core_matches: assert property (@(posedge clk) disable iff (!rst_n) |(lane0.core & lane1.core) |-> lane1.same_core);
+
   // READ-BACK
   always_comb begin
     for (int c = 0; c < CORES; c++) begin

@@ -249,19 +249,19 @@ module field_decoder
     overflow = s3_cut | extra_field | ((program_trace | history) & count_over) | (history & (history_length > 5'd5));
     payload = '0;
     if (program_trace | history) begin
-      payload[PAY_COUNT +: 8] = s3_field[1][7:0];
-      payload[PAY_BRANCH +: 2] = branch_type;
+      payload[PAYLOAD_COUNT +: 8] = s3_field[1][7:0];
+      payload[PAYLOAD_BRANCH +: 2] = branch_type;
     end
     if (history) begin
-      payload[PAY_HISTORY_LENGTH +: 4] = (history_length > 5'd15) ? 4'd15 : history_length[3:0];
-      payload[PAY_HISTORY_BITS +: 5] = history_bits;
+      payload[PAYLOAD_HISTORY_LENGTH +: 4] = (history_length > 5'd15) ? 4'd15 : history_length[3:0];
+      payload[PAYLOAD_HISTORY_BITS +: 5] = history_bits;
     end
     if (ownership | watchpoint) begin
-      payload[PAY_MAIN +: 32] = s3_field[1];
+      payload[PAYLOAD_MAIN +: 32] = s3_field[1];
     end
     if (data_write) begin
-      payload[PAY_MAIN +: 32] = s3_field[2];
-      payload[PAY_SIZE +: 3] = s3_header[12:10];
+      payload[PAYLOAD_MAIN +: 32] = s3_field[2];
+      payload[PAYLOAD_SIZE +: 3] = s3_header[12:10];
     end
     if (!tracked) begin
       overflow = s3_beats > 4'd3;

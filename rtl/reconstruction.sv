@@ -78,7 +78,7 @@ module reconstruction
   assign program_after0 = (program_keep0 ? program_read0 : '0) ^ program_field0;
   assign data_after0 = (data_keep0 ? data_read0 : '0) ^ data_field0;
   assign timestamp_after0 = lane0.replace_timestamp ? lane0.timestamp : timestamp_read0 + lane0.timestamp;
-  assign ownership_after0 = lane0.ownership ? lane0.payload[PAY_MAIN +: 32] : ownership_read0;
+  assign ownership_after0 = lane0.ownership ? lane0.payload[PAYLOAD_MAIN +: 32] : ownership_read0;
   assign synchronized_after0 = lane0.sync | (synchronized_read0 & ~lane0.discard);
 
   // LANE 1
@@ -116,7 +116,7 @@ module reconstruction
   assign data_after1 = (data_keep1 ? data_base1 : '0) ^ data_field1;
   assign timestamp_after1 = lane1.replace_timestamp ? lane1.timestamp
                                                     : timestamp_base1 + timestamp_forward1 + lane1.timestamp;
-  assign ownership_after1 = lane1.ownership ? lane1.payload[PAY_MAIN +: 32]
+  assign ownership_after1 = lane1.ownership ? lane1.payload[PAYLOAD_MAIN +: 32]
                                             : (lane1.same_core ? ownership_after0 : ownership_read1);
   assign synchronized_after1 = lane1.sync | (synchronized_base1 & ~lane1.discard);
 

@@ -42,16 +42,16 @@ module record_builder
       header[i][11] = lane[i].overflow | (lane[i].data_write & |lane[i].address[31:16]);
       body[i] = lane[i].payload;
       if (lane[i].program_trace | lane[i].history) begin
-        body[i][13 + PAY_MAIN +: 32] = lane[i].address;
+        body[i][13 + PAYLOAD_MAIN +: 32] = lane[i].address;
       end
       if (lane[i].program_trace) begin
-        body[i][13 + PAY_TIME_SHORT +: 9] = lane[i].timestamp[8:0];
+        body[i][13 + PAYLOAD_TIME_SHORT +: 9] = lane[i].timestamp[8:0];
       end
       if (lane[i].data_write) begin
-        body[i][13 + PAY_DATA_ADDRESS +: 16] = lane[i].address[15:0];
+        body[i][13 + PAYLOAD_DATA_ADDRESS +: 16] = lane[i].address[15:0];
       end
       if (lane[i].ownership | lane[i].watchpoint) begin
-        body[i][13 + PAY_TIME_LONG +: 19] = lane[i].timestamp;
+        body[i][13 + PAYLOAD_TIME_LONG +: 19] = lane[i].timestamp;
       end
 
       enabled[i] = (lane[i].ownership & filter[CLASS_OWNERSHIP])
@@ -61,7 +61,7 @@ module record_builder
                  | (~lane[i].ownership & ~lane[i].program_trace & ~lane[i].history & ~lane[i].data_write
                     & ~lane[i].watchpoint & filter[CLASS_RAW]);
       hit[i] = lane[i].valid & lane[i].watchpoint & filter[CLASS_WATCHPOINT]
-             & |(lane[i].payload[PAY_MAIN +: 32] & trigger_mask);
+             & |(lane[i].payload[PAYLOAD_MAIN +: 32] & trigger_mask);
     end
   end
 

@@ -41,18 +41,18 @@ package trace_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5452_4401;
 
   // DECODE PATH TYPES
-  localparam int PAYLOAD_BITS = 51;          // record bits [63:13]
+  localparam int PAYLOAD_BITS = 51;           // record bits [63:13]
 
   // Payload slots, as offsets into the payload
-  localparam int PAY_MAIN = 0;               // address, PROCESS, WPHIT or DATA, 32 bits
-  localparam int PAY_COUNT = 32;             // I-CNT, 8 bits
-  localparam int PAY_BRANCH = 40;            // B-TYPE, 2 bits
-  localparam int PAY_TIME_SHORT = 42;        // program trace timestamp, 9 bits
-  localparam int PAY_HISTORY_LENGTH = 42;    // 4 bits
-  localparam int PAY_HISTORY_BITS = 46;      // 5 bits
-  localparam int PAY_DATA_ADDRESS = 32;      // 16 bits
-  localparam int PAY_SIZE = 48;              // DSZ, 3 bits
-  localparam int PAY_TIME_LONG = 32;         // ownership and watchpoint timestamp, 19 bits
+  localparam int PAYLOAD_MAIN = 0;            // address, PROCESS, WPHIT or DATA, 32 bits
+  localparam int PAYLOAD_COUNT = 32;          // I-CNT, 8 bits
+  localparam int PAYLOAD_BRANCH = 40;         // B-TYPE, 2 bits
+  localparam int PAYLOAD_TIME_SHORT = 42;     // program trace timestamp, 9 bits
+  localparam int PAYLOAD_HISTORY_LENGTH = 42; // 4 bits
+  localparam int PAYLOAD_HISTORY_BITS = 46;   // 5 bits
+  localparam int PAYLOAD_DATA_ADDRESS = 32;   // 16 bits
+  localparam int PAYLOAD_SIZE = 48;           // DSZ, 3 bits
+  localparam int PAYLOAD_TIME_LONG = 32;      // ownership and watchpoint timestamp, 19 bits
 
   function automatic logic decoded_tcode(input logic [5:0] tcode);
     return tcode inside {TC_OWNERSHIP, TC_DIRECT, TC_INDIRECT, TC_DATA_WRITE, TC_DIRECT_SYNC,

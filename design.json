@@ -30,7 +30,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fields",
+      "+test=trigger",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=short_reset",
+      "+test=discard",
+      "+test=backpressure",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/trace_model.py",

@@ -28,7 +28,7 @@ export NETLIST := $(abspath $(NETLIST))
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place ci-flow equiv check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place ci-flow route-probe equiv check-floorplan check-floorplan-selftest clean FORCE
 
 all: place
 
@@ -56,6 +56,9 @@ $(eval $(call stage,detail_place,$(LAYOUT_DIR)/scan_stitch.stamp))
 floorplan: $(LAYOUT_DIR)/pdn.stamp
 ci-flow: $(LAYOUT_DIR)/scan_stitch.stamp
 place: $(LAYOUT_DIR)/detail_place.stamp
+
+route-probe: place
+	$(PNR_RUN) flow/route_probe.tcl > $(LAYOUT_DIR)/route_probe.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_probe.log; exit 1; }
 
 # CHECKS
 equiv: ci-flow

@@ -72,11 +72,10 @@ set pair_gap [expr {2 * $halo_back}]
 set field_width [expr {$core_count * $pair_width + ($core_count - 1) * $pair_gap}]
 set field_height $sram_height
 set sram_area [expr {2 * $core_count * $sram_width * $sram_height}]
-# Gaps between pairs, a back halo at each end of the field, a pin-side halo on each bank and a strip along the field's south edge.
+# Gaps between pairs, a pin-side halo on each bank and a strip along the field's south edge. The strips at the field's ends follow from the outline.
 set keepout_area [expr {($core_count - 1) * $pair_gap * $field_height \
-  + 2 * $halo_back * $field_height \
   + 2 * $core_count * $halo_pin_side * $field_height \
-  + ($field_width + 2 * $halo_back) * $halo_south}]
+  + $field_width * $halo_south}]
 
 # OUTLINE
 set core_area [expr {$scan_area / $utilization + $sram_area + $keepout_area}]
@@ -87,8 +86,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-if {$field_width + 2 * $halo_back > $core_width} { error "SRAM field of $field_width um does not fit a core of $core_width um" }
-if {$field_height + $halo_south > 0.8 * $core_height} { error "SRAM field leaves too little room below it" }
 
 puts "FLOORPLAN standard cells $cell_area um2, scan flops add $scan_extra um2 over $flop_count flops"
 puts "FLOORPLAN scan-inserted cells $scan_area um2 / $utilization = [expr {$scan_area / $utilization}] um2"
@@ -96,6 +93,8 @@ puts "FLOORPLAN channel $channel_wires wires x $channel_track_pitch / ($channel_
 puts "FLOORPLAN field $core_count pairs x $pair_width um + gaps = $field_width x $field_height um"
 puts "FLOORPLAN SRAM footprints $sram_area um2, keep-outs $keepout_area um2"
 puts "FLOORPLAN core $core_area um2 at $aspect:1 gives $core_width x $core_height um"
+if {$field_width > $core_width} { error "SRAM field of $field_width um does not fit a core of $core_width um" }
+if {$field_height + $halo_south > 0.8 * $core_height} { error "SRAM field leaves too little room below it" }
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -159,10 +158,15 @@ foreach core $cores {
     lappend keepouts [list $gap_left $sram_bottom [expr {$gap_left + $pair_gap}] $core_top]
   }
 }
+# A strip beside the field too narrow for rows is kept out whole, a wider one gets a back halo.
 set field_right [expr {$field_left + $field_width}]
-lappend keepouts [list [expr {$field_left - $halo_back}] $sram_bottom $field_left $core_top]
-lappend keepouts [list $field_right $sram_bottom [expr {$field_right + $halo_back}] $core_top]
-lappend keepouts [list [expr {$field_left - $halo_back}] [expr {$sram_bottom - $halo_south}] [expr {$field_right + $halo_back}] $sram_bottom]
+set end_strip [expr {min($field_left - $core_left, $core_left + $core_width - $field_right)}]
+set end_halo [expr {$end_strip < $row_min_width + $halo_back ? $end_strip : $halo_back}]
+puts "FLOORPLAN field ends $end_strip um from the core edges, kept out over $end_halo um"
+set foot [expr {$sram_bottom - $halo_south}]
+lappend keepouts [list [expr {$field_left - $end_halo}] $foot $field_left $core_top]
+lappend keepouts [list $field_right $foot [expr {$field_right + $end_halo}] $core_top]
+lappend keepouts [list $field_left $foot $field_right $sram_bottom]
 
 # KEEP-OUTS
 set blocked 0.0

@@ -12,6 +12,7 @@ module register_ring (
 
   // CORE CROSSING
   output logic        request,
+  output logic        core_ready,
   output logic        command_write,
   output logic [7:0]  command_address,
   output logic [31:0] command_data,
@@ -37,7 +38,6 @@ module register_ring (
   // The flag falls with the core reset and rises two ring_clk edges after it
   // ends; the second synchronizer keeps its fall out of the state flops.
   logic core_ready_flag;
-  logic core_ready;
   logic acknowledge_sync;
 
   reset_sync u_core_ready (
@@ -65,6 +65,7 @@ module register_ring (
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
+    CONFIRM,
     RESPOND
   } ring_state_t;
 
@@ -110,6 +111,9 @@ module register_ring (
   // REQUEST AND RESPONSE
   // A new request rises only after the acknowledge of the last one has
   // fallen. Without a ready core the request drops and the frame is refused.
+  // After the acknowledge the status waits two cycles, as long as the ready
+  // flag takes to cross, so a core reset that came before the acknowledge was
+  // seen is answered as refused.
   logic [33:0] response_shift;
   logic [5:0]  response_count;
 
@@ -124,11 +128,11 @@ module register_ring (
     end else begin
       case (state)
         IDLE: begin
+          response_count <= '0;
           if (command_taken && core_ready) begin
             state <= REQUEST;
           end else if (command_taken) begin
             response_shift <= {2'b10, 32'd0};
-            response_count <= '0;
             state <= RESPOND;
           end
         end
@@ -136,15 +140,20 @@ module register_ring (
           if (!core_ready) begin
             request <= 1'b0;
             response_shift <= {2'b10, 32'd0};
-            response_count <= '0;
             state <= RESPOND;
           end else if (request && acknowledge_sync) begin
             request <= 1'b0;
-            response_shift <= {2'b11, response_data};
-            response_count <= '0;
-            state <= RESPOND;
+            state <= CONFIRM;
           end else if (!acknowledge_sync) begin
             request <= 1'b1;
+          end
+        end
+        CONFIRM: begin
+          response_count <= response_count + 6'd1;
+          if (response_count[0]) begin
+            response_shift <= {1'b1, core_ready, core_ready ? response_data : 32'd0};
+            response_count <= '0;
+            state <= RESPOND;
           end
         end
         default: begin

@@ -91,18 +91,21 @@ module record_ring
 
   assign drain_odd = oldest[0];
 
-  // BANK PIN REGISTERS
+  // W1 REGISTERS
   // Record k sits in bank k mod 2 at address k / 2, so a request that starts
   // at index i reads or writes bank 1 at i / 2 and bank 0 at (i + 1) / 2.
-  logic [7:0]  write_address;
-  logic [7:0]  read_address;
-  logic        bank0_enable;
-  logic        bank1_enable;
-  logic        bank_write;
-  logic [7:0]  bank0_address;
-  logic [7:0]  bank1_address;
-  logic [63:0] bank0_data;
-  logic [63:0] bank1_data;
+  // The records are steered to the banks after the register, so the wide
+  // steering select starts from a flop.
+  logic [7:0]   write_address;
+  logic [7:0]   read_address;
+  logic         bank0_enable;
+  logic         bank1_enable;
+  logic         bank_write;
+  logic [7:0]   bank0_address;
+  logic [7:0]   bank1_address;
+  logic [127:0] write_records;   // the bus word of the request
+  logic         bank0_high;      // bank 0 takes the high record
+  logic         bank1_high;
 
   assign write_address = write_pointer[8:1] + 8'(write_pointer[0]);
   assign read_address = oldest[8:1] + 8'(oldest[0]);
@@ -114,20 +117,29 @@ module record_ring
       bank_write <= 1'b0;
       bank0_address <= '0;
       bank1_address <= '0;
-      bank0_data <= '0;
-      bank1_data <= '0;
+      write_records <= '0;
+      bank0_high <= 1'b0;
+      bank1_high <= 1'b0;
     end else begin
       bank0_enable <= drain_issue ? (pair || !oldest[0]) : (write_pointer[0] ? both_store : any_store);
       bank1_enable <= drain_issue ? (pair || oldest[0]) : (write_pointer[0] ? any_store : both_store);
       bank_write <= !drain_issue;
       bank0_address <= drain_issue ? read_address : write_address;
       bank1_address <= drain_issue ? oldest[8:1] : write_pointer[8:1];
-      bank0_data <= (write_pointer[0] || !low_store) ? bus_data[127:64] : bus_data[63:0];
-      bank1_data <= (write_pointer[0] && low_store) ? bus_data[63:0] : bus_data[127:64];
+      write_records <= bus_data;
+      bank0_high <= write_pointer[0] || !low_store;
+      bank1_high <= !(write_pointer[0] && low_store);
     end
   end
 
   assign sram_clock_enable = bank0_enable || bank1_enable;
+
+  // W2 BANK DATA
+  logic [63:0] bank0_data;
+  logic [63:0] bank1_data;
+
+  assign bank0_data = bank0_high ? write_records[127:64] : write_records[63:0];
+  assign bank1_data = bank1_high ? write_records[127:64] : write_records[63:0];
 
   // BANKS
   logic [63:0] bank0_dout;

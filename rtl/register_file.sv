@@ -11,7 +11,7 @@ module register_file
 
   // RING CROSSING
   input  logic                request,
-  input  logic                ring_ready,
+  input  logic                core_ready,       // the ring's view of the core reset
   input  logic                command_write,
   input  logic [7:0]          command_address,
   input  logic [31:0]         command_data,
@@ -46,8 +46,8 @@ module register_file
   // across a core reset is never taken as a new one.
   logic request_sync;
   logic last_request;
-  logic ring_ready_sync;
-  logic ring_saw_reset;
+  logic core_ready_sync;
+  logic ready_seen_low;
   logic execute;
 
   sync_2ff #(
@@ -65,23 +65,23 @@ module register_file
   // that request would otherwise rise in a core that has left reset.
   sync_2ff #(
     .RESET_VALUE (1'b1)
-  ) u_ring_ready_sync (
+  ) u_core_ready_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (ring_ready),
-    .q     (ring_ready_sync)
+    .d     (core_ready),
+    .q     (core_ready_sync)
   );
 
-  assign execute = request_sync && !last_request && ring_saw_reset && ring_ready_sync;
+  assign execute = request_sync && !last_request && ready_seen_low && core_ready_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_request <= 1'b1;
-      ring_saw_reset <= 1'b0;
+      ready_seen_low <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       last_request <= request_sync;
-      ring_saw_reset <= ring_saw_reset || !ring_ready_sync;
+      ready_seen_low <= ready_seen_low || !core_ready_sync;
       acknowledge <= request_sync && (acknowledge || execute);
     end
   end

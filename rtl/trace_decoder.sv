@@ -287,7 +287,7 @@ module trace_decoder
 
   // REGISTERS
   logic        request;
-  logic        ring_ready;
+  logic        core_ready;
   logic        command_write;
   logic [7:0]  command_address;
   logic [31:0] command_data;
@@ -320,7 +320,7 @@ module trace_decoder
     .filter_clock_enable (filter_clock_enable),
     .mask_clock_enable   (mask_clock_enable),
     .request             (request),
-    .ring_ready          (ring_ready),
+    .core_ready          (core_ready),
     .command_write       (command_write),
     .command_address     (command_address),
     .command_data        (command_data),
@@ -353,7 +353,7 @@ module trace_decoder
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .request         (request),
-    .core_ready      (ring_ready),
+    .core_ready      (core_ready),
     .command_write   (command_write),
     .command_address (command_address),
     .command_data    (command_data),

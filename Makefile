@@ -9,7 +9,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 STAMP := scripts/if_changed.sh
 
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 export DESIGN_TOP := $(DESIGN)
 export RTL_FILES
 export SDC_FUNC := constraints/func.sdc
@@ -17,25 +17,25 @@ export SYNTH_DIR
 export SYNTH_THREADS
 export EQUIV_THREADS
 export EQUIV_WALL_S
-export STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_SLOW_LIB := $(PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export SRAM_LEF := $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 export SIGNOFF_SDC_DIR := /opt/signoff
 export FLOW_BUILD := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(NETLIST))
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
-.PHONY: all synth floorplan place ci-flow route-probe equiv check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place ci-flow route-probe early equiv check-floorplan check-floorplan-selftest clean FORCE
 
 all: place
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.stamp
 $(SYNTH_DIR)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl constraints/func.sdc design.json -- \
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc design.json Makefile -- \
 	  sh -c 'mkdir -p $(SYNTH_DIR) && $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 
 # LAYOUT STAGES
@@ -61,6 +61,9 @@ route-probe: place
 	$(PNR_RUN) flow/route_probe.tcl > $(LAYOUT_DIR)/route_probe.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_probe.log; exit 1; }
 
 # CHECKS
+early: ci-flow
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/scan_stitch.def
+
 equiv: ci-flow
 	$(EQUIV_RUN) $(abspath $(EQUIV_DIR)) $(abspath $(LAYOUT_DIR)/scan_stitch.v)
 

@@ -9,14 +9,14 @@ set pin_file $flow_dir/$design_top.pins
 set thread_count 8
 
 # KIT
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Sign-off reads the layout with the platform's views of the kit, so the flow uses the same files.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set stdcell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 set slow_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
 set wire_rc $platform_dir/setRC.tcl
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}

@@ -374,10 +374,9 @@ def main():
     parser.add_argument("--pins", default="flow/trace_decoder.pins")
     arguments = parser.parse_args()
 
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     settings = read_settings(arguments.settings)
-    lef = Lef([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-               os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef")])
+    lef = Lef([os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, settings["sram_master"] + ".lef")])
     floorplan = Def(arguments.floorplan)
     placed = Def(arguments.placed)
     groups = read_pin_groups(arguments.pins)

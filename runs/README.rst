@@ -28,3 +28,21 @@ placed design, without the SRAMs.
      - 5,910 tracks on 3,636 edges, all with free tracks
      - not routed
      - 394,460
+   * - `platform_views <first_placement.rst#platform-views>`_
+     - f9c8573
+     - detailed placement, global route probe
+     - +1.01
+     - 0.00
+     - -0.53
+     - 8,996 tracks on 5,229 edges, all with free tracks
+     - not routed
+     - 399,652
+   * - `stage_checks <stage_checks.rst>`_
+     - f9c8573
+     - global placement, four faults injected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -127,6 +127,51 @@ Metal2 takes most of the overflow. No edge is short of physical tracks, so the c
 at their derived width. Pin access found access points for every pin (50,091, none missing), the SRAM
 pins on their turned edges included.
 
+Platform views
+--------------
+
+The early sign-off run could not read this DEF: sign-off reads layouts with the platform's technology
+LEF, which names the TopMetal1 via rule differently and has another TopMetal1 pitch. The flow,
+synthesis and the floorplan check now read the platform's LEF and Liberty files. The rerun on the RTL
+of f9c8573 (17,259 synthesized cells, 4,064 registers) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit views (b190bbe)
+     - Platform views (f9c8573)
+   * - Placed cells
+     - 19,951
+     - 20,443
+   * - Standard-cell area
+     - 394,460 um2
+     - 399,652 um2
+   * - Utilization at the floorplan
+     - 46.2%
+     - 46.2%
+   * - Die
+     - 1,464.48 x 1,134.00 um
+     - 1,464.00 x 1,134.00 um
+   * - WNS at detailed placement
+     - +1.06 ns
+     - +1.01 ns
+   * - Hold at detailed placement
+     - -0.71 ns
+     - -0.53 ns
+   * - Overflow of the route probe
+     - 5,910 tracks
+     - 8,996 tracks, tightest gcell 123%
+   * - Metal2 usage
+     - 62.9%
+     - 70.3%
+
+The worst setup path is now the SRAM read of ``g_ring[0].u_ring.u_bank1`` into ``bank1_read[63]``
+(+1.01 ns). ``signoff run --early`` on ``scan_stitch.def`` passes lock, sdc (23 items), constrained
+(19 items) and exceptions (3 items), with ``rst_n`` and ``ring_rst_n`` timed by their maximum delay
+alone. The tightest gcell stays in the channel of core 1, beside its bank 1 pin edge, and every edge
+over the adjusted capacity still has free tracks.
+
 Not checked
 -----------
 

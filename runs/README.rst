@@ -38,7 +38,7 @@ placed design, without the SRAMs.
      - not routed
      - 399,652
    * - `stage_checks <stage_checks.rst>`_
-     - f9c8573
+     - b190bbe
      - global placement, four faults injected
      - -
      - -

@@ -5,7 +5,7 @@ The global-placement and stitching stages end with ``check_design`` (``flow/comm
 the flow on a constraint that matches nothing, an unconstrained endpoint or missing port delay, a
 macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and
 a supply pin or supply net that is not connected. Each fault was put once into the database of
-``global_place`` (RTL f9c8573) in a scratch session, and the check run on it:
+``global_place`` (RTL b190bbe) in a scratch session, and the check run on it:
 
 .. list-table::
    :header-rows: 1

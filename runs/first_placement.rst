@@ -119,10 +119,12 @@ The trial global route on Metal2 to Metal5, with adjustments of 0.65, 0.5, 0.15 
    Metal3  137250   52968   38.59%   2 / 0 / 66
    Metal4  171849   82022   47.73%   0 / 2 / 1688
    Metal5  368722  140911   38.22%   2 / 0 / 48
-   3636 gcell edges exceed the adjusted capacity by 5910 tracks; all have free tracks.
-   Tightest area (964.8, 720.0) (993.6, 748.8) um: 117% of what detailed routing can fill; 0.5% of the die is above 100%.
 
-The tightest spot lies in the channel of core 2, beside the pin edge of its bank 1, and the channels'
+In all, 3,636 gcell edges exceed the adjusted capacity by 5,910 tracks, and every one of them still has
+free physical tracks. The fullest gcell, (964.8, 720.0) to (993.6, 748.8) um, is at 117% of what
+detailed routing can fill, and 0.5% of the die is above 100%.
+
+This gcell lies in the channel of core 2, beside the pin edge of its bank 1, and the channels'
 Metal2 takes most of the overflow. No edge is short of physical tracks, so the channels carry the buses
 at their derived width. Pin access found access points for every pin (50,091, none missing), the SRAM
 pins on their turned edges included.

@@ -20,7 +20,7 @@ module output_port
   // DRAIN
   input  logic                   draining,
   input  logic                   drain_valid,
-  input  logic [1:0]             drain_keep,
+  input  logic                   drain_pair,
   input  logic [127:0]           drain_data,
   output logic [1:0]             port_full,
 
@@ -72,7 +72,7 @@ module output_port
   logic [127:0] word_data;
 
   assign word_valid = draining ? drain_valid : live_keep[0];
-  assign word_keep = draining ? drain_keep : live_keep;
+  assign word_keep = draining ? {drain_pair, 1'b1} : live_keep;
   assign word_data = draining ? drain_data : bus_data;
 
   // OUTPUT AND SKID REGISTERS

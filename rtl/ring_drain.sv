@@ -22,7 +22,7 @@ module ring_drain
   // OUTPUT PORT
   input  logic [1:0]          port_full,        // output and skid registers hold a word
   output logic                drain_valid,
-  output logic [1:0]          drain_keep,
+  output logic                drain_pair,       // the word holds two records
   output logic [127:0]        drain_data
 );
 
@@ -141,11 +141,11 @@ module ring_drain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
-      drain_keep <= '0;
+      drain_pair <= 1'b0;
       drain_data <= '0;
     end else begin
       drain_valid <= read_valid[2];
-      drain_keep <= {!read_single[2], 1'b1};
+      drain_pair <= !read_single[2];
       drain_data[63:0] <= older | DRAINED_FLAG;
       drain_data[127:64] <= read_single[2] ? '0 : newer | DRAINED_FLAG;
     end

@@ -187,7 +187,7 @@ module trace_decoder
   logic [2*CORE_BITS-1:0] bus_core;
   logic [127:0]           bus_data;
   logic                   drain_valid;
-  logic [1:0]             drain_keep;
+  logic                   drain_pair;
   logic [127:0]           drain_data;
   logic [1:0]             port_full;
   logic [1:0]             drop_events;
@@ -205,7 +205,7 @@ module trace_decoder
     .bus_data     (bus_data),
     .draining     (draining),
     .drain_valid  (drain_valid),
-    .drain_keep   (drain_keep),
+    .drain_pair   (drain_pair),
     .drain_data   (drain_data),
     .port_full    (port_full),
     .drop_events  (drop_events),
@@ -281,7 +281,7 @@ module trace_decoder
     .ring_issue    (ring_issue),
     .port_full     (port_full),
     .drain_valid   (drain_valid),
-    .drain_keep    (drain_keep),
+    .drain_pair    (drain_pair),
     .drain_data    (drain_data)
   );
 

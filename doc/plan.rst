@@ -12,6 +12,11 @@ same output port.
 
 The block is one flat level, ``trace_decoder``, in IHP SG13G2 at 140 MHz.
 It tracks ``CORES`` = 4 cores and holds eight 256x64 single-port SRAMs.
+The first synthesis gave about 17,500 cells at four cores, 15,300 at three
+and 19,400 at five, so no size comes near the 31,000 placed cells that
+were estimated. Five cores would come nearest, but their ten banks make a
+field about 1.8 mm wide that does not fit the 46% outline, so ``CORES``
+stays at 4.
 Ports and registers are tabled in the interface description
 (*Trace decoder interface*); this document gives the behaviour behind them.
 
@@ -515,8 +520,8 @@ Power grid
 The block has VDD and VSS. Metal1 followpins run along every row, and
 TopMetal1 vertical straps cover the whole core and are the block's supply
 pins. The SRAMs' Metal4 supply stripes (VDD!, VDDARRAY!, VSS!) run across
-each turned macro; Metal5 straps over the macros cross them and join the
-TopMetal1 straps through stacked vias. TopMetal2 belongs to the top level
+each turned macro from east to west, along Metal5, so the vertical
+TopMetal1 straps cross them and join them through stacked vias. TopMetal2 belongs to the top level
 and is not used. Signals route on Metal1 to Metal5. Static IR drop is at
 most 3% on each rail.
 

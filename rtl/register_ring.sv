@@ -36,7 +36,8 @@ module register_ring (
 
   // CORE READY
   // The flag falls with the core reset and rises two ring_clk edges after it
-  // ends; the second synchronizer keeps its fall out of the state flops.
+  // ends. It passes through a second synchronizer so that its asynchronous
+  // fall reaches no state flop directly.
   logic core_ready_flag;
   logic acknowledge_sync;
 

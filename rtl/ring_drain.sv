@@ -29,8 +29,7 @@ module ring_drain
   localparam logic [63:0] DRAINED_FLAG = 64'h1000;   // DRN, record bit 12
 
   // READ PIPELINE
-  // Stage 0 holds the bank addresses, stage 1 the SRAM read and stage 2 the
-  // captured data; the drain word register follows.
+  // Tags of the words at the bank address, SRAM read and capture stages.
   logic [2:0]            read_valid;
   logic [2:0][CORES-1:0] read_select;
   logic [2:0]            read_odd;

@@ -50,9 +50,10 @@ module trace_decoder
   );
 
   // S0 INPUT REGISTERS
-  // No reset: the beats keep being sampled while the core is in reset, and
-  // prev_ended tells the aligner whether the last valid beat before the
-  // registered ones was idle or ended a message.
+  // These registers have no reset, so the beats are still sampled while the
+  // core is in reset. prev_ended tells the aligner whether the last valid beat
+  // before the registered ones was idle or ended a message, which bit 1 of
+  // the latest mark shows.
   logic [63:0] beat_data;
   logic [7:0]  beat_mark;
   logic        beat_valid;

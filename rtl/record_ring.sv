@@ -94,7 +94,9 @@ module record_ring
   // W1 REGISTERS
   // Record k sits in bank k mod 2 at address k / 2, so a request that starts
   // at index i reads or writes bank 1 at i / 2 and bank 0 at (i + 1) / 2.
-  // The records are steered to the banks after the register, so the wide
+  // Writes and drain reads never meet, so the address and write flag follow
+  // the store request and the late drain issue reaches only the enables. The
+  // records are steered to the banks after the register, so the wide
   // steering select starts from a flop.
   logic [7:0]   write_address;
   logic [7:0]   read_address;
@@ -123,9 +125,9 @@ module record_ring
     end else begin
       bank0_enable <= drain_issue ? (pair || !oldest[0]) : (write_pointer[0] ? both_store : any_store);
       bank1_enable <= drain_issue ? (pair || oldest[0]) : (write_pointer[0] ? any_store : both_store);
-      bank_write <= !drain_issue;
-      bank0_address <= drain_issue ? read_address : write_address;
-      bank1_address <= drain_issue ? oldest[8:1] : write_pointer[8:1];
+      bank_write <= any_store;
+      bank0_address <= any_store ? write_address : read_address;
+      bank1_address <= any_store ? write_pointer[8:1] : oldest[8:1];
       write_records <= bus_data;
       bank0_high <= write_pointer[0] || !low_store;
       bank1_high <= !(write_pointer[0] && low_store);

@@ -45,19 +45,15 @@ module ring_drain
   assign credit = words_held < 3'd2;
 
   // ROUND-ROBIN GRANT
-  // The lowest nonempty ring above the last one served wins, else the lowest.
-  logic [CORE_BITS-1:0] last_core;
-  logic [CORES-1:0]     later;
-  logic [CORES-1:0]     candidates;
-  logic [CORES-1:0]     grant;
-  logic                 issue;
+  // The lowest nonempty ring after the last one served wins, else the lowest.
+  logic [CORES-1:0] after_last;    // rings after the last one served
+  logic [CORES-1:0] later;
+  logic [CORES-1:0] candidates;
+  logic [CORES-1:0] grant;
+  logic [CORES-1:0] after_grant;
+  logic             issue;
 
-  always_comb begin
-    for (int core = 0; core < CORES; core++) begin
-      later[core] = ring_nonempty[core] && CORE_BITS'(core) > last_core;
-    end
-  end
-
+  assign later = ring_nonempty & after_last;
   assign candidates = later != '0 ? later : ring_nonempty;
 
   always_comb begin
@@ -70,20 +66,23 @@ module ring_drain
     end
   end
 
+  always_comb begin
+    after_grant = '0;
+    for (int core = 1; core < CORES; core++) begin
+      after_grant[core] = after_grant[core-1] || grant[core-1];
+    end
+  end
+
   assign issue = draining && ring_nonempty != '0 && credit;
   assign ring_issue = {CORES{issue}} & grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_core <= CORE_BITS'(CORES - 1);
+      after_last <= '1;
     end else if (!draining) begin
-      last_core <= CORE_BITS'(CORES - 1);
+      after_last <= '1;
     end else if (issue) begin
-      for (int core = 0; core < CORES; core++) begin
-        if (grant[core]) begin
-          last_core <= CORE_BITS'(core);
-        end
-      end
+      after_last <= after_grant;
     end
   end
 

@@ -27,7 +27,7 @@ module record_ring
 );
 
   localparam logic [CORE_BITS-1:0] INDEX = CORE_BITS'(CORE);
-  localparam logic [9:0] FULL = 10'd512;
+  localparam logic [9:0] FULL = 10'(RING_DEPTH);
 
   // REQUESTS FOR THIS CORE
   logic low_store;

@@ -1,4 +1,5 @@
 include tools/tools.mk
+-include netsim.mk
 
 DESIGN := trace_decoder
 BUILD := build

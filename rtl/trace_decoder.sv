@@ -118,7 +118,10 @@ module trace_decoder
     .decoded      (decoded0)
   );
 
-  field_decoder u_field_decoder1 (
+  // a second message that ends in the same cycle has at most three beats
+  field_decoder #(
+    .SLOT_BEATS (3)
+  ) u_field_decoder1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .slot_valid   (slot1_valid),

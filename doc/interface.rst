@@ -223,7 +223,8 @@ Requests that meet
        the next message after it sees all flags cleared
    * - trigger while records are written to a ring
      - records of the triggering S6 cycle are stored, later ones are not
-   * - ``TRIGGER.ARM`` written while a drain runs
+   * - ``TRIGGER.ARM`` written after the trigger fired and before the
+       drain ends
      - ignored; the drain completes
    * - ``TRIGGER.ARM`` written while armed
      - the rings are emptied again

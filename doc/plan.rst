@@ -290,8 +290,7 @@ width, which is a wrap and does not set OVF.
        [63:55] timestamp modulo 512
    * - program trace with history (28, 29)
      - [44:13] address, [52:45] I-CNT, [54:53] B-TYPE, [58:55] history
-       length, [63:59] newest five history bits (history bit *n*-1 in bit
-       63 when the length *n* is 5 or less, right-aligned at bit 59)
+       length, [63:59] newest five history bits
    * - data write (5, 11)
      - [44:13] DATA, [60:45] data address bits [15:0], [63:61] DSZ
    * - ownership (2)
@@ -346,7 +345,8 @@ Trigger, freeze and drain
   ``armed`` and sets ``STATUS.TRIGGERED``.
 * The records of the triggering cycle in S6 (both lanes) are the last
   stored. The rings freeze from the next cycle on.
-* The drain starts once the last write has reached the banks. It visits
+* The drain starts two cycles after the trigger fires, once the last
+  write has reached the banks. It visits
   the cores round-robin from core 0, one output word per turn, skipping
   empty rings. A word holds two records of one core, the older in
   ``rec_data[63:0]``; a core's last single record leaves with
@@ -422,6 +422,14 @@ The ring to core crossing is a four-phase request and acknowledge through
   two ``ring_clk`` edges after the core reset ends. It then passes
   through ``sync_2ff`` before any ring logic reads it, so its asynchronous
   fall cannot reach the request, state and response flops in one cycle.
+* After a core reset the core takes no request until it has seen the
+  ring's core-ready flag low and then high again, through its own
+  ``sync_2ff``. The ring can raise a request before its synchronized flag
+  shows a short core reset, and this rule keeps such a request from
+  executing in a core that the ring then answers as refused.
+* After the acknowledge the ring waits two ``ring_clk`` cycles before it
+  answers, as long as the ready flag takes to cross, so a core reset that
+  came before the acknowledge was seen is answered as refused.
 * While the synchronized flag is clear, the ring drops its request and
   answers the frame as refused. A request that has risen is therefore
   executed exactly once, or refused. A request executed just before a core

@@ -46,3 +46,12 @@ placed design, without the SRAMs.
      - -
      - -
      - -
+   * - `netsim <netsim.rst>`_
+     - 006df66
+     - global placement, scan shift and four-state reset simulations of the netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

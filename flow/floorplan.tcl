@@ -87,12 +87,23 @@ foreach lib [[ord::get_db] getLibs] {
 set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# The field needs a back halo at each end. Where the outline at 1.3:1 is narrower, it widens at the
+# same area, as far as the specification's "about 1.3:1" allows (the floorplan check's 0.02).
+set aspect_tolerance 0.02
+set field_need [expr {$field_width + 2 * $halo_back}]
+if {$core_width < $field_need} {
+  set core_width [expr {ceil($field_need / $track_pitch_x) * $track_pitch_x}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
+set aspect_used [expr {$core_width / $core_height}]
+if {abs($aspect_used - $aspect) > $aspect_tolerance} { error "outline at [format %.3f $aspect_used]:1 is not about $aspect:1" }
+
 puts "FLOORPLAN standard cells $cell_area um2, scan flops add $scan_extra um2 over $flop_count flops"
 puts "FLOORPLAN scan-inserted cells $scan_area um2 / $utilization = [expr {$scan_area / $utilization}] um2"
 puts "FLOORPLAN channel $channel_wires wires x $channel_track_pitch / ($channel_layers x $channel_track_share) = $channel_raw um, taken as $channel_width um"
 puts "FLOORPLAN field $core_count pairs x $pair_width um + gaps = $field_width x $field_height um"
 puts "FLOORPLAN SRAM footprints $sram_area um2, keep-outs $keepout_area um2"
-puts "FLOORPLAN core $core_area um2 at $aspect:1 gives $core_width x $core_height um"
+puts "FLOORPLAN core $core_area um2 at [format %.3f $aspect_used]:1 gives $core_width x $core_height um"
 if {$field_width > $core_width} { error "SRAM field of $field_width um does not fit a core of $core_width um" }
 if {$field_height + $halo_south > 0.8 * $core_height} { error "SRAM field leaves too little room below it" }
 

@@ -86,13 +86,37 @@ proc remove_unread {net} {
   }
 }
 
+# CHAIN ENDS
+# A scan output is a plain output in functional mode, so it must show a known value after reset.
+# A chain therefore ends on a flop with a reset that loads neither an SRAM's output nor a holding register.
+set sram_capture_registers {*bank*_read*}
+
+proc reset_tied {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} { return 1 }
+  set net [$reset getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc good_end {inst} {
+  global first_stages sram_capture_registers
+  set name [$inst getName]
+  if {[dict exists $first_stages $name]} { return 0 }
+  if {[string match $sram_capture_registers $name]} { return 0 }
+  return [expr {![reset_tied $inst]}]
+}
+
 set lengths {}
 set index 0
 foreach chain $chains {
   set members [lmap member $chain { lindex $member 0 }]
   set end_at [expr {[llength $members] - 1}]
   set pick $end_at
-  while {[dict exists $first_stages [[lindex $members $pick] getName]]} { incr pick -1 }
+  while {![good_end [lindex $members $pick]]} { incr pick -1 }
   if {$pick != $end_at} {
     set members [lreplace $members $pick $pick [lindex $members $end_at]]
     set members [lreplace $members $end_at $end_at [lindex $chain $pick 0]]

@@ -96,7 +96,8 @@ the bench run or flow step that covers it.
        46% outline at 1.3:1; the plan's fallback eased utilization.
      - high
      - The outline comes from 46% and 1.3:1 and the upright field fits in
-       it; the fallback is deleted.
+       it; the fallback is deleted. With fewer cells than estimated, the
+       outline widens at the same area to 1.31:1 so that the field fits.
      - floorplan report and the floorplan check
    * - R1
      - A malformed message is dropped, nothing tells reconstruction, and

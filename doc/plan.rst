@@ -506,9 +506,13 @@ no more than 60% of the tracks need 300 / (2 x 0.6) x 0.48 = 120 um. A
 pair is then 2 x 118.78 + 120 = 357.6 um wide, and four pairs with their
 keep-outs make a field about 1.45 mm wide and 0.80 mm tall.
 
-With about 0.5 mm2 of standard cells the core is 0.5 / 0.46 + 8 x 0.0932
-= 1.83 mm2 plus keep-outs, which at 1.3:1 is about 1.55 mm wide and
-1.19 mm tall, so the field fits with logic below it and in the channels.
+The first netlists have about 0.37 mm2 of standard cells with scan, not
+the 0.5 mm2 that was estimated. The core is then 0.37 / 0.46 + 8 x 0.0932
++ 0.04 of keep-outs = 1.58 mm2, which at 1.3:1 is 1.435 mm wide and just
+narrower than the field. The outline therefore widens at the same area
+until the field fits with a 2 um halo at each end: 1442.9 x 1100.0 um of
+core, 1.31:1, which is still about 1.3:1. The floorplan script fails when
+the ratio would move by more than 0.02.
 
 The logic region below the field follows the data flow from west to east:
 input registers and the aligner next to the ``msg_*`` pins, the field

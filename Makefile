@@ -29,7 +29,7 @@ export NETLIST := $(abspath $(NETLIST))
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
-.PHONY: all synth floorplan place ci-flow route-probe early equiv check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: ci all synth floorplan place ci-flow route-probe early equiv check-floorplan check-floorplan-selftest clean FORCE
 
 all: place
 
@@ -73,6 +73,10 @@ check-floorplan: ci-flow
 
 check-floorplan-selftest: ci-flow
 	scripts/check_floorplan_selftest.sh $(LAYOUT_DIR)/scan_swap.def $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/selftest
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)

@@ -1,0 +1,33 @@
+#!/bin/sh
+# Landing checks: function, the flow through global placement, equivalence, early sign-off, floorplan.
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=""
+
+step() {
+  name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED"
+  fi
+}
+
+step function signoff run signoff/trace_decoder.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci-function -j 4
+step flow make ci-flow
+step floorplan make check-floorplan
+step floorplan-selftest make check-floorplan-selftest
+step equivalence make equiv
+step early make early
+step scan-shift make scan-sim
+step reset-x make xcheck
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

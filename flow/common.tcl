@@ -1,8 +1,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-proc read_libraries {} {
-  foreach lib $::slow_libs { read_liberty $lib }
+# From the clock tree on, hold is repaired at the fast corner as well.
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] { read_liberty $lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 # A query in the constraints that finds nothing stops the stage.
@@ -26,8 +34,8 @@ proc read_constraints {} {
 }
 
 # Each stage starts from the checkpoint of the one before.
-proc open_stage {previous} {
-  read_libraries
+proc open_stage {previous {corners slow}} {
+  read_libraries $corners
   read_db $::build_dir/$previous.odb
   read_constraints
 }
@@ -122,4 +130,72 @@ proc report_timing_summary {stage} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $path
   report_checks -path_delay min -group_path_count 3 -digits 3 >> $path
   puts [format "TIMING %s wns %.3f tns %.2f hold %.3f" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# CLOCK TREE
+# Rising-edge arrival at a pin, midway between early and late, as the port budgets take it.
+proc clock_arrival {pin {corner ""}} {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text { report_arrival {*}$scene -digits 6 $pin }
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { error "no rising clock arrival at $pin" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# The clock port behind a net when only buffers and inverters lie between them, else nothing: a net behind a clock
+# gate is not free-running.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Leaf nets that clock the registers matching any of the patterns, each with its load count.
+proc clock_leaves {patterns} {
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "CLOCK" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set net [$iterm getNet]
+      dict set leaves [$net getName] [load_count $net]
+    }
+  }
+  return $leaves
+}
+
+# Free sink slots under the fanout limit on the free-running leaves among them.
+proc spare_slots {leaves} {
+  set spare 0
+  dict for {name count} $leaves {
+    if {[clock_root [[block] findNet $name]] ne ""} { incr spare [expr {max(0, $::max_fanout - $count)}] }
+  }
+  return $spare
 }

@@ -17,6 +17,9 @@ set sram_lef $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set wire_rc $platform_dir/setRC.tcl
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
@@ -69,3 +72,25 @@ set place_density 0.60
 
 # DETAILED PLACEMENT
 set detail_max_displacement {200 40}
+
+# CLOCK TREE
+set corners {slow fast}
+set max_fanout 8                     ;# the kit's limit, clocks included
+set cts_buffer_distance 150
+set cts_max_skew 0.18
+set sram_clock_early {0.3 0.8}       ;# SRAM clock pins ahead of the mean register arrival at slow
+set sram_clock_aim 0.55
+set spare_slot_groups {
+  reconstruction {u_reconstruction.program_base* u_reconstruction.data_base* u_reconstruction.timestamp* u_reconstruction.ownership* u_reconstruction.synchronized*}
+  register_file {u_register_file.trigger_armed* u_register_file.frozen* u_register_file.drained* u_register_file.drop_count* u_register_file.error_count*}
+}
+set spare_slots_made 8               ;# twice the four flops of each ECO
+set hold_margin 0.1                  ;# hold into the SRAMs
+
+# GLOBAL ROUTE
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                ;# percent below the allowed ratios
+
+# DETAILED ROUTE
+# Decap cells break the kit's M1.b rule, so the rows are filled with plain fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -30,7 +30,8 @@ set unswapped [llength [get_cells -quiet -filter "ref_name =~ sg13g2_df*"]]
 if {$unswapped > 0} { error "$unswapped plain flops are left without a scan twin" }
 
 # TIE CELLS
-# Synthesis drives every constant from one tie cell, so split each into cells of at most eight loads, loads of one macro together.
+# Synthesis drives every constant from one tie cell, so split each into cells of at most eight loads. The loads are
+# taken by instance and then by place, so that a tie cell serves neighbouring pins of one macro.
 set tie_count 0
 foreach inst [$db_block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -42,16 +43,17 @@ foreach inst [$db_block getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $output} { continue }
-    lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $iterm]
+    set box [$iterm getBBox]
+    lappend loads [list [[$iterm getInst] getName] [$box yMin] [$box xMin] $iterm]
   }
-  set loads [lsort -dictionary -index 1 [lsort -dictionary -index 0 $loads]]
+  set loads [lsort -dictionary -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $loads]]]
   set first 1
   for {set at $tie_fanout} {$at < [llength $loads]} {incr at $tie_fanout} {
     set tie [odb::dbInst_create $db_block [$inst getMaster] "${master_name}_split_$tie_count"]
     set tie_net [odb::dbNet_create $db_block "${master_name}_split_net_$tie_count"]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
     foreach load [lrange $loads $at [expr {$at + $tie_fanout - 1}]] {
-      set iterm [lindex $load 2]
+      set iterm [lindex $load 3]
       $iterm disconnect
       $iterm connect $tie_net
     }

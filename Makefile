@@ -5,6 +5,8 @@ DESIGN := trace_decoder
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
+GDS_DIR := $(BUILD)/gds
+SIGNOFF_DIR := $(BUILD)/signoff
 EQUIV_DIR := $(BUILD)/equiv
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -53,10 +55,30 @@ $(eval $(call stage,pdn,$(LAYOUT_DIR)/scan_swap.stamp))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/pdn.stamp))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.stamp))
 $(eval $(call stage,detail_place,$(LAYOUT_DIR)/scan_stitch.stamp))
+$(eval $(call stage,cts,$(LAYOUT_DIR)/detail_place.stamp))
+$(eval $(call stage,global_route,$(LAYOUT_DIR)/cts.stamp))
+$(eval $(call stage,detail_route,$(LAYOUT_DIR)/global_route.stamp))
+$(eval $(call stage,final,$(LAYOUT_DIR)/detail_route.stamp))
 
 floorplan: $(LAYOUT_DIR)/pdn.stamp
 ci-flow: $(LAYOUT_DIR)/scan_stitch.stamp
 place: $(LAYOUT_DIR)/detail_place.stamp
+cts: $(LAYOUT_DIR)/cts.stamp
+route: $(LAYOUT_DIR)/final.stamp
+
+# GDS
+# The routed DEF is merged with the kit's layouts of the standard cells and the SRAM.
+gds: $(GDS_DIR)/gds.stamp
+$(GDS_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp FORCE
+	@$(STAMP) $@ scripts/stream_gds.py $(LAYOUT_DIR)/final.stamp -- \
+	  sh -c '$(PYTHON_EXE) scripts/stream_gds.py --def $(LAYOUT_DIR)/$(DESIGN).def --top $(DESIGN) \
+	    --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	    --out $(GDS_DIR)/$(DESIGN).gds > $(GDS_DIR)/stream.log 2>&1 || { tail -20 $(GDS_DIR)/stream.log; exit 1; }'
+
+picture: route
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(DESIGN).def PNG=doc/layout.png openroad -gui -no_init -exit scripts/picture.tcl \
+	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 route-probe: place
 	$(PNR_RUN) flow/route_probe.tcl > $(LAYOUT_DIR)/route_probe.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_probe.log; exit 1; }
@@ -74,11 +96,32 @@ check-floorplan: ci-flow
 check-floorplan-selftest: ci-flow
 	scripts/check_floorplan_selftest.sh $(LAYOUT_DIR)/scan_swap.def $(LAYOUT_DIR)/scan_stitch.def $(LAYOUT_DIR)/selftest
 
-# LANDING CHECKS
-ci:
-	scripts/ci.sh
+# The floorplan check runs again on the routed DEF, which adds the wires' layers.
+check-layout: route
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(LAYOUT_DIR)/$(DESIGN).def
+	CHECK_DB=$(LAYOUT_DIR)/$(DESIGN).odb $(PNR_RUN) scripts/sram_clock.tcl > $(LAYOUT_DIR)/check_sram_clock.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|rror" $(LAYOUT_DIR)/check_sram_clock.log; exit $$status
+	CHECK_DB=$(LAYOUT_DIR)/$(DESIGN).odb $(PNR_RUN) scripts/spare_slots.tcl > $(LAYOUT_DIR)/check_spare_slots.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|rror" $(LAYOUT_DIR)/check_spare_slots.log; exit $$status
+
+# Before the clock tree the SRAM clocks have no early branch and every register hangs on one net, so both checks must
+# fail on the placed design.
+check-layout-selftest: place
+	PNR_RUN="$(PNR_RUN)" scripts/check_layout_selftest.sh $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/selftest
+
+# SIGN-OFF
+# Every check runs even when one before it fails. One whole run at a time; between layouts the quick run times the
+# design and checks its electrical limits alone.
+signoff: gds
+	status=0; \
+	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 8 || status=1; \
+	exit $$status
+
+signoff-quick: gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical --out $(SIGNOFF_DIR)/quick -j 8
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(GDS_DIR) $(EQUIV_DIR)
 
 FORCE:

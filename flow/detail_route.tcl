@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage global_route $corners
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# FILL
+# Fill cells placed ahead of the router are clean, so they go in first.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc [report_file detail_route_drc.rpt] -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+check_antennas -report_file [report_file detail_route_antenna.rpt]
+global_connect
+save_stage detail_route

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage cts $corners
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file [report_file global_route_congestion.rpt] -verbose
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file [report_file global_route_antenna.rpt]
+
+# TIMING ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $detail_max_displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [report_file global_route_congestion.rpt]
+
+global_connect
+estimate_parasitics -global_routing
+set path [report_file global_route_timing.rpt]
+report_worst_slack -max > $path
+report_tns >> $path
+report_worst_slack -min >> $path
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 5 >> $path
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $path
+puts [format "TIMING global_route wns %.3f tns %.2f hold %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+check_design global_route {}
+
+save_stage global_route

@@ -296,12 +296,14 @@ def check_chains(report, lef, placed, settings):
             placed.pin_net[term] = net
     scan_masters = set(settings["scan_twins"].split()[1::2])
     flops = {name for name, component in placed.components.items() if component["master"] in scan_masters}
-    # Each scan input is traced back through repair buffers to the flop or port that feeds it.
-    buffers = {name for name, component in placed.components.items() if re.match(r"sg13g2_buf_\d+$", component["master"])}
+    # Each scan input is traced back through repair buffers to the flop or port that feeds it. On a routed layout
+    # these include delay cells from hold repair and inverter pairs from timing repair.
+    buffers = {name for name, component in placed.components.items()
+               if re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$", component["master"])}
     drivers = {}
     for net, terms in placed.nets.items():
         for inst, pin in terms:
-            if inst == "PIN" or (inst in buffers and pin == "X") or (inst in flops and pin == "Q"):
+            if inst == "PIN" or (inst in buffers and pin in ("X", "Y")) or (inst in flops and pin == "Q"):
                 drivers[net] = (inst, pin)
 
     def source(net):

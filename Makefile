@@ -31,9 +31,10 @@ export NETLIST := $(abspath $(NETLIST))
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
-.PHONY: ci all synth floorplan place ci-flow route-probe early equiv check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: ci all synth floorplan place cts route gds picture ci-flow route-probe early equiv check-floorplan \
+  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick clean FORCE
 
-all: place
+all: gds
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.stamp
@@ -76,9 +77,12 @@ $(GDS_DIR)/gds.stamp: $(LAYOUT_DIR)/final.stamp FORCE
 	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 	    --out $(GDS_DIR)/$(DESIGN).gds > $(GDS_DIR)/stream.log 2>&1 || { tail -20 $(GDS_DIR)/stream.log; exit 1; }'
 
+# PICTURE
+# The rendered layout is cut to 64 colours, which keeps the committed file small.
 picture: route
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(DESIGN).def PNG=doc/layout.png openroad -gui -no_init -exit scripts/picture.tcl \
-	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(DESIGN).def PNG=$(LAYOUT_DIR)/layout.png WIDTH=1200 \
+	  openroad -gui -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/layout.png -colors 64 PNG8:doc/layout.png
 
 route-probe: place
 	$(PNR_RUN) flow/route_probe.tcl > $(LAYOUT_DIR)/route_probe.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_probe.log; exit 1; }
@@ -120,6 +124,10 @@ signoff: gds
 
 signoff-quick: gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical --out $(SIGNOFF_DIR)/quick -j 8
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(GDS_DIR) $(EQUIV_DIR)

@@ -31,7 +31,7 @@ if {$unswapped > 0} { error "$unswapped plain flops are left without a scan twin
 
 # TIE CELLS
 # Synthesis drives every constant from one tie cell, so split each into cells of at most eight loads. The loads are
-# taken by instance and then by place, so that a tie cell serves neighbouring pins of one macro.
+# taken by instance and then by place, and a tie cell serves neighbouring pins of one instance alone.
 set tie_count 0
 foreach inst [$db_block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -47,12 +47,21 @@ foreach inst [$db_block getInsts] {
     lappend loads [list [[$iterm getInst] getName] [$box yMin] [$box xMin] $iterm]
   }
   set loads [lsort -dictionary -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $loads]]]
-  set first 1
-  for {set at $tie_fanout} {$at < [llength $loads]} {incr at $tie_fanout} {
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] == $tie_fanout || ([llength $group] && [lindex $group end 0] ne [lindex $load 0])} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group [lrange $groups 1 end] {
     set tie [odb::dbInst_create $db_block [$inst getMaster] "${master_name}_split_$tie_count"]
     set tie_net [odb::dbNet_create $db_block "${master_name}_split_net_$tie_count"]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-    foreach load [lrange $loads $at [expr {$at + $tie_fanout - 1}]] {
+    foreach load $group {
       set iterm [lindex $load 3]
       $iterm disconnect
       $iterm connect $tie_net

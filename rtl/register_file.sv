@@ -162,6 +162,14 @@ module register_file
     end
   end
 
+  // COLLISION CHECKS
+  clear_wins_drop: assert property (@(posedge clk) disable iff (!rst_n) drop_clear |=> drop_count == '0);
+  clear_wins_error: assert property (@(posedge clk) disable iff (!rst_n) error_clear |=> error_count == '0);
+  drop_saturates: assert property (@(posedge clk) disable iff (!rst_n) drop_count == 16'hFFFF && !drop_clear |=> drop_count == 16'hFFFF);
+  error_saturates: assert property (@(posedge clk) disable iff (!rst_n) error_count == 16'hFFFF && !error_clear |=> error_count == 16'hFFFF);
+  fire_once: assert property (@(posedge clk) disable iff (!rst_n) fire |=> frozen && !trigger_armed);
+  arm_ignored_until_drained: assert property (@(posedge clk) disable iff (!rst_n) frozen && !drained |-> !ring_clear);
+
   // READ-BACK
   logic [31:0] status;
   logic [31:0] read_value;

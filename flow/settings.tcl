@@ -37,7 +37,7 @@ set channel_wires_extra 20           ;# clocks, resets and scan beside the bank 
 set channel_track_pitch 0.48         ;# Metal2 and Metal4
 set channel_track_share 0.6
 set channel_layers 2
-set halo_pin_side 2.0                ;# keeps the turned pin edge free for access
+set halo_pin_side 2.5                ;# pin access, and 1.8 um of p-well from the bank's n-well (NW.b1)
 set halo_back 2.0                    ;# each side of the gap between pairs
 set halo_south 10.0
 set row_min_width 20.0               ;# no row slivers in the gaps between pairs

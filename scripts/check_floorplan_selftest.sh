@@ -1,9 +1,11 @@
 #!/bin/sh
 # Usage: check_floorplan_selftest.sh FLOORPLAN_DEF PLACED_DEF WORK_DIR
-# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel.
+# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel, and
+# settings whose utilization target the floorplan misses.
 set -e
-mkdir -p "$3"
-bad="$3/turned_wrongly.def"
+work=$3
+mkdir -p "$work"
+bad="$work/turned_wrongly.def"
 python3 - "$2" "$bad" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -12,17 +14,27 @@ if count != 1:
     sys.exit("no SRAM turned W in %s" % sys.argv[1])
 open(sys.argv[2], "w").write(turned)
 PY
+sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > "$work/settings_40.tcl"
 
-if python3 scripts/check_floorplan.py --floorplan "$1" --placed "$bad" > "$3/check.log"; then
-  echo "FAIL selftest: the check passed a bank turned the wrong way"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-if ! grep -q "^FAIL orientation" "$3/check.log"; then
-  echo "FAIL selftest: the check failed, but not on the orientation"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-grep "^FAIL" "$3/check.log"
-echo "PASS selftest: a bank turned the wrong way is rejected"
-echo "1 passed, 0 failed"
+passed=0
+failed=0
+expect() {
+  pattern=$1
+  name=$2
+  shift 2
+  if python3 scripts/check_floorplan.py "$@" > "$work/$pattern.log" 2>&1; then
+    echo "FAIL selftest: the check passed $name"
+    failed=$((failed + 1))
+  elif ! grep -q "^FAIL $pattern" "$work/$pattern.log"; then
+    echo "FAIL selftest: the check failed on $name, but not on the $pattern"
+    failed=$((failed + 1))
+  else
+    grep "^FAIL $pattern" "$work/$pattern.log"
+    echo "PASS selftest: $name is rejected"
+    passed=$((passed + 1))
+  fi
+}
+expect orientation "a bank turned the wrong way" --floorplan "$1" --placed "$bad"
+expect utilization "a utilization target of 40%" --floorplan "$1" --placed "$2" --settings "$work/settings_40.tcl"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -5,7 +5,8 @@ Each row is one run of the flow on the committed RTL at the slow corner (slow_1p
 and SRAM slow Liberty), with scan flops, clock gates, 5% derates and 0.21 ns setup uncertainty. Clocks
 are ideal until the clock tree is built, so hold is not yet meaningful at these stages. Overflow is
 counted against the adjusted track capacity of the route probe. Area is the standard-cell area of the
-placed design, without the SRAMs.
+placed design, without the SRAMs. The routed rows take their figures from sign-off on extracted wires,
+with hold at the fast corner, and their overflow from the last global route.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +56,21 @@ placed design, without the SRAMs.
      - -
      - -
      - -
+   * - `first_route <first_route.rst>`_
+     - 07a7ec8
+     - GDS, full sign-off failing on slew, NW.b1 and the record
+     - +1.07
+     - 0.00
+     - +0.05
+     - 1,648 tracks on 1,045 edges, all with free tracks
+     - router 0, KLayout 520
+     - 414,872
+   * - `final_route <first_route.rst#sign-off>`_
+     - f0b4b39
+     - GDS, SIGNOFF PASS
+     - +1.05
+     - 0.00
+     - +0.07
+     - 1,520 tracks on 998 edges, all with free tracks
+     - router 0, KLayout 0
+     - 415,102

@@ -136,6 +136,23 @@ figures are recorded in ``runs/signoff.csv``:
 The worst setup slack, +0.67 ns, is in shift mode at slow. In functional mode it is +1.05 ns at slow.
 The tree arrives 1.60 ns after the clock pin on average, with 0.17 ns of skew and 0.08 ns of port skew.
 
+Own checks
+----------
+
+Sign-off does not measure the SRAM clock offset, the spare slots or the plan's utilization, so
+``make signoff`` runs the project's checks on the final layout first. All pass on it (59 floorplan
+items, 0.54 to 0.70 ns of SRAM clock offset, 10 and 12 spare slots). Each was seen to fail on a bad
+input: the placed design without a tree for the two clock checks, and settings asking for 40% for the
+utilization.
+
+.. code-block:: text
+
+   FAIL SRAM clock g_ring\[0\].u_ring.u_bank0.u_macro/A_CLK: -5.341 ns before the mean register arrival 19.443 ns, window 0.3 to 0.8
+   FAIL spare slots reconstruction: 0 on 1 leaves (0 gated, 1 over 8 loads), 4 needed
+   FAIL utilization: 46.5% (371380 um2 of cells over 1587139 - 745444 - 42792 um2), target 40%
+
+A build from a clean checkout gave the same DEF as the final run.
+
 Not checked
 -----------
 

@@ -119,6 +119,7 @@ check-layout-selftest: place
 signoff: gds
 	status=0; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
+	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 8 || status=1; \
 	exit $$status
 

@@ -565,3 +565,29 @@ feeds a register directly. A_DIN, A_ADDR and A_BM need about 1.0 ns of
 hold at the slow corner. At the first placement the slow-corner WNS must
 be within 5% of the period (0.36 ns); paths beyond that are fixed in the
 RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it. The outline is fixed
+with it and is held by the sign-off configuration's goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - die
+     - 1463.04
+     - 1122.66
+   * - core
+     - 1442.88
+     - 1099.98
+
+The core is 1.31:1. With 368,456 um2 of scan-inserted standard cells at
+the floorplan, over the core of 1,587,139 um2 less 745,444 um2 of SRAM
+footprints and 42,792 um2 of keep-outs, the utilization by the plan's
+definition is 46.1%. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, given in its commit.

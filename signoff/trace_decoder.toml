@@ -63,3 +63,24 @@ from = ["u_core_reset.stage2"]
 to = ["u_register_ring.u_core_ready.stage1", "u_register_ring.u_core_ready.stage2"]
 modes = ["func"]
 reason = "the core reset clears the ring's core-ready flag asynchronously, and reset_sync releases it two ring_clk edges after the core reset ends"
+
+# outline fixed at RTL freeze: die 1463.04 x 1122.66 um, core 1442.88 x 1099.98 um
+[[goal]]
+figure = "die_width_um"
+min = 1463.03
+max = 1463.05
+
+[[goal]]
+figure = "die_height_um"
+min = 1122.65
+max = 1122.67
+
+[[goal]]
+figure = "core_width_um"
+min = 1442.87
+max = 1442.89
+
+[[goal]]
+figure = "core_height_um"
+min = 1099.97
+max = 1099.99

@@ -76,21 +76,22 @@ the bench run or flow step that covers it.
      - medium
      - At least ``CORES`` spare sink slots per ECO on free-running leaves
        beside the core state and status registers, counted before freeze.
-     - spare-slot count after the clock tree (not built yet)
+     - spare-slot check after the clock tree, in ``make signoff``
    * - L5
      - The ECO flops are new clock sinks, so a frozen clock tree fails
        sign-off, and dropping the freeze leaves it unproven.
      - low
      - Keep ``clock_tree`` frozen and list the ECO flops as exceptions with
        the reason.
-     - revision B sign-off (not built yet)
+     - revision B sign-off (not run yet)
    * - B1
      - A 100 um spine needs 548 vertical tracks against 416 on Metal2 and
        Metal4.
      - high
      - No spine. Each core's banks stand upright across a vertical channel
        of about 120 um; drain words join a shared bus at each mouth.
-     - global route of the first floorplan, congestion map
+     - global route probe of the first placement, then the routed layout
+       (``runs``)
    * - B2
      - Two SRAMs side by side need a 1.69 mm core, above the 1.61 mm of a
        46% outline at 1.3:1; the plan's fallback eased utilization.

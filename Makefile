@@ -32,7 +32,7 @@ export NETLIST := $(abspath $(NETLIST))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
 .PHONY: ci all synth floorplan place cts route gds picture ci-flow route-probe early equiv check-floorplan \
-  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick clean FORCE
+  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views clean FORCE
 
 all: gds
 
@@ -125,6 +125,21 @@ signoff: gds
 
 signoff-quick: gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only slack,electrical --out $(SIGNOFF_DIR)/quick -j 8
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, and the shift mode's constraints in one more.
+VIEWS_DIR := $(BUILD)/views
+VIEW_SESSIONS := func:slow func:typ func:fast shift:slow
+
+views: $(VIEWS_DIR)/views.stamp
+$(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp FORCE
+	@$(STAMP) $@ flow/views.tcl scripts/check_views.py constraints/shift.sdc $(FLOW_COMMON) $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp -- \
+	  sh -c 'mkdir -p $(VIEWS_DIR)/logs && for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session#*:}; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$${mode}_$${corner}.log 2>&1 \
+	      || { tail -30 $(VIEWS_DIR)/logs/$${mode}_$${corner}.log; exit 1; }; \
+	  done && cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds && rm -rf $(VIEWS_DIR)/work && \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN)'
 
 # LANDING CHECKS
 ci:

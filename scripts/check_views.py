@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+STA_SCRIPT = """
+read_liberty {liberty}
+read_verilog {wrapper}
+link_design view_check
+
+# PORTS
+set missing 0
+foreach port [get_ports *] {{
+  set pin [get_pins -quiet block/[get_full_name $port]]
+  if {{$pin eq "" || [get_property $pin direction] ne [get_property $port direction]}} {{
+    puts "MISSING [get_full_name $port]"
+    incr missing
+  }}
+}}
+foreach pin [get_lib_pins {design}/*] {{
+  puts "MODEL [get_name $pin] [get_property $pin direction]"
+}}
+
+# CLOCK TO OUTPUT
+create_clock -name clk -period 7.14 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_load {load} [all_outputs]
+foreach side {{max min}} {{
+  foreach end [find_timing_paths -unconstrained -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -to [all_outputs]] {{
+    set clock [get_name [get_property $end startpoint_clock]]
+    puts "ARRIVAL $side $clock [get_full_name [[$end path] pin]] [sta::time_sta_ui [$end data_arrival_time]]"
+  }}
+}}
+"""
+
+
+def netlist_ports(netlist, design):
+    if not Path(netlist).is_file():
+        sys.exit(f"FAIL: no netlist {netlist}")
+    text = Path(netlist).read_text()
+    module = re.search(rf"^module\s+{re.escape(design)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        sys.exit(f"FAIL: no module {design} in {netlist}")
+    ports = re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", module.group(2), re.M)
+    if not ports:
+        sys.exit(f"FAIL: module {design} in {netlist} declares no ports")
+    return ports
+
+
+def wrapper(ports, design):
+    names = [name for _, _, name in ports]
+    lines = [f"module view_check ({', '.join(names)});"]
+    lines += [f"  {way} {width + ' ' if width else ''}{name};" for way, width, name in ports]
+    lines.append(f"  {design} block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def read_view(liberty, wrapper_path, design, load):
+    script = STA_SCRIPT.format(liberty=liberty, wrapper=wrapper_path, design=design, load=load)
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", handle.name],
+                             capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"sta did not run: {error}"
+    finally:
+        Path(handle.name).unlink()
+    log = run.stdout + run.stderr
+    errors = [line for line in log.splitlines() if re.match(r"(Error|Warning)\b", line)]
+    if run.returncode or errors:
+        return None, "\n".join(errors[:10]) or f"sta exited with {run.returncode}"
+    return log, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="folder of the written views")
+    parser.add_argument("--design", default="trace_decoder")
+    parser.add_argument("--load", default="0.015", help="output load in pF")
+    args = parser.parse_args()
+    views = Path(args.views)
+
+    ports = netlist_ports(views / f"{args.design}.v", args.design)
+    netlist_bits = {}
+    for way, width, name in ports:
+        if not width:
+            netlist_bits[name] = way
+            continue
+        high, low = sorted(int(bound) for bound in re.findall(r"\d+", width))[::-1]
+        netlist_bits.update({f"{name}[{bit}]": way for bit in range(low, high + 1)})
+    failed = False
+    arrivals = {}
+    with tempfile.TemporaryDirectory() as folder:
+        wrapper_path = Path(folder) / "view_check.v"
+        wrapper_path.write_text(wrapper(ports, args.design))
+        for corner in CORNERS:
+            liberty = views / f"{args.design}_{corner}.lib"
+            if not liberty.is_file():
+                print(f"FAIL {corner}: no view {liberty}")
+                failed = True
+                continue
+            log, problem = read_view(liberty, wrapper_path, args.design, args.load)
+            if log is None:
+                print(f"FAIL {corner}: {liberty} fails in sta\n{problem}")
+                failed = True
+                continue
+            for line in re.findall(r"^MISSING .*$", log, re.M):
+                print(f"FAIL {corner}: {line}")
+            model = dict(re.findall(r"^MODEL (\S+) (\S+)$", log, re.M))
+            buses = {name.split("[")[0] for name in model if "[" in name}
+            model_bits = {name: way for name, way in model.items() if name not in buses}
+            if model_bits != netlist_bits:
+                extra = sorted(set(model_bits) - set(netlist_bits)) + sorted(set(netlist_bits) - set(model_bits))
+                print(f"FAIL {corner}: the model's ports differ from the netlist's {len(netlist_bits)} bits ({' '.join(extra[:8])})")
+                failed = True
+            found = {}
+            for side, clock, port, time in re.findall(r"^ARRIVAL (max|min) (\S+) (\S+) (\S+)$", log, re.M):
+                key = (side, clock)
+                value = float(time)
+                if key not in found or (value > found[key][1] if side == "max" else value < found[key][1]):
+                    found[key] = (port, value)
+            if not found:
+                print(f"FAIL {corner}: no clock-to-output arc")
+                failed = True
+            arrivals[corner] = found
+            print(f"{corner}: {len(model_bits)} port bits, " + ", ".join(
+                f"{clock} {side} {value:.3f} ns at {port}" for (side, clock), (port, value) in sorted(found.items())))
+
+    # CORNER ORDER
+    if len(arrivals) == len(CORNERS):
+        for side, clock in sorted(set.union(*(set(found) for found in arrivals.values()))):
+            values = [arrivals[corner].get((side, clock), (None, None))[1] for corner in CORNERS]
+            if None in values:
+                print(f"FAIL: {clock} {side} clock-to-output is missing at some corner")
+                failed = True
+            elif not values[0] > values[1] > values[2]:
+                print(f"FAIL: {clock} {side} clock-to-output does not fall from slow to fast: "
+                      + ", ".join(f"{corner} {value:.3f}" for corner, value in zip(CORNERS, values)))
+                failed = True
+
+    print("FAIL" if failed else "PASS: every view reads, carries every port and is fastest at the fast corner")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

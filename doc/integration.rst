@@ -1,0 +1,189 @@
+Trace decoder integration
+=========================
+
+The trace decoder is handed to chip integration as one hardened block,
+``trace_decoder``, with a die of 1463.04 x 1122.66 um in IHP SG13G2 and
+its eight SRAMs inside. ``make views`` writes every view from the routed
+database into ``build/views/`` and then checks the timing models. The
+ports and their behaviour are in the interface description (*Trace
+decoder interface*).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``trace_decoder.gds``
+     - the layout, merged with the kit's standard-cell and SRAM layouts
+   * - ``trace_decoder.lef``
+     - abstract with the outline, the signal pins and the TopMetal1
+       supply pins; Metal1 to TopMetal1 are blocked over the whole die
+   * - ``trace_decoder_CORNER.lib``
+     - timing model of the functional mode, one for each corner
+   * - ``trace_decoder_CORNER.spef``
+     - extracted parasitics, one for each corner
+   * - ``trace_decoder.v``
+     - netlist without fill cells or supply pins, for simulation and
+       flat timing
+   * - ``trace_decoder_physical.v``
+     - netlist with fill cells and the VDD and VSS connections, for LVS
+   * - ``trace_decoder.func.sdc``, ``trace_decoder.shift.sdc``
+     - constraints of each mode as the layout was timed, with the port
+       budgets resolved to a register clock pin, so they need no helper
+       script
+
+The pin abstract carries the antenna areas of each pin, so the top
+level's antenna check counts the block's gates and wires.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Standard cells
+     - SRAM
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - nominal + 12%
+   * - ``typ_1p20V_25C``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - nominal - 12%
+
+The kit has no SRAM view at -40 C, so the fast corner takes the one at
+-55 C. The kit also has one set of extraction rules, and the slow and
+fast parasitics scale its capacitance as sign-off does.
+
+Each model is written in a session that has only its own corner loaded.
+With both corners loaded, OpenROAD's model writer gave the fast model the
+slow clock-to-output (2.93 ns against 1.11 ns on ``clk``), which hides
+hold misses at the top. The models are written from the functional
+constraints without ``set_driving_cell``, because the clock port's driver
+would otherwise be counted into every arc. The handed-off SDC keeps the
+drivers.
+
+Timing at the pins
+------------------
+
+The models carry the clock latency inside the block as the shortest and
+longest clock tree path. The early figure of ``clk`` is the SRAM
+branch, which arrives ahead of the registers (*Trace decoder
+specification*, Clock tree). Latencies are at zero slew on the clock
+port, and clock-to-output is at 15 fF on every output, with the latency
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Corner
+     - ``clk`` latency (ns)
+     - ``ring_clk`` latency (ns)
+     - ``clk`` to output (ns)
+     - ``ring_clk`` to output (ns)
+   * - ``slow_1p08V_125C``
+     - 0.75 to 1.54
+     - 1.03 to 1.08
+     - 2.14 to 2.90
+     - 1.62 to 3.16
+   * - ``typ_1p20V_25C``
+     - 0.46 to 0.95
+     - 0.63 to 0.66
+     - 1.32 to 1.75
+     - 0.99 to 1.87
+   * - ``fast_1p32V_m40C``
+     - 0.30 to 0.61
+     - 0.41 to 0.43
+     - 0.86 to 1.11
+     - 0.65 to 1.15
+
+The latest ``clk`` output is ``rec_valid`` at the slow and typical
+corners and ``scan_out[7]`` at the fast one, and the earliest is
+``scan_out[3]``. On ``ring_clk`` the latest is ``ring_out`` and the
+earliest ``scan_out[8]``. The port budgets are those of the
+specification (Timing budgets), counted from the mean register clock
+arrival.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - south
+     - Metal2
+     - 207
+     - ``clk``, ``rst_n``, ``msg_*`` and ``rec_*``, in the interface
+       description's order
+   * - west
+     - Metal3
+     - 5
+     - ``ring_*``
+   * - east
+     - Metal3
+     - 20
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+
+No pin lies on the north edge, which the SRAM field fills.
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps, 48 for VDD and 48 for
+VSS. They run north to south over the core from y = 11.1 um to about
+1111.5 um, 4 um wide at a 30 um pitch, with each VSS strap 15 um east of
+its VDD strap. Metal1 rails and the SRAMs' supply stripes join them
+through stacked vias. TopMetal2 is not used in the block and belongs to
+the top level.
+
+Sign-off gave a static IR drop of 0.03% on each rail with every strap fed
+at its pin. The specification allows 3% on each rail, and the drops of
+the two levels add, so the top level's drop down to the straps and the
+block's must fit in that together. The 0.03% holds only for a grid that
+feeds every strap.
+
+What integration must do
+------------------------
+
+* Cross every TopMetal1 strap with TopMetal2 stripes of the same net and
+  join them by vias (a macro grid with only ``add_pdn_connect`` serves).
+* Give the block its real feed points, so that its IR drop can be run
+  again with them in place of the pins.
+* Route no TopMetal1 over the block.
+* Balance the top's clock tree against the latencies above, with the
+  block's registers at the late figure.
+* Time the block with the model of each corner in a session of its own,
+  and check hold at the fast corner.
+
+Checks
+------
+
+``make views`` fails unless each model reads in OpenSTA, carries each of
+the 232 port bits of the netlist with its direction, and its
+clock-to-output, early and late on both clocks, falls from the slow
+corner through the typical one to the fast one. The check was seen to
+fail on a fast model written with both corners loaded and on a cut-off
+model. The handed-off functional SDC, read with the netlist and the slow
+SPEF in OpenSTA alone, gave the same slack as the layout session (+0.95
+ns setup, +0.29 ns hold).
+
+Not checked here are the abstract against the GDS, which only the top
+level's LVS shows, and the models against flat timing of the top.

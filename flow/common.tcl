@@ -34,9 +34,11 @@ proc read_constraints {} {
 }
 
 # Each stage starts from the checkpoint of the one before.
+# Stages after the clock tree time propagated clocks, with port budgets from the mean arrival.
 proc open_stage {previous {corners slow}} {
   read_libraries $corners
   read_db $::build_dir/$previous.odb
+  set ::clock_tree_built [expr {$previous in {cts global_route detail_route}}]
   read_constraints
 }
 

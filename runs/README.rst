@@ -74,3 +74,12 @@ with hold at the fast corner, and their overflow from the last global route.
      - 1,520 tracks on 998 edges, all with free tracks
      - router 0, KLayout 0
      - 415,102
+   * - `propagated_after_tree <propagated_after_tree.rst>`_
+     - 2a9091d
+     - GDS, SIGNOFF PASS on a clean clone
+     - +1.23
+     - 0.00
+     - +0.05
+     - 2,102 tracks on 1,834 edges, all with free tracks
+     - router 0, KLayout 0
+     - 405,881

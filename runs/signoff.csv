@@ -2,16 +2,16 @@ name,figure,value
 trace_decoder,bench_latency_max_cycles,9
 trace_decoder,bench_message_bits_per_cycle,64
 trace_decoder,bench_messages_per_cycle,2
-trace_decoder,cell_area_um2,415102
+trace_decoder,cell_area_um2,405881
 trace_decoder,core_area_um2,1.58714e+06
 trace_decoder,die_area_um2,1.6425e+06
 trace_decoder,excepted_endpoints,8738
 trace_decoder,exceptions,14
-trace_decoder,hold_slack_ns,0.070834
+trace_decoder,hold_slack_ns,0.054193
 trace_decoder,max_delays_ns,7.14
 trace_decoder,period_ns,7.14
-trace_decoder,power_mw,33.3016
-trace_decoder,setup_slack_ns,0.672125
+trace_decoder,power_mw,33.1958
+trace_decoder,setup_slack_ns,0.656998
 trace_decoder,synth_cells,16731
 trace_decoder,timed_endpoints,24959
-trace_decoder,wire_length_um,1.81442e+06
+trace_decoder,wire_length_um,1.81196e+06

@@ -95,23 +95,23 @@ included.
      - ``clk`` to output (ns)
      - ``ring_clk`` to output (ns)
    * - ``slow_1p08V_125C``
-     - 0.75 to 1.54
-     - 1.03 to 1.08
-     - 2.14 to 2.90
-     - 1.62 to 3.16
+     - 0.75 to 1.56
+     - 1.03 to 1.09
+     - 2.14 to 2.84
+     - 1.62 to 3.09
    * - ``typ_1p20V_25C``
-     - 0.46 to 0.95
+     - 0.46 to 0.96
      - 0.63 to 0.66
-     - 1.32 to 1.75
-     - 0.99 to 1.87
+     - 1.32 to 1.73
+     - 0.99 to 1.83
    * - ``fast_1p32V_m40C``
      - 0.30 to 0.61
      - 0.41 to 0.43
-     - 0.86 to 1.11
-     - 0.65 to 1.15
+     - 0.86 to 1.09
+     - 0.65 to 1.13
 
-The latest ``clk`` output is ``rec_valid`` at the slow and typical
-corners and ``scan_out[7]`` at the fast one, and the earliest is
+The figures come from ``make views`` on a clean clone of commit 2a9091d.
+The latest ``clk`` output is ``scan_out[7]``, and the earliest is
 ``scan_out[3]``. On ``ring_clk`` the latest is ``ring_out`` and the
 earliest ``scan_out[8]``. The port budgets are those of the
 specification (Timing budgets), counted from the mean register clock

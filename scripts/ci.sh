@@ -19,7 +19,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/trace_decoder.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function -j 4
+step function signoff run signoff/trace_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
 step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

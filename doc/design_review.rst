@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a fault they could show with a
 concrete case. The first round covered ordinary operation (O), limits,
 errors and mode changes (L) and budgets (B). A second reading of the plan
-added the R rows. Each fix is in the specification; the last column names
+added the R rows, and a reading of the revision B plan the E rows. Each fix is in the specification; the last column names
 the bench run or flow step that covers it.
 
 .. list-table::
@@ -132,3 +132,50 @@ the bench run or flow step that covers it.
        ``DROP_COUNT``; drained records carry the DRN bit; streaming resumes
        the cycle after the drain ends; recording resumes at the next arm.
      - bench ``trigger``
+   * - E1
+     - ECO A changes the keep masks and the timestamp select, which feed
+       every base and timestamp register (four cores by 96 bits). Their
+       input cones hold several hundred cells, and a fresh synthesis names
+       them anew, so copying the cones breaks the 150-instance bar.
+     - high
+     - The RTL patches put each change on a few control signals; the ECO
+       stages find those nets by function in revision A's netlist and
+       insert gates there; added and moved cells are counted before
+       routing; each stage is proved equivalent to its patched RTL.
+     - ECO records in runs/; revision B's sign-off goals on added and
+       moved cells
+   * - E2
+     - An Error of SRC 1 in lane 0 and an indirect branch of SRC 1 in lane
+       1 in one cycle: lane 1 reads the old flag and XORs its U-ADDR
+       0x0000_2000 into base 0x8000_1000, giving 0x8000_3000, and sets the
+       synchronized flag again.
+     - high
+     - Lane 1 gets its own bit, lane 0 is an Error of its core, from the
+       registered TCODE and SRC of both lanes; it drives only the flag and
+       synchronized forwarding.
+     - revision B bench ``validity`` (both lane orders, consecutive cycles)
+   * - E3
+     - With one validity flag, a direct branch with TSTAMP 0x0006_1000
+       after an Error replaces the timestamp and leaves the flag clear; a
+       watchpoint with TSTAMP 0x20 then gives 0x0000_0020 instead of
+       0x0006_1020.
+     - medium
+     - Two flags per core, address and timestamp, each set by its own next
+       field or a sync; a TSTAMP-present bit per lane.
+     - revision B bench ``validity`` (TSTAMP first, address first, both in
+       one message, both lanes of one core)
+   * - E4
+     - A ring fills before the arm on a busy core. Clear then arm: the
+       records before the arm set the flag again. Arm then clear: an
+       overflow after the arm is lost.
+     - medium
+     - The arm clears every flag in its cycle, and a store in the arm
+       cycle sets none; write-1-to-clear stays for software.
+     - revision B bench ``overflow`` (arm with a full ring, overwrite after
+       the arm, arm meeting an overwrite)
+   * - E5
+     - Two stores that take a ring from 511 to 513 overwrite record 0, but
+       "a store into a full ring" is false at 511, so no flag is set.
+     - low
+     - Pulse when the cycle's stores take the count past 512.
+     - revision B bench ``overflow`` (510+2, 511+1, 511+2, 512+1)

@@ -257,3 +257,56 @@ Requests that meet
        end-of-message
    * - first ``ring_clk`` cycle after ``ring_rst_n`` rises
      - a frame that starts in it is taken
+
+Revision B
+----------
+
+Revision B has the same ports, pins, frames and timing as revision A.
+Only ``STATUS`` changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x01
+     - ``STATUS``
+     - RO, W1C [23:16]
+     - as in revision A, and [23:16] ring-overflow flag of core 0 to
+       ``CORES``-1 (all 0); writing 1 to one of these bits clears that
+       flag, and the other bits ignore writes
+
+Records of revision B differ from revision A's only after an Error
+message (TCODE 8) of a tracked core: that core's next address field and
+next TSTAMP are taken as absolute, and its records show SYNC clear until
+its next sync message.
+
+These rows are added to the requests that meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - ``STATUS`` write clearing a flag and an overwrite of that ring in
+       one cycle
+     - the flag stays set
+   * - ``TRIGGER.ARM`` and an overwrite in one cycle
+     - every flag is clear after the arm; the store of that cycle is not
+       kept
+   * - ``STATUS`` write of 1 to one flag bit
+     - that flag clears; the others keep their value
+   * - Error in lane 0 and a message of the same core in lane 1
+     - lane 1 sees both validity flags and the synchronized flag clear
+   * - message in lane 0 and an Error of the same core in lane 1
+     - lane 0 is rebuilt with the flags as they were; the flags and the
+       synchronized flag are clear afterwards
+   * - Error and a message of the same core in consecutive cycles
+     - the message sees the flags clear
+   * - Error that carries a stream discard
+     - every synchronized flag clears, and the Error's core loses both
+       validity flags

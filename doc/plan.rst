@@ -591,3 +591,113 @@ the floorplan, over the core of 1,587,139 um2 less 745,444 um2 of SRAM
 footprints and 42,792 um2 of keep-outs, the utilization by the plan's
 definition is 46.1%. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, given in its commit.
+
+Revision B
+----------
+
+Revision B is revision A with two functional changes made after the
+freeze, ECO B and then ECO A. Revision A stays as it is: its RTL, bench
+and scripts are unchanged and make rebuilds its layout. Each change is a
+patch in ``eco/`` (RTL, model, bench and case generator) that make applies
+to a copy under the build folder, and a scripted stage on the routed
+database of the revision before it. ECO B comes first because it ships in
+the next probe stepping. ECO A waits on the MCU vendor's confirmation of
+its overrun behaviour, so it is applied last and can be withdrawn without
+redoing ECO B.
+
+ECO B: ring-overflow flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tracked core has a sticky flag, ``overflow[c]``, in
+``register_file``. It is set when the stores of a cycle take the core's
+ring past 512 records held since the last arm or reset, so that a record
+is overwritten. ``record_ring`` gives a one-cycle pulse for this from the
+count at the start of the cycle (the count stops at 512)::
+
+   overwrite = any_store & (count >= 512 | (count == 511 & both_store))
+
+A count of 510 with two stores, or 511 with one, fills the ring without
+overwriting and gives no pulse; 511 with two stores and 512 with one give
+a pulse.
+
+* ``STATUS`` bits [16 + c] read the flags. Writing 1 to a bit of
+  ``STATUS`` [23:16] clears that flag and writing 0 leaves it; the other
+  bits of ``STATUS`` ignore writes.
+* When a clear and a new overwrite meet in one cycle, the flag stays set,
+  so no overflow is lost.
+* An arm clears every flag in its cycle, because it empties the rings. A
+  store in the arm cycle is not kept by the emptied ring and sets none.
+* The rings take no stores while frozen or draining, so no flag is set
+  then.
+* A core-domain reset clears the flags. A ring reset leaves them.
+
+The next state of a flag is therefore
+``!arm & (overwrite | (overflow & !clear))``, where ``clear`` is a
+``STATUS`` write with bit 16 + c set.
+
+ECO A: validity after an Error message
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An overrun in the target loses messages, and the next relative address or
+timestamp of that core then lands on a stale base. We assume the
+vendor's behaviour to be this: an overrun is reported by one Error
+message (TCODE 8) whose SRC is the core that lost messages, sent before
+that core's next message. Each tracked core gets two flags in
+``reconstruction``, ``address_valid[c]`` and ``timestamp_valid[c]``, both
+set by a core-domain reset.
+
+* An Error message of a tracked SRC clears both flags of that core and its
+  synchronized flag. Its record stays raw, as in revision A. An Error of
+  an untracked SRC changes nothing.
+* While ``address_valid[c]`` is clear, the next address field of core c
+  (TCODE 4, 5, 9, 10, 11, 28 or 29) replaces the base it targets instead
+  of being XORed into it, and sets the flag. One flag covers both bases,
+  so after a data write has set it a relative program address is XORed
+  into the old program base.
+* While ``timestamp_valid[c]`` is clear, the next TSTAMP of core c
+  replaces the timestamp instead of being added to it, and sets the flag.
+  A message without TSTAMP leaves the timestamp and its flag alone. The
+  field decoders therefore register a TSTAMP-present bit with each
+  message, since revision A carries a missing TSTAMP as 0.
+* A sync message replaces the address and, when it has a TSTAMP, the
+  timestamp as before, and sets both flags.
+* Stream discards change the synchronized flags as in revision A and
+  leave the validity flags alone.
+
+The flags are part of the one-cycle state update. When both lanes carry
+the same core, lane 1 sees the flags as lane 0 leaves them. When lane 0
+holds an Error of lane 1's core, lane 1 sees both flags and the
+synchronized flag cleared. The Error is a raw record, so ``same_core`` and
+the one-hot core of lane 0 are 0 for it; lane 1 gets a bit of its own,
+decoded from the registered TCODE and SRC of both lanes, which drives only
+the flag and synchronized forwarding. ``same_core`` is not widened,
+because lane 1 would then take lane 0's ownership result, which is 0 for a
+raw record. When lane 1 holds an Error of lane 0's core, lane 0 is
+processed first and the Error then clears the flags.
+
+The flags are not readable over the register ring.
+
+Method
+~~~~~~
+
+The base and timestamp registers' input cones hold several hundred
+cells, and a fresh synthesis gives them new names, so a resynthesized
+block would count them all as added. The RTL patches are written so that
+each change sits on a few control signals: the keep masks of the bases,
+the timestamp replace select, the synchronized next state, the status
+read bits and the write decode. The ECO stages find those nets by their
+logic function in revision A's netlist and insert the new gates and flops
+there, leaving the datapath cells in place.
+
+* The new flops hang on free-running clock leaves with spare slots (10
+  near the state registers and 12 near the status registers were counted
+  on revision A) and join the nearest scan chain.
+* New cells are placed in the whitespace beside their logic with every
+  other cell locked. Only the changed nets are routed again, followed by
+  antenna and hold repair at the fast corner and fill.
+* Clock tree, macro placement, power grid, pins and outline stay as in
+  revision A. Revision B adds at most 150 instances and moves at most 400
+  against revision A.
+* Each stage's netlist is proved equivalent to the RTL patched up to it,
+  and each stage has a record of the cells it added, removed, resized and
+  moved and the nets it routed again.

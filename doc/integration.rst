@@ -154,11 +154,31 @@ its VDD strap. Metal1 rails and the SRAMs' supply stripes join them
 through stacked vias. TopMetal2 is not used in the block and belongs to
 the top level.
 
-Sign-off gave a static IR drop of 0.03% on each rail with every strap fed
-at its pin. The specification allows 3% on each rail, and the drops of
-the two levels add, so the top level's drop down to the straps and the
-block's must fit in that together. The 0.03% holds only for a grid that
-feeds every strap.
+The specification allows a static IR drop of 3% on each rail for the
+chip, and the drops of the two levels add. We share it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Budget per rail
+     - Measured
+   * - block, from its TopMetal1 straps to the cells and SRAMs
+     - 1%
+     - 0.03%, with every strap fed along its whole length at its pin
+   * - top level, from the supply to the block's straps (TopMetal2,
+       package)
+     - 2%
+     - not the block's to measure
+
+The block keeps the smaller share because its grid is short and dense (a
+TopMetal1 strap every 30 um over the whole core, Metal1 rails, stacked
+vias down to the SRAM stripes), while the top level carries the whole
+chip's current over longer paths. The 0.03% holds only for a grid that is
+fed at every strap. Fed at fewer points, the drop along each strap grows,
+so the top level must cross every strap with TopMetal2 at a pitch that
+keeps the block within its 1%.
 
 What integration must do
 ------------------------

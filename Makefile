@@ -31,7 +31,7 @@ export NETLIST := $(abspath $(NETLIST))
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
-.PHONY: ci all synth floorplan place cts route gds picture ci-flow route-probe early equiv check-floorplan \
+.PHONY: ci all synth floorplan place cts route gds picture unit-picture ci-flow route-probe early equiv check-floorplan \
   check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views clean FORCE
 
 all: gds
@@ -83,6 +83,11 @@ picture: route
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(DESIGN).def PNG=$(LAYOUT_DIR)/layout.png WIDTH=1200 \
 	  openroad -gui -no_init -exit scripts/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/layout.png -colors 64 PNG8:doc/layout.png
+
+unit-picture: route
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(DESIGN).def PNG=$(LAYOUT_DIR)/placement_units.png WIDTH=1500 \
+	  openroad -gui -no_init -exit scripts/unit_picture.tcl > $(LAYOUT_DIR)/unit_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/unit_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/placement_units.png -dither None -colors 64 PNG8:doc/placement_units.png
 
 route-probe: place
 	$(PNR_RUN) flow/route_probe.tcl > $(LAYOUT_DIR)/route_probe.log 2>&1 || { tail -30 $(LAYOUT_DIR)/route_probe.log; exit 1; }

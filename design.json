@@ -41,7 +41,8 @@
       "+test=short_reset",
       "+test=discard",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

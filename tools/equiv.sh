@@ -20,6 +20,10 @@ head = re.sub(r',\s*scan_out\b', '', head)
 head = re.sub(r'\bscan_out\s*,\s*', '', head)
 rest = re.sub(r'\n\s*output\s*\[8:0\]\s*scan_out\s*;', '', rest, count=1)
 rest = re.sub(r'\n\s*assign scan_out\[\d+\] = [^;]*;', '', rest)
+# A routed netlist drives the scan outputs from buffers, which are left driving wires of their own.
+bits = sorted(set(re.findall(r'\bscan_out\[(\d+)\]', rest)), key=int)
+rest = re.sub(r'\bscan_out\[(\d+)\]', r'scan_out_open_\1', rest)
+rest = ''.join(f'\n wire scan_out_open_{bit};' for bit in bits) + rest
 open(sys.argv[2], 'w').write(head + ';' + rest)
 PY
 cp -r "$stages" "$work/in/stages"

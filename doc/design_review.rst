@@ -150,10 +150,11 @@ the bench run or flow step that covers it.
        0x0000_2000 into base 0x8000_1000, giving 0x8000_3000, and sets the
        synchronized flag again.
      - high
-     - Lane 1 gets its own bit, lane 0 is an Error of its core, from the
-       registered TCODE and SRC of both lanes; it drives only the flag and
-       synchronized forwarding.
-     - revision B bench ``validity`` (both lane orders, consecutive cycles)
+     - Lane 1 reads each core's flags as lane 0 leaves them, so the Error
+       reaches it; for the synchronized flag lane 1 gets its own bit, lane
+       0 is an Error of the same SRC, from the registered TCODE and SRC of
+       both lanes. ``same_core`` is not widened.
+     - revision B bench ``discard`` (both lane orders, consecutive cycles), equivalence proof of the ECO A stage
    * - E3
      - With one validity flag, a direct branch with TSTAMP 0x0006_1000
        after an Error replaces the timestamp and leaves the flag clear; a
@@ -162,7 +163,7 @@ the bench run or flow step that covers it.
      - medium
      - Two flags per core, address and timestamp, each set by its own next
        field or a sync; a TSTAMP-present bit per lane.
-     - revision B bench ``validity`` (TSTAMP first, address first, both in
+     - revision B bench ``discard`` (TSTAMP first, address first, both in
        one message, both lanes of one core)
    * - E4
      - A ring fills before the arm on a busy core. Clear then arm: the
@@ -171,11 +172,11 @@ the bench run or flow step that covers it.
      - medium
      - The arm clears every flag in its cycle, and a store in the arm
        cycle sets none; write-1-to-clear stays for software.
-     - revision B bench ``overflow`` (arm with a full ring, overwrite after
-       the arm, arm meeting an overwrite)
+     - revision B bench ``registers`` (arm with a full ring, overwrite after
+       the arm, arm meeting an overwrite), register file assertions
    * - E5
      - Two stores that take a ring from 511 to 513 overwrite record 0, but
        "a store into a full ring" is false at 511, so no flag is set.
      - low
      - Pulse when the cycle's stores take the count past 512.
-     - revision B bench ``overflow`` (510+2, 511+1, 511+2, 512+1)
+     - revision B bench ``registers`` (510+2, 511+1, 511+2, 512+1)

@@ -637,7 +637,8 @@ a pulse.
 * An arm clears every flag in its cycle, because it empties the rings. A
   store in the arm cycle is not kept by the emptied ring and sets none.
 * The rings take no stores while frozen or draining, so no flag is set
-  then.
+  then. The stores of the triggering cycle are kept, so they can set a
+  flag.
 * A core-domain reset clears the flags. A ring reset leaves them.
 
 The next state of a flag is therefore
@@ -662,7 +663,9 @@ set by a core-domain reset.
   (TCODE 4, 5, 9, 10, 11, 28 or 29) replaces the base it targets instead
   of being XORed into it, and sets the flag. One flag covers both bases,
   so after a data write has set it a relative program address is XORed
-  into the old program base.
+  into the old program base. A message of these types that was cut
+  before its address field carries a zero field, as in revision A, so
+  it then sets the base to 0.
 * While ``timestamp_valid[c]`` is clear, the next TSTAMP of core c
   replaces the timestamp instead of being added to it, and sets the flag.
   A message without TSTAMP leaves the timestamp and its flag alone. The
@@ -676,13 +679,21 @@ set by a core-domain reset.
 The flags are part of the one-cycle state update. When both lanes carry
 the same core, lane 1 sees the flags as lane 0 leaves them. When lane 0
 holds an Error of lane 1's core, lane 1 sees both flags and the
-synchronized flag cleared. The Error is a raw record, so ``same_core`` and
-the one-hot core of lane 0 are 0 for it; lane 1 gets a bit of its own,
-decoded from the registered TCODE and SRC of both lanes, which drives only
-the flag and synchronized forwarding. ``same_core`` is not widened,
-because lane 1 would then take lane 0's ownership result, which is 0 for a
-raw record. When lane 1 holds an Error of lane 0's core, lane 0 is
-processed first and the Error then clears the flags.
+synchronized flag cleared. When lane 1 holds an Error of lane 0's core,
+lane 0 is processed first and the Error then clears the flags.
+
+The Error is a raw record, so ``same_core`` and the one-hot core of lane 0
+are 0 for it, and revision A's forwarding does not see it. We compute each
+core's flags as lane 0 leaves them, and lane 1 reads those, so an Error in
+lane 0 reaches lane 1 without a bypass. The synchronized flag keeps
+revision A's forwarding, and lane 1 gets a bit of its own for it, lane 0
+is an Error of the same SRC, decoded from the registered TCODE and SRC of
+both lanes. ``same_core`` is not widened, because lane 1 would then take
+lane 0's ownership result, which is 0 for a raw record. Both lanes read
+the flags by their SRC bits rather than by the one-hot core, whose bits
+already carry the wide state selects. A lane without a core writes no
+state and its raw record carries no address or timestamp, so its reads
+need no gating.
 
 The flags are not readable over the register ring.
 

@@ -94,3 +94,7 @@ set antenna_margin 30                ;# percent below the allowed ratios
 # DETAILED ROUTE
 # Decap cells break the kit's M1.b rule, so the rows are filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO STAGES
+# Setup slack read 0.25 ns worse after the detailed route of an ECO than on its global routes.
+set eco_setup_margin 0.3

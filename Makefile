@@ -121,11 +121,16 @@ check-layout-selftest: place
 # SIGN-OFF
 # Every check runs even when one before it fails. One whole run at a time; between layouts the quick run times the
 # design and checks its electrical limits alone.
-signoff: gds
+# SIGNOFF_FLAGS, such as --record or --release, go to the runs of both revisions. The layout extractor of the LVS
+# check crashes at start when HOME is unset, so the runs get a home of their own then.
+signoff: gds gds-revb
 	status=0; \
+	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 8 || status=1; \
+	$(MAKE) check-revb || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/revb -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-quick: gds
@@ -143,7 +148,7 @@ $(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp FORCE
 	    mode=$${session%%:*}; corner=$${session#*:}; \
 	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$${mode}_$${corner}.log 2>&1 \
 	      || { tail -30 $(VIEWS_DIR)/logs/$${mode}_$${corner}.log; exit 1; }; \
-	  done && cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds && rm -rf $(VIEWS_DIR)/work && \
+	  done && cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds && cp flow/$(DESIGN).pins $(VIEWS_DIR)/ && rm -rf $(VIEWS_DIR)/work && \
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN)'
 
 # LANDING CHECKS
@@ -154,3 +159,5 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(GDS_DIR) $(EQUIV_DIR)
 
 FORCE:
+
+include eco.mk revb.mk

@@ -368,12 +368,27 @@ def check_layers(report, placed, settings):
     report.check("pin layers", pin_layers <= {"Metal2", "Metal3"}, "pins on %s" % ", ".join(sorted(str(layer) for layer in pin_layers)))
 
 
+def check_reference(report, lef, placed, reference):
+    """Every macro of the reference layout stands in the same place and orientation."""
+    moved = []
+    for name, entry in reference.components.items():
+        if entry["master"] not in lef.block:
+            continue
+        other = placed.components.get(name)
+        if other is None or [other.get(key) for key in ("x", "y", "orient")] != [entry.get(key) for key in ("x", "y", "orient")]:
+            moved.append(name)
+    count = sum(1 for entry in reference.components.values() if entry["master"] in lef.block)
+    report.check("macro placement", count > 0 and not moved,
+                 "%d macros, all as in the reference" % count if not moved else "moved or missing: %s" % ", ".join(moved))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF after placement with the chains stitched")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pins", default="flow/trace_decoder.pins")
+    parser.add_argument("--reference", help="a layout whose macro placement the placed one must keep")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -389,6 +404,8 @@ def main():
     check_pins(report, placed, groups, field_bottom)
     check_chains(report, lef, placed, settings)
     check_layers(report, placed, settings)
+    if arguments.reference:
+        check_reference(report, lef, placed, Def(arguments.reference))
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
 

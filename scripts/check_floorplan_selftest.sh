@@ -1,7 +1,7 @@
 #!/bin/sh
 # Usage: check_floorplan_selftest.sh FLOORPLAN_DEF PLACED_DEF WORK_DIR
-# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel, and
-# settings whose utilization target the floorplan misses.
+# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel,
+# settings whose utilization target the floorplan misses, and an SRAM moved from its reference place.
 set -e
 work=$3
 mkdir -p "$work"
@@ -15,6 +15,15 @@ if count != 1:
 open(sys.argv[2], "w").write(turned)
 PY
 sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > "$work/settings_40.tcl"
+moved="$work/macro_moved.def"
+python3 - "$2" "$moved" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+shifted, count = re.subn(r"(RM_IHPSG13_\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1)
+if count != 1:
+    sys.exit("no SRAM placement in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(shifted)
+PY
 
 passed=0
 failed=0
@@ -36,5 +45,6 @@ expect() {
 }
 expect orientation "a bank turned the wrong way" --floorplan "$1" --placed "$bad"
 expect utilization "a utilization target of 40%" --floorplan "$1" --placed "$2" --settings "$work/settings_40.tcl"
+expect "macro placement" "an SRAM moved from the reference" --floorplan "$1" --placed "$2" --reference "$moved"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

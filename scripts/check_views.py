@@ -147,7 +147,21 @@ def main():
                       + ", ".join(f"{corner} {value:.3f}" for corner, value in zip(CORNERS, values)))
                 failed = True
 
-    print("FAIL" if failed else "PASS: every view reads, carries every port and is fastest at the fast corner")
+    # PIN FILE
+    pin_file = views / f"{args.design}.pins"
+    if not pin_file.is_file():
+        print(f"FAIL: no pin file {pin_file}")
+        failed = True
+    else:
+        listed = {line.split()[0] for line in pin_file.read_text().splitlines()
+                  if line.strip() and not line.startswith("#") and not line.startswith("group ")}
+        missing = sorted(set(netlist_bits) - listed)
+        if missing:
+            print(f"FAIL: the pin file leaves out {len(missing)} port bits ({' '.join(missing[:8])})")
+            failed = True
+
+    print("FAIL" if failed else "PASS: every view reads, carries every port and is fastest at the fast corner, and the "
+          "pin file places every port")
     return 1 if failed else 0
 
 

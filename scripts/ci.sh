@@ -1,5 +1,5 @@
 #!/bin/sh
-# Landing checks: function, the flow through global placement, equivalence, early sign-off, floorplan.
+# Landing checks: function of both revisions, the flow through global placement, equivalence, early sign-off, floorplan.
 cd "$(dirname "$0")/.."
 passed=0
 failed=0
@@ -20,6 +20,8 @@ step() {
 }
 
 step function signoff run signoff/trace_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
+step revb-source make revb-source
+step revb-function signoff run signoff/trace_decoder_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-revb-function -j 4
 step flow make ci-flow
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest

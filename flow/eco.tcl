@@ -495,11 +495,17 @@ foreach net [[block] getNets] {
     lappend findings "clock net [$net getName] has [load_count $net] loads"
   }
 }
+# The first chains are on clk by the scan plan; a chain that starts on a gated leaf has no free-running root, so the
+# plan's count is used rather than the root. Every scan flop must still be on a chain.
 set chains [trace_chains]
-set lengths [lmap chain $chains { expr {[lindex $chain 0] eq "clk" ? [llength [lindex $chain 1]] : [continue]} }]
+set lengths [lmap chain [lrange $chains 0 [expr {$scan_clk_chains - 1}]] { llength [lindex $chain 1] }]
 puts "ECO scan chains: [join [lmap chain $chains { llength [lindex $chain 1] }] { }]"
 if {[tcl::mathfunc::max {*}$lengths] > [tcl::mathfunc::min {*}$lengths] * (1 + $scan_balance)} { lappend findings "clk chains differ by more than [expr {100 * $scan_balance}]%: $lengths" }
 set stitched [concat {*}[lmap chain $chains { lindex $chain 1 }]]
+set scan_flops [lmap inst [$db_block getInsts] { expr {[[$inst getMaster] getName] in $scan_masters ? $inst : [continue]} }]
+if {[llength $stitched] != [llength $scan_flops]} {
+  lappend findings "[llength $stitched] of [llength $scan_flops] scan flops are on the chains"
+}
 foreach flop $new_flops {
   if {$flop ni $stitched} { lappend findings "[$flop getName] is on no scan chain" }
 }

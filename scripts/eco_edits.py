@@ -58,16 +58,42 @@ class Edits:
         self.lines.append(f"eco_reconnect {tcl_word(instance)} {pin} {tcl_word(net)}")
 
     def move_loads(self, net, new_net, keep_pins=("SCD",)):
-        """Every load of a net but scan inputs moves to another net."""
+        """Every load of a net but scan inputs moves to another net.
+
+        A scan path that ran through a moved buffer or inverter pair goes back onto the net itself, so the chain keeps
+        the register's value."""
         moved = 0
         for instance, pin in self.netlist.loads.get(net, []):
             if pin in keep_pins:
                 continue
             self.reconnect(instance, pin, new_net)
             moved += 1
+            for scan_instance, inverted in self.scan_inputs_behind(instance):
+                if inverted:
+                    raise LookupError(f"{scan_instance} takes {net} inverted through {instance}")
+                self.reconnect(scan_instance, "SCD", net)
         if not moved:
             raise LookupError(f"{net} has no load to move")
         return moved
+
+    def scan_inputs_behind(self, instance):
+        """Scan inputs fed through buffers and inverters from a repeater, each with its polarity."""
+        found = []
+        stack = [(instance, False)]
+        while stack:
+            name, inverted = stack.pop()
+            master, pins = self.netlist.instances[name]
+            if master.startswith("sg13g2_inv"):
+                inverted = not inverted
+            elif not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                continue
+            output = pins.get("Y") or pins.get("X")
+            for load, pin in self.netlist.loads.get(output, []):
+                if pin == "SCD":
+                    found.append((load, inverted))
+                else:
+                    stack.append((load, inverted))
+        return found
 
     @staticmethod
     def pin_list(pins):

@@ -160,6 +160,16 @@ def sync_loads(lane):
 # The reconstruction side of the change sits together beside lane 1's keep mask, the end of its longest path.
 edits.anchor = sync_loads(1)[0][0]
 
+# The SRC bits cross from the field decoders to the state logic: each gets a strong copy beside its register, so that
+# the register itself keeps its short load.
+source0 = []
+source1 = []
+for lane, copies in ((0, source0), (1, source1)):
+    for bit in range(2):
+        register_name = instance(f"u_field_decoder{lane}.decoded[{SOURCE + bit}]$")
+        copies.append(edits.gate("sg13g2_buf_4", f"source{lane}_{bit}", A=plain(lanes[lane]["source"][bit]),
+                                 near=register_name))
+
 # ERROR MESSAGES
 # Active-low per core: valid & TCODE 8 & SRC == c.
 not_error = []
@@ -168,6 +178,7 @@ for lane, fields in enumerate(lanes):
     edits.comment(f"Error decode, lane {lane}")
     tcode = [plain(signal) for signal in fields["tcode"]]
     source = [plain(signal) for signal in fields["source"]]
+    copies = source0 if lane == 0 else source1
     # The decode starts beside the lane's registers, so that only its result crosses to the state logic.
     beside_lane = instance(f"u_field_decoder{lane}.decoded[{TCODE + 3}]$")
     high_zero = edits.gate("sg13g2_nor4_1", f"error_high{lane}", A=tcode[5], B=tcode[4], C=tcode[2], D=tcode[1], near=beside_lane)
@@ -175,20 +186,23 @@ for lane, fields in enumerate(lanes):
     error = edits.gate("sg13g2_and4_2", f"error{lane}", A=high_zero, B=low_zero, C=tcode[3], D=plain(fields["valid"]),
                        near=beside_lane)
     errors.append(error)
-    source_zero = edits.gate("sg13g2_nor2_1", f"source_zero{lane}", A=source[1], B=source[0])
+    source_zero = edits.gate("sg13g2_nor2_1", f"source_zero{lane}", A=copies[1], B=copies[0])
     not_error.append([
         edits.gate("sg13g2_nand2_1", f"not_error{lane}_0", A=error, B=source_zero),
-        edits.gate("sg13g2_nand3b_1", f"not_error{lane}_1", A_N=source[1], B=error, C=source[0]),
-        edits.gate("sg13g2_nand3b_1", f"not_error{lane}_2", A_N=source[0], B=error, C=source[1]),
-        edits.gate("sg13g2_nand3_1", f"not_error{lane}_3", A=error, B=source[1], C=source[0]),
+        edits.gate("sg13g2_nand3b_1", f"not_error{lane}_1", A_N=copies[1], B=error, C=copies[0]),
+        edits.gate("sg13g2_nand3b_1", f"not_error{lane}_2", A_N=copies[0], B=error, C=copies[1]),
+        edits.gate("sg13g2_nand3_1", f"not_error{lane}_3", A=error, B=copies[1], C=copies[0]),
     ])
 
 # ADDRESS FIELD
+# Also decoded beside the lane's registers, so that the TCODE bits drive no long wire.
 address_field = []
 for lane, fields in enumerate(lanes):
     tcode = [plain(signal) for signal in fields["tcode"]]
-    no_bits = edits.gate("sg13g2_nor2_1", f"no_address_bits{lane}", A=tcode[2], B=tcode[3])
-    address_field.append(edits.gate("sg13g2_nor2_1", f"address_field{lane}", A=no_bits, B=plain(fields["watchpoint"])))
+    beside_lane = instance(f"u_field_decoder{lane}.decoded[{TCODE + 3}]$")
+    no_bits = edits.gate("sg13g2_nor2_1", f"no_address_bits{lane}", A=tcode[2], B=tcode[3], near=beside_lane)
+    address_field.append(edits.gate("sg13g2_nor2_2", f"address_field{lane}", A=no_bits, B=plain(fields["watchpoint"]),
+                                    near=beside_lane))
 
 # VALIDITY FLOPS
 # A flag that resets to 1 is a reset-to-0 flop that holds its complement, as synthesis builds it; Q_N gives the flag.
@@ -199,8 +213,6 @@ for kind in ("address", "timestamp"):
     flags[kind] = [f"eco_a_{kind}_valid{core}" for core in range(CORES)]
 
 # A lane reads its flags by SRC; the one-hot core bits carry the long state selects.
-source0 = [plain(signal) for signal in lanes[0]["source"]]
-source1 = [plain(signal) for signal in lanes[1]["source"]]
 
 edits.comment("flags read by lane 0 (active low), from the flops that hold the complement")
 invalid_read0 = {}

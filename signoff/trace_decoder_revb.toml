@@ -29,7 +29,7 @@ reason = "the layout flow swaps in the scan flops and stitches the chains after 
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 [[crossing]]
 scheme = "synchroniser"

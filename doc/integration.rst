@@ -3,9 +3,13 @@ Trace decoder integration
 
 The trace decoder is handed to chip integration as one hardened block,
 ``trace_decoder``, with a die of 1463.04 x 1122.66 um in IHP SG13G2 and
-its eight SRAMs inside. ``make views`` writes every view from the routed
-database into ``build/views/`` and then checks the timing models. The
-ports and their behaviour are in the interface description (*Trace
+its eight SRAMs inside, in two revisions: revision A, the base, and
+revision B, which adds the ring-overflow flags and the validity flags
+after an Error message (*Trace decoder specification*, Revision B).
+``make views`` writes every view of revision A from its routed database
+into ``build/views/``, and ``make views-revb`` those of revision B into
+``build/revb/views/``; each then checks its timing models and pin file.
+The ports and their behaviour are in the interface description (*Trace
 decoder interface*).
 
 Views
@@ -35,6 +39,9 @@ Views
      - constraints of each mode as the layout was timed, with the port
        budgets resolved to a register clock pin, so they need no helper
        script
+   * - ``trace_decoder.pins``
+     - the pin file: each pin group with its edge, layer and span, and
+       the ports in order
 
 The pin abstract carries the antenna areas of each pin, so the top
 level's antenna check counts the block's gates and wires.
@@ -193,13 +200,36 @@ What integration must do
 * Time the block with the model of each corner in a session of its own,
   and check hold at the fast corner.
 
+Revision B
+----------
+
+Revision B has the same outline, pins, pin order, supply straps, clock
+tree and macro placement as revision A; sign-off holds them with its
+frozen checks. It adds 142 cells (16 registers), and its views have the
+same files and ports. What integration sees:
+
+* ``STATUS`` [23:16] reads the ring-overflow flags, and a write of 1
+  clears one (*Trace decoder interface*, Revision B).
+* After an Error message of a tracked core, that core's next address
+  and next timestamp are taken as absolute.
+* The timing models, latencies and clock-to-output move by little,
+  since the new logic sits inside the block; take them from revision
+  B's own views.
+
+Both revisions' views are built from the same commit, and either can be
+taken. ECO A waits on the MCU vendor's confirmation of its overrun
+behaviour; revision B without ECO A is the build ``make eco-b`` leaves
+in ``build/eco_b/``, which is proved equivalent to its RTL but not
+signed off on its own.
+
 Checks
 ------
 
-``make views`` fails unless each model reads in OpenSTA, carries each of
-the 232 port bits of the netlist with its direction, and its
-clock-to-output, early and late on both clocks, falls from the slow
-corner through the typical one to the fast one. The check was seen to
+``make views`` (and ``make views-revb``) fails unless each model reads
+in OpenSTA, carries each of the 232 port bits of the netlist with its
+direction, its clock-to-output, early and late on both clocks, falls from
+the slow corner through the typical one to the fast one, and the pin
+file places every port bit. The check was seen to
 fail on a fast model written with both corners loaded and on a cut-off
 model. The handed-off functional SDC, read with the netlist and the slow
 SPEF in OpenSTA alone, gave the same slack as the layout session (+0.95

@@ -6,7 +6,9 @@ and SRAM slow Liberty), with scan flops, clock gates, 5% derates and 0.21 ns set
 are ideal until the clock tree is built, so hold is not yet meaningful at these stages. Overflow is
 counted against the adjusted track capacity of the route probe. Area is the standard-cell area of the
 placed design, without the SRAMs. The routed rows take their figures from sign-off on extracted wires,
-with hold at the fast corner, and their overflow from the last global route.
+with hold at the fast corner, and their overflow from the last global route. Rows marked (stage) give an ECO
+stage's own timing on extracted wires in the functional mode, worst of the slow and fast corners; the ECO
+rows' area column counts the cells the stage added.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +85,30 @@ with hold at the fast corner, and their overflow from the last global route.
      - 2,102 tracks on 1,834 edges, all with free tracks
      - router 0, KLayout 0
      - 405,881
+   * - `revision_a_closure <revision_a_closure.rst>`_
+     - 71436db
+     - GDS, full sign-off with the lock judged on a clean clone; LVS crashed with HOME unset
+     - +1.23
+     - 0.00
+     - +0.05
+     - 1,437 tracks on 773 edges, all with free tracks
+     - router 0, KLayout 0
+     - 405,881
+   * - `eco_b <eco_b.rst>`_
+     - revision A + ECO B
+     - ECO stage on revision A's final layout, proved equal to its RTL
+     - +1.39 (stage)
+     - 0.00
+     - +0.06 (stage)
+     - incremental, all with free tracks
+     - router 0
+     - 36 cells added
+   * - `eco_a <eco_a.rst>`_
+     - revision B
+     - ECO stage on ECO B's layout, proved equal to its RTL, four failed attempts
+     - +0.21 (stage)
+     - 0.00
+     - +0.06 (stage)
+     - incremental, all with free tracks
+     - router 0
+     - 106 cells added

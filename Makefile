@@ -119,18 +119,24 @@ check-layout-selftest: place
 	PNR_RUN="$(PNR_RUN)" scripts/check_layout_selftest.sh $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/selftest
 
 # SIGN-OFF
-# Every check runs even when one before it fails. One whole run at a time; between layouts the quick run times the
-# design and checks its electrical limits alone.
-# SIGNOFF_FLAGS, such as --record or --release, go to the runs of both revisions. The layout extractor of the LVS
-# check crashes at start when HOME is unset, so the runs get a home of their own then.
+# Every check runs even when one before it fails. Between layouts the quick run times the design and checks its
+# electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of both revisions, which go
+# side by side unless they record, since both write the one record file. The layout extractor of the LVS check
+# crashes at start when HOME is unset, so the runs get a home of their own then.
 signoff: gds gds-revb
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) check-revb || status=1; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/revb -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(SIGNOFF_DIR); \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 7 $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) wait $$first || status=1; first="";; esac; \
+	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/revb -j 7 $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_DIR)/revb.log 2>&1 || status=1; \
+	if [ -n "$$first" ]; then wait $$first || status=1; fi; \
+	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/revb.log; \
 	exit $$status
 
 signoff-quick: gds

@@ -15,3 +15,19 @@ trace_decoder,setup_slack_ns,0.656998
 trace_decoder,synth_cells,16731
 trace_decoder,timed_endpoints,24959
 trace_decoder,wire_length_um,1.81196e+06
+trace_decoder-revb,bench_latency_max_cycles,9
+trace_decoder-revb,bench_message_bits_per_cycle,64
+trace_decoder-revb,bench_messages_per_cycle,2
+trace_decoder-revb,cell_area_um2,408405
+trace_decoder-revb,core_area_um2,1.58714e+06
+trace_decoder-revb,die_area_um2,1.6425e+06
+trace_decoder-revb,excepted_endpoints,8786
+trace_decoder-revb,exceptions,14
+trace_decoder-revb,hold_slack_ns,0.054414
+trace_decoder-revb,max_delays_ns,7.14
+trace_decoder-revb,period_ns,7.14
+trace_decoder-revb,power_mw,33.396
+trace_decoder-revb,setup_slack_ns,0.342043
+trace_decoder-revb,synth_cells,17027
+trace_decoder-revb,timed_endpoints,25055
+trace_decoder-revb,wire_length_um,1.84531e+06

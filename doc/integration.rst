@@ -117,7 +117,9 @@ included.
      - 0.86 to 1.09
      - 0.65 to 1.13
 
-The figures come from ``make views`` on a clean clone of commit 2a9091d.
+The figures come from ``make views`` on the clean clone of the release
+run (README), and revision B's models (``make views-revb``) lie within
+3 ps of them at every corner.
 The latest ``clk`` output is ``scan_out[7]``, and the earliest is
 ``scan_out[3]``. On ``ring_clk`` the latest is ``ring_out`` and the
 earliest ``scan_out[8]``. The port budgets are those of the
@@ -212,9 +214,8 @@ same files and ports. What integration sees:
   clears one (*Trace decoder interface*, Revision B).
 * After an Error message of a tracked core, that core's next address
   and next timestamp are taken as absolute.
-* The timing models, latencies and clock-to-output move by little,
-  since the new logic sits inside the block; take them from revision
-  B's own views.
+* The clock latencies and clock-to-output of its models lie within 3 ps
+  of revision A's; take them from revision B's own views all the same.
 
 Both revisions' views are built from the same commit, and either can be
 taken. ECO A waits on the MCU vendor's confirmation of its overrun

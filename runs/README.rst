@@ -112,3 +112,12 @@ rows' area column counts the cells the stage added.
      - incremental, all with free tracks
      - router 0
      - 106 cells added
+   * - `release <release.rst>`_
+     - d6626fb, 2073f66
+     - GDS of both revisions, SIGNOFF PASS for both on clean clones, recorded, then with the release bars
+     - +1.23 A, +0.34 B
+     - 0.00
+     - +0.05 A, +0.05 B
+     - as revision A's, and the ECO stages' incremental routes
+     - router 0, KLayout 0
+     - 405,881 A, 408,405 B

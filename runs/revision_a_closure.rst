@@ -5,8 +5,9 @@ We ran revision A's full sign-off on a clean clone of commit 71436db placed besi
 lock check judged the project's copy of the limits, and recorded the figures into ``runs/signoff.csv``. Every check
 passed but LVS, whose layout extractor crashed at start (exit 139). That clone ran with HOME unset, as CI does. The
 extractor crashed the same way when we started it by hand with HOME unset and read the layout with HOME set, so
-``make signoff`` now gives the runs a home of their own when HOME is unset. The release run of both revisions
-(README) repeats every check.
+``make signoff`` now gives the runs a home of their own when HOME is unset. The release runs of both revisions
+(``release.rst``) repeated every check on clean clones of d6626fb and 2073f66: revision A gave ``SIGNOFF PASS``
+with LVS and the lock passing and the same figures as below.
 
 ::
 

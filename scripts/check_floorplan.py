@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import fnmatch
 import os
 import re
 import sys
 
 ORIENTS = {"N": 0, "W": 90, "S": 180, "E": 270}
+VIA_ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+NET_OPTIONS = {"USE": 1, "SOURCE": 1, "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1, "WEIGHT": 1, "VOLTAGE": 1, "FIXEDBUMP": 0}
 
 
 def statements(text, section):
@@ -90,7 +93,13 @@ class Def:
                 continue
             for box in re.findall(r"RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement):
                 self.blockages.append([int(value) / self.units for value in box])
-        self.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "\n".join(statements(text, "SPECIALNETS"))))
+        self.special = statements(text, "SPECIALNETS")
+        self.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", "\n".join(self.special)))
+        self.vias = {}
+        for statement in statements(text, "VIAS"):
+            layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+            drawn = re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", statement)
+            self.vias[statement.split()[1]] = list(layers.groups()) if layers else list(dict.fromkeys(drawn))
         self.nets = {}
         self.net_layers = set()
         for statement in statements(text, "NETS"):
@@ -382,13 +391,181 @@ def check_reference(report, lef, placed, reference):
                  "%d macros, all as in the reference" % count if not moved else "moved or missing: %s" % ", ".join(moved))
 
 
+def read_point(words, at, last):
+    end = words.index(")", at)
+    values = words[at + 1:end]
+    if len(values) not in (2, 3) or (last is None and "*" in values):
+        raise ValueError("point %s" % " ".join(words[at:end + 1]))
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    extension = values[2] if len(values) == 3 else ""
+    return (x, y, extension), end + 1
+
+
+def read_path(words, at, net, vias, shapes):
+    layer = words[at]
+    width = int(words[at + 1])
+    at += 2
+    options = []
+    while words[at:at + 1] == ["+"] and words[at + 1] in ("SHAPE", "STYLE", "MASK"):
+        options.append(words[at + 1] + " " + words[at + 2])
+        at += 3
+    options = " ".join(options)
+    last = None
+    mask = ""
+    while at < len(words) and words[at] not in ("+", "NEW"):
+        if words[at] == "(":
+            point, at = read_point(words, at, last)
+            if last is not None:
+                shapes.append((net, "wire", layer, width, options + mask, tuple(sorted((last, point)))))
+            last = point
+            mask = ""
+        elif words[at] == "MASK":
+            mask = " MASK " + words[at + 1]
+            at += 2
+        elif last is not None and words[at] in vias:
+            name = words[at]
+            at += 1
+            placement = ""
+            if at < len(words) and words[at] in VIA_ORIENTS:
+                placement = words[at]
+                at += 1
+            if words[at:at + 1] == ["DO"]:
+                placement += " " + " ".join(words[at:at + 7])
+                at += 7
+            shapes.append((net, "via", layer, width, options + mask, name, placement, last))
+            mask = ""
+            layers = vias[name]
+            if layer not in (layers[0], layers[-1]):
+                raise ValueError("via %s on %s" % (name, layer))
+            layer = layers[-1] if layer == layers[0] else layers[0]
+        else:
+            raise ValueError("'%s'" % " ".join(words[at:at + 4]))
+    if last is None:
+        raise ValueError("path on %s with no point" % layer)
+    return at
+
+
+def read_figure(words, at, net, vias, shapes):
+    """A RECT, POLYGON or VIA that a special net carries outside its paths."""
+    kind = words[at]
+    name = words[at + 1]
+    at += 2
+    mask = ""
+    if words[at:at + 2] == ["+", "MASK"]:
+        mask = "MASK " + words[at + 2]
+        at += 3
+    placement = ""
+    if kind == "VIA" and words[at] in VIA_ORIENTS:
+        placement = words[at]
+        at += 1
+    points = []
+    while at < len(words) and words[at] == "(":
+        point, at = read_point(words, at, points[-1] if points else None)
+        points.append(point)
+    if not points or (kind == "VIA" and name not in vias):
+        raise ValueError("%s %s" % (kind, name))
+    if kind == "VIA":
+        shapes.extend((net, "via", "", 0, mask, name, placement, point) for point in points)
+    else:
+        shapes.append((net, kind.lower(), name, 0, mask, tuple(points)))
+    return at
+
+
+def grid_shapes(placed, nets):
+    shapes = {}
+    unread = []
+    for statement in placed.special:
+        words = statement.split()
+        net = clean(words[1])
+        if net not in nets:
+            continue
+        shapes.setdefault(net, [])
+        at = 2
+        try:
+            while words[at:at + 1] == ["("]:
+                at = words.index(")", at) + 1
+            while at < len(words):
+                if words[at] == "NEW":
+                    at = read_path(words, at + 1, net, placed.vias, shapes[net])
+                elif words[at] != "+" or at + 1 == len(words):
+                    raise ValueError("'%s'" % " ".join(words[at:at + 4]))
+                elif words[at + 1] in ("ROUTED", "FIXED", "COVER"):
+                    at = read_path(words, at + 2, net, placed.vias, shapes[net])
+                elif words[at + 1] == "SHIELD":
+                    at = read_path(words, at + 3, net, placed.vias, shapes[net])
+                elif words[at + 1] in ("RECT", "POLYGON", "VIA"):
+                    at = read_figure(words, at + 1, net, placed.vias, shapes[net])
+                elif words[at + 1] in NET_OPTIONS:
+                    at += 2 + NET_OPTIONS[words[at + 1]]
+                elif words[at + 1] == "PROPERTY":
+                    at += 2
+                    while at < len(words) and words[at] != "+":
+                        at += 1
+                else:
+                    raise ValueError("'%s'" % " ".join(words[at:at + 4]))
+        except ValueError as error:
+            unread.append("%s: cannot read %s" % (net, error))
+        except IndexError:
+            unread.append("%s: a statement ends early" % net)
+    return shapes, unread
+
+
+def shape_text(shape):
+    if shape[1] == "via":
+        return "%s %s at (%d, %d)" % (shape[0], shape[5], shape[7][0], shape[7][1])
+    points = " ".join("(%d, %d)" % point[:2] for point in shape[-1])
+    return "%s %s %s %s %s" % (shape[0], shape[2], shape[3], shape[4], points)
+
+
+def check_grid(report, placed, reference):
+    """The supply grid below TopVia1 is shape for shape that of the reference layout."""
+    nets = ("VDD", "VSS")
+    groups = {}
+    problems = []
+    for layout, name in ((reference, "reference"), (placed, "placed layout")):
+        shapes, unread = grid_shapes(layout, nets)
+        problems += ["%s in the %s" % (line, name) for line in unread]
+        problems += ["no special net %s in the %s" % (net, name) for net in nets if net not in shapes]
+        split = {"followpins": [], "vias": [], "wires": []}
+        for shape in (shape for net in nets for shape in shapes.get(net, [])):
+            if shape[1] == "via":
+                cut = layout.vias[shape[5]]
+                if "TopVia1" not in cut:
+                    split["vias"].append((cut[1] if len(cut) == 3 else shape[5], shape))
+            elif shape[2] != "TopMetal1":
+                kind = re.search(r"SHAPE (\S+)", shape[4])
+                group = "followpins" if kind and kind.group(1) == "FOLLOWPIN" else "wires"
+                split[group].append((shape[2] + (" " + kind.group(1) if kind else ""), shape))
+        groups[name] = split
+    report.check("grid nets", not problems, "; ".join(problems[:5]) or "VDD and VSS read in both layouts")
+
+    for group in ("followpins", "vias", "wires"):
+        wanted = collections.Counter(shape for _, shape in groups["reference"][group])
+        found = collections.Counter(shape for _, shape in groups["placed layout"][group])
+        counts = collections.Counter(label for label, _ in groups["reference"][group])
+        removed = wanted - found
+        added = found - wanted
+        empty = group != "wires" and not wanted
+        detail = "%d as in the reference (%s)" % (sum(wanted.values()), ", ".join(
+            "%s %d" % item for item in sorted(counts.items())) or "none")
+        if removed or added:
+            detail = "%d removed, %d added of %d: %s" % (
+                sum(removed.values()), sum(added.values()), sum(wanted.values()),
+                "; ".join(["removed " + shape_text(shape) for shape in list(removed)[:3]]
+                          + ["added " + shape_text(shape) for shape in list(added)[:3]]))
+        elif empty:
+            detail = "none in the reference"
+        report.check("grid " + group, not (removed or added or empty), detail)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF after placement with the chains stitched")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pins", default="flow/trace_decoder.pins")
-    parser.add_argument("--reference", help="a layout whose macro placement the placed one must keep")
+    parser.add_argument("--reference", help="a layout whose macro placement and supply grid the placed one must keep")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -405,7 +582,9 @@ def main():
     check_chains(report, lef, placed, settings)
     check_layers(report, placed, settings)
     if arguments.reference:
-        check_reference(report, lef, placed, Def(arguments.reference))
+        reference = Def(arguments.reference)
+        check_reference(report, lef, placed, reference)
+        check_grid(report, placed, reference)
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
 

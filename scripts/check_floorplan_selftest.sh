@@ -1,7 +1,9 @@
 #!/bin/sh
 # Usage: check_floorplan_selftest.sh FLOORPLAN_DEF PLACED_DEF WORK_DIR
 # The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel,
-# settings whose utilization target the floorplan misses, and an SRAM moved from its reference place.
+# settings whose utilization target the floorplan misses, an SRAM moved from its reference place, a followpin taken
+# out of the supply grid, a via stack of the grid moved and a grid wire it cannot read, and must accept the unchanged
+# layout as its own reference.
 set -e
 work=$3
 mkdir -p "$work"
@@ -23,6 +25,38 @@ shifted, count = re.subn(r"(RM_IHPSG13_\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*)
 if count != 1:
     sys.exit("no SRAM placement in %s" % sys.argv[1])
 open(sys.argv[2], "w").write(shifted)
+PY
+followpin="$work/followpin_removed.def"
+python3 - "$2" "$followpin" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+cut, count = re.subn(r"^ *NEW Metal1 \d+ \+ SHAPE FOLLOWPIN \( \d+ \d+ \) \( \d+ \d+ \)\n", "", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit("no followpin in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(cut)
+PY
+stack="$work/via_stack_moved.def"
+python3 - "$2" "$stack" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+net = re.compile(r"^ *- VDD .*?;", re.S | re.M).search(text, text.find("\nSPECIALNETS"))
+point = net and re.search(r"\( (\d+) (\d+) \) via1_", net.group(0))
+if not point:
+    sys.exit("no Via1 on VDD in %s" % sys.argv[1])
+x, y = point.groups()
+block, count = re.subn(r"\( %s %s \) (?!via5_6)(via\S+)" % (x, y), r"( %d %s ) \1" % (int(x) + 480, y), net.group(0))
+if count < 2:
+    sys.exit("one via alone at (%s, %s) in %s" % (x, y, sys.argv[1]))
+open(sys.argv[2], "w").write(text[:net.start()] + block + text[net.end():])
+PY
+garbled="$work/followpin_garbled.def"
+python3 - "$2" "$garbled" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+cut, count = re.subn(r"(SHAPE FOLLOWPIN \( \d+ \d+ \) \( \d+) \d+ \)", r"\1 )", text, count=1)
+if count != 1:
+    sys.exit("no followpin in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(cut)
 PY
 
 passed=0
@@ -46,5 +80,19 @@ expect() {
 expect orientation "a bank turned the wrong way" --floorplan "$1" --placed "$bad"
 expect utilization "a utilization target of 40%" --floorplan "$1" --placed "$2" --settings "$work/settings_40.tcl"
 expect "macro placement" "an SRAM moved from the reference" --floorplan "$1" --placed "$2" --reference "$moved"
+expect "grid followpins" "a followpin missing from the grid" --floorplan "$1" --placed "$2" --reference "$followpin"
+expect "grid vias" "a via stack moved in the grid" --floorplan "$1" --placed "$2" --reference "$stack"
+expect "grid nets" "a followpin with half a point" --floorplan "$1" --placed "$garbled" --reference "$2"
+
+if python3 scripts/check_floorplan.py --floorplan "$1" --placed "$2" --reference "$2" > "$work/unchanged.log" 2>&1 &&
+   test "$(grep -c -E '^PASS grid (nets|followpins|vias|wires):' "$work/unchanged.log")" -eq 4; then
+  grep -E "^PASS grid (nets|followpins|vias|wires):" "$work/unchanged.log"
+  echo "PASS selftest: the unchanged layout passes against itself"
+  passed=$((passed + 1))
+else
+  grep "^FAIL" "$work/unchanged.log" || tail -5 "$work/unchanged.log"
+  echo "FAIL selftest: the unchanged layout does not pass against itself"
+  failed=$((failed + 1))
+fi
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

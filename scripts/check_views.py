@@ -81,12 +81,114 @@ def read_view(liberty, wrapper_path, design, load):
     return log, ""
 
 
+def following(words, word, at, path):
+    try:
+        return words.index(word, at)
+    except ValueError:
+        raise ValueError(f"{path} ends before a '{word}'") from None
+
+
+def lef_pins(path, design):
+    text = re.sub(r"#.*", "", Path(path).read_text())
+    words = text.split()
+    starts = [at for at in range(len(words) - 1) if words[at] == "MACRO" and words[at + 1] == design]
+    if not starts:
+        raise ValueError(f"no MACRO {design} in {path}")
+    pins = {}
+    at = starts[0] + 2
+    while words[at:at + 2] != ["END", design]:
+        if words[at] in ("OBS", "DENSITY"):
+            at = following(words, "END", at, path) + 1
+            continue
+        if words[at] != "PIN":
+            at = following(words, ";", at, path) + 1
+            continue
+        name = words[at + 1]
+        pin = pins[name] = {"DIRECTION": None, "USE": None, "shapes": {}}
+        at += 2
+        while words[at:at + 2] != ["END", name]:
+            if words[at] == "PORT":
+                at = read_port(words, at + 1, pin["shapes"], path, name)
+                continue
+            end = following(words, ";", at, path)
+            if words[at] in ("DIRECTION", "USE"):
+                pin[words[at]] = " ".join(words[at + 1:end])
+            at = end + 1
+        at += 2
+    return pins
+
+
+def read_port(words, at, shapes, path, pin):
+    layer = None
+    while words[at] != "END":
+        end = following(words, ";", at, path)
+        statement = words[at:end]
+        if statement[0] == "LAYER":
+            layer = " ".join(statement[1:])
+        elif statement[0] in ("VIA", "CLASS") or (statement[0] in ("RECT", "POLYGON", "PATH", "WIDTH") and layer):
+            shapes.setdefault(layer, set()).add(" ".join(statement))
+        else:
+            raise ValueError(f"cannot read '{' '.join(statement)}' in pin {pin} of {path}")
+        at = end + 1
+    return at + 1
+
+
+def compare_lef(path, reference, design):
+    """Prints a FAIL line for every pin of the abstract that differs from the reference and returns whether none did."""
+    try:
+        pins = lef_pins(path, design)
+        wanted = lef_pins(reference, design)
+    except (OSError, ValueError) as error:
+        print(f"FAIL pins: {error}")
+        return False
+    except IndexError:
+        print(f"FAIL pins: {path} or {reference} ends inside MACRO {design}")
+        return False
+    problems = []
+    if not pins or not wanted:
+        problems.append(f"no pins in {path if not pins else reference}")
+    matched = 0
+    for name in sorted(set(pins) | set(wanted)):
+        if name not in pins:
+            problems.append(f"{name} is missing")
+            continue
+        if name not in wanted:
+            problems.append(f"{name} is not in the reference")
+            continue
+        before = len(problems)
+        for key in ("DIRECTION", "USE"):
+            if pins[name][key] != wanted[name][key]:
+                problems.append(f"{name} {key} {pins[name][key]}, the reference has {wanted[name][key]}")
+        for layer in sorted(set(pins[name]["shapes"]) | set(wanted[name]["shapes"]), key=str):
+            found = pins[name]["shapes"].get(layer, set())
+            expected = wanted[name]["shapes"].get(layer, set())
+            for shape in sorted(expected - found)[:3]:
+                problems.append(f"{name} on {layer} lacks {shape}")
+            for shape in sorted(found - expected)[:3]:
+                problems.append(f"{name} on {layer} has {shape}, which the reference has not")
+        matched += len(problems) == before
+    for line in problems:
+        print(f"FAIL pins: {line}")
+    print(f"pins: {matched} of {len(wanted)} match {reference}")
+    return not problems
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True, help="folder of the written views")
+    parser.add_argument("--views", help="folder of the written views")
     parser.add_argument("--design", default="trace_decoder")
     parser.add_argument("--load", default="0.015", help="output load in pF")
+    parser.add_argument("--reference-lef", help="abstract LEF whose pins the views' abstract must repeat")
+    parser.add_argument("--compare-lef", help="abstract LEF to compare with --reference-lef alone, without the views")
     args = parser.parse_args()
+    if args.compare_lef:
+        if not args.reference_lef:
+            parser.error("--compare-lef needs --reference-lef")
+        same = compare_lef(args.compare_lef, args.reference_lef, args.design)
+        print("PASS: the abstract's pins are those of the reference" if same else "FAIL")
+        return 0 if same else 1
+    if not args.views:
+        parser.error("--views or --compare-lef is needed")
     views = Path(args.views)
 
     ports = netlist_ports(views / f"{args.design}.v", args.design)
@@ -160,8 +262,16 @@ def main():
             print(f"FAIL: the pin file leaves out {len(missing)} port bits ({' '.join(missing[:8])})")
             failed = True
 
-    print("FAIL" if failed else "PASS: every view reads, carries every port and is fastest at the fast corner, and the "
-          "pin file places every port")
+    # ABSTRACT PINS
+    if args.reference_lef and not compare_lef(views / f"{args.design}.lef", args.reference_lef, args.design):
+        failed = True
+
+    summary = "every view reads, carries every port and is fastest at the fast corner, "
+    if args.reference_lef:
+        summary += "the pin file places every port and the abstract's pins are those of the reference"
+    else:
+        summary += "and the pin file places every port"
+    print("FAIL" if failed else "PASS: " + summary)
     return 1 if failed else 0
 
 

@@ -32,7 +32,7 @@ export NETLIST := $(abspath $(NETLIST))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
 .PHONY: ci all synth floorplan place cts route gds picture unit-picture ci-flow route-probe early equiv check-floorplan \
-  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views clean FORCE
+  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views check-views-selftest clean FORCE
 
 all: gds
 
@@ -120,23 +120,38 @@ check-layout-selftest: place
 
 # SIGN-OFF
 # Every check runs even when one before it fails. Between layouts the quick run times the design and checks its
-# electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of both revisions, which go
-# side by side unless they record, since both write the one record file. The layout extractor of the LVS check
-# crashes at start when HOME is unset, so the runs get a home of their own then.
-signoff: gds gds-revb
+# electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of all three revisions, and
+# SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone. The runs go side by side, except that a run that records waits
+# for the others and then runs alone, since it writes the record file that they read. The layout extractor of the
+# LVS check crashes at start when HOME is unset, so the runs get a home of their own then.
+SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb
+SIGNOFF_JOBS := 5
+SIGNOFF_JOBS_ALONE := 14
+
+signoff: gds gds-revb gds-ecob
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
+	$(MAKE) check-ecob || status=1; \
 	$(MAKE) check-revb || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/full -j 7 $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) wait $$first || status=1; first="";; esac; \
-	signoff run signoff/$(DESIGN)_revb.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/revb -j 7 $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_DIR)/revb.log 2>&1 || status=1; \
-	if [ -n "$$first" ]; then wait $$first || status=1; fi; \
-	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/revb.log; \
+	later=""; running=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
+	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
+	  case "$$flags" in *--record*) later="$$later $$config"; continue;; esac; \
+	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS) $$flags \
+	    > $(SIGNOFF_DIR)/$$out.log 2>&1 & running="$$running $$!"; \
+	done; \
+	for pid in $$running; do wait $$pid || status=1; done; \
+	for config in $$later; do \
+	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
+	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
+	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) $$flags \
+	    > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
 	exit $$status
 
 signoff-quick: gds
@@ -156,6 +171,11 @@ $(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp FORCE
 	      || { tail -30 $(VIEWS_DIR)/logs/$${mode}_$${corner}.log; exit 1; }; \
 	  done && cp $(GDS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds && cp flow/$(DESIGN).pins $(VIEWS_DIR)/ && rm -rf $(VIEWS_DIR)/work && \
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN)'
+
+# The abstract pin comparison of the ECO revisions' views must reject a copy of revision A's abstract with one pin
+# rectangle moved, one pin left out and one pin turned around.
+check-views-selftest: views
+	scripts/check_views_selftest.sh $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/views_selftest
 
 # LANDING CHECKS
 ci:

@@ -34,27 +34,47 @@ eco-a: $(REVB_DIR)/eco.stamp
 	  --title "Revision B against revision A" --rst $(REVB_DIR)/record_reva.rst --json $(REVB_DIR)/record_reva.json \
 	  --max-cells-added 150 --max-cells-moved 400
 
+# GDS OF EACH ECO REVISION
+# A stage's DEF is streamed as written, into a folder of its own, with no layout step in between: the ECO B
+# stepping's GDS is then the layout from which revision B's ECO A stage starts.
+define eco_gds
+$(2)/gds.stamp: $(1)/eco.stamp FORCE
+	@$$(STAMP) $$@ scripts/stream_gds.py $(1)/eco.stamp -- \
+	  sh -c 'mkdir -p $(2) && $$(PYTHON_EXE) scripts/stream_gds.py --def $(1)/$$(DESIGN).def --top $$(DESIGN) \
+	    --lef $$(TECH_LEF) --lef $$(STDCELL_LEF) --lef $$(SRAM_LEF) \
+	    --gds $$(PLATFORM)/gds/sg13g2_stdcell.gds --gds $$(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	    --out $(2)/$$(DESIGN).gds > $(2)/stream.log 2>&1 || { tail -20 $(2)/stream.log; exit 1; }'
+endef
+
+ECOB_GDS_DIR := $(BUILD)/ecob_gds
+.PHONY: gds-ecob
+$(eval $(call eco_gds,$(REVB_DIR),$(REVB_GDS_DIR)))
+$(eval $(call eco_gds,$(ECO_B_DIR),$(ECOB_GDS_DIR)))
 gds-revb: $(REVB_GDS_DIR)/gds.stamp
-$(REVB_GDS_DIR)/gds.stamp: $(REVB_DIR)/eco.stamp FORCE
-	@$(STAMP) $@ scripts/stream_gds.py $(REVB_DIR)/eco.stamp -- \
-	  sh -c 'mkdir -p $(REVB_GDS_DIR) && $(PYTHON_EXE) scripts/stream_gds.py --def $(REVB_DIR)/$(DESIGN).def --top $(DESIGN) \
-	    --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
-	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
-	    --out $(REVB_GDS_DIR)/$(DESIGN).gds > $(REVB_GDS_DIR)/stream.log 2>&1 || { tail -20 $(REVB_GDS_DIR)/stream.log; exit 1; }'
+gds-ecob: $(ECOB_GDS_DIR)/gds.stamp
 
-# REVISION B VIEWS
-# The same views as revision A's, written from revision B's final layout.
+# VIEWS OF EACH ECO REVISION
+# The same views as revision A's, written from the revision's final layout. The pin file is the one committed file
+# that all three revisions hand off, so the view check also compares each ECO revision's abstract pins with
+# revision A's.
+define eco_views
+$(3)/views.stamp: $(1)/eco.stamp $(2)/gds.stamp $(VIEWS_DIR)/views.stamp FORCE
+	@$$(STAMP) $$@ flow/views.tcl scripts/check_views.py constraints/shift.sdc $$(FLOW_COMMON) $(1)/eco.stamp $(2)/gds.stamp \
+	  $$(VIEWS_DIR)/views.stamp -- \
+	  sh -c 'mkdir -p $(3)/logs && for session in $$(VIEW_SESSIONS); do \
+	    mode=$$$${session%%:*}; corner=$$$${session#*:}; \
+	    FLOW_BUILD=$$(abspath $(1)) VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner VIEWS_DIR=$$(abspath $(3)) \
+	      $$(PNR_RUN) flow/views.tcl > $(3)/logs/$$$${mode}_$$$${corner}.log 2>&1 \
+	      || { tail -30 $(3)/logs/$$$${mode}_$$$${corner}.log; exit 1; }; \
+	  done && cp $(2)/$$(DESIGN).gds $(3)/$$(DESIGN).gds && cp flow/$$(DESIGN).pins $(3)/ && \
+	  rm -rf $(3)/work && \
+	  python3 scripts/check_views.py --views $(3) --design $$(DESIGN) --reference-lef $$(VIEWS_DIR)/$$(DESIGN).lef'
+endef
+
 REVB_VIEWS_DIR := $(REVB_DIR)/views
-
-.PHONY: views-revb
+ECOB_VIEWS_DIR := $(ECO_B_DIR)/views
+.PHONY: views-revb views-ecob
+$(eval $(call eco_views,$(REVB_DIR),$(REVB_GDS_DIR),$(REVB_VIEWS_DIR)))
+$(eval $(call eco_views,$(ECO_B_DIR),$(ECOB_GDS_DIR),$(ECOB_VIEWS_DIR)))
 views-revb: $(REVB_VIEWS_DIR)/views.stamp
-$(REVB_VIEWS_DIR)/views.stamp: $(REVB_DIR)/eco.stamp $(REVB_GDS_DIR)/gds.stamp FORCE
-	@$(STAMP) $@ flow/views.tcl scripts/check_views.py constraints/shift.sdc $(FLOW_COMMON) $(REVB_DIR)/eco.stamp $(REVB_GDS_DIR)/gds.stamp -- \
-	  sh -c 'mkdir -p $(REVB_VIEWS_DIR)/logs && for session in $(VIEW_SESSIONS); do \
-	    mode=$${session%%:*}; corner=$${session#*:}; \
-	    FLOW_BUILD=$(abspath $(REVB_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(REVB_VIEWS_DIR)) \
-	      $(PNR_RUN) flow/views.tcl > $(REVB_VIEWS_DIR)/logs/$${mode}_$${corner}.log 2>&1 \
-	      || { tail -30 $(REVB_VIEWS_DIR)/logs/$${mode}_$${corner}.log; exit 1; }; \
-	  done && cp $(REVB_GDS_DIR)/$(DESIGN).gds $(REVB_VIEWS_DIR)/$(DESIGN).gds && cp flow/$(DESIGN).pins $(REVB_VIEWS_DIR)/ && \
-	  rm -rf $(REVB_VIEWS_DIR)/work && \
-	  python3 scripts/check_views.py --views $(REVB_VIEWS_DIR) --design $(DESIGN)'
+views-ecob: $(ECOB_VIEWS_DIR)/views.stamp

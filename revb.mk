@@ -5,7 +5,7 @@ ECO_B_SRC := $(ECO_B_DIR)/src
 REVB_SRC := $(REVB_DIR)/src
 SOURCE_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.py) design.json scripts/eco_source.py
 
-.PHONY: revb-source eco-b-equiv eco-a-equiv
+.PHONY: ecob-source revb-source eco-b-equiv eco-a-equiv
 
 $(ECO_B_SRC)/source.stamp: FORCE
 	@$(STAMP) $@ $(SOURCE_FILES) eco/eco_b.patch -- \
@@ -15,6 +15,7 @@ $(REVB_SRC)/source.stamp: $(ECO_B_SRC)/source.stamp FORCE
 	@$(STAMP) $@ $(ECO_B_SRC)/source.stamp eco/eco_a.patch -- \
 	  python3 scripts/eco_source.py --base $(ECO_B_SRC) --patch eco/eco_a.patch --out $(REVB_SRC)
 
+ecob-source: $(ECO_B_SRC)/source.stamp
 revb-source: $(REVB_SRC)/source.stamp
 
 define eco_synth
@@ -47,14 +48,19 @@ eco-a-equiv: $(REVB_DIR)/eco.stamp $(REVB_DIR)/synth/synth.stamp
 	RTL_FILES="$$(cat $(REVB_SRC)/rtl_files.txt)" SYNTH_DIR=$(REVB_DIR)/synth \
 	  $(EQUIV_RUN) $(abspath $(REVB_DIR)/equiv) $(abspath $(REVB_DIR)/$(DESIGN).v)
 
-# CHECKS OF REVISION B
-# Macro placement against revision A, the floorplan and scan targets, scan shift and the reset X check on the final
-# netlist, and both proofs.
-.PHONY: check-revb
-check-revb: $(REVB_DIR)/eco.stamp
+# CHECKS OF THE ECO REVISIONS
+# Macro placement and the whole supply grid below TopVia1 against revision A, the floorplan and scan targets, scan
+# shift and the reset X check on the final netlist, and the proofs of the stages that made the revision.
+define eco_checks
+.PHONY: $(1)
+$(1): $(2)/eco.stamp
 	status=0; \
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/scan_swap.def --placed $(REVB_DIR)/$(DESIGN).def \
-	  --reference $(REVA_LAYOUT)/$(DESIGN).def || status=1; \
-	$(MAKE) scan-sim xcheck NETLIST=$(REVB_DIR)/$(DESIGN).v NETSIM_DIR=$(BUILD)/netsim/revb || status=1; \
-	$(MAKE) eco-b-equiv eco-a-equiv || status=1; \
-	exit $$status
+	python3 scripts/check_floorplan.py --floorplan $$(LAYOUT_DIR)/scan_swap.def --placed $(2)/$$(DESIGN).def \
+	  --reference $$(REVA_LAYOUT)/$$(DESIGN).def || status=1; \
+	$$(MAKE) scan-sim xcheck NETLIST=$(2)/$$(DESIGN).v NETSIM_DIR=$$(BUILD)/netsim/$(3) || status=1; \
+	$$(MAKE) $(4) || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call eco_checks,check-ecob,$(ECO_B_DIR),ecob,eco-b-equiv))
+$(eval $(call eco_checks,check-revb,$(REVB_DIR),revb,eco-b-equiv eco-a-equiv))

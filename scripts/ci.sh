@@ -1,5 +1,5 @@
 #!/bin/sh
-# Landing checks: function of both revisions, the flow through global placement, equivalence, early sign-off, floorplan.
+# Landing checks: function of all three revisions, the flow through global placement, equivalence, early sign-off, floorplan.
 cd "$(dirname "$0")/.."
 passed=0
 failed=0
@@ -20,6 +20,8 @@ step() {
 }
 
 step function signoff run signoff/trace_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
+step ecob-source make ecob-source
+step ecob-function signoff run signoff/trace_decoder_ecob.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ecob-function -j 4
 step revb-source make revb-source
 step revb-function signoff run signoff/trace_decoder_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-revb-function -j 4
 step flow make ci-flow

@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row is a fault they could show with a
 concrete case. The first round covered ordinary operation (O), limits,
 errors and mode changes (L) and budgets (B). A second reading of the plan
-added the R rows, and a reading of the revision B plan the E rows. Each fix is in the specification; the last column names
-the bench run or flow step that covers it.
+added the R rows, and a reading of the revision B plan the E rows. A
+reading of what release 1.0 handed off added the G rows. Each fix is in
+the specification; the last column names the bench run, check or flow
+step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +182,26 @@ the bench run or flow step that covers it.
      - low
      - Pulse when the cycle's stores take the count past 512.
      - revision B bench ``registers`` (510+2, 511+1, 511+2, 512+1)
+   * - G1
+     - The plan keeps the power grid of revision A, but sign-off's frozen
+       check holds TopMetal1 and TopVia1 only. An ECO stage that cut a
+       Metal1 followpin or moved a via stack below TopVia1 would pass
+       every check.
+     - medium
+     - The floorplan check's reference mode compares every VDD and VSS
+       shape below TopVia1 (Metal1 followpins, Metal5 patches and the
+       vias from Via1 to Via4) of an ECO revision with revision A's
+       routed layout, beside the macro placement.
+     - ``make check-ecob`` and ``make check-revb`` in ``make signoff``;
+       the floorplan self-test rejects a layout with one followpin
+       removed and one with a via stack moved
+   * - G2
+     - ECO B ships in the next stepping and ECO A waits on the vendor,
+       but release 1.0 has no signed-off database with ECO B alone, so a
+       late confirmation leaves the stepping without one.
+     - medium
+     - The ECO B stage's layout, as the stage writes it, is signed off as
+       the ECO B stepping, with its own GDS, views, record and proof;
+       revision B's ECO A stage starts from that same database.
+     - sign-off of ``trace_decoder-ecob`` in ``make signoff``, ``make
+       views-ecob``

@@ -3,12 +3,14 @@ Trace decoder integration
 
 The trace decoder is handed to chip integration as one hardened block,
 ``trace_decoder``, with a die of 1463.04 x 1122.66 um in IHP SG13G2 and
-its eight SRAMs inside, in two revisions: revision A, the base, and
-revision B, which adds the ring-overflow flags and the validity flags
-after an Error message (*Trace decoder specification*, Revision B).
-``make views`` writes every view of revision A from its routed database
-into ``build/views/``, and ``make views-revb`` those of revision B into
-``build/revb/views/``; each then checks its timing models and pin file.
+its eight SRAMs inside, in three revisions: revision A, the base; the
+ECO B stepping, which adds the ring-overflow flags; and revision B, which
+adds to the stepping the validity flags after an Error message (*Trace
+decoder specification*, Revision B). ``make views`` writes every view of
+revision A from its routed database into ``build/views/``, ``make
+views-ecob`` those of the ECO B stepping into ``build/eco_b/views/`` and
+``make views-revb`` those of revision B into ``build/revb/views/``; each
+then checks its timing models and pin file.
 The ports and their behaviour are in the interface description (*Trace
 decoder interface*).
 
@@ -202,39 +204,62 @@ What integration must do
 * Time the block with the model of each corner in a session of its own,
   and check hold at the fast corner.
 
-Revision B
-----------
+ECO revisions
+-------------
 
-Revision B has the same outline, pins, pin order, supply straps, clock
-tree and macro placement as revision A; sign-off holds them with its
-frozen checks. It adds 142 cells (16 registers), and its views have the
-same files and ports. What integration sees:
+The ECO B stepping and revision B have the same outline, pins, pin order,
+supply grid, clock tree and macro placement as revision A. Sign-off's
+frozen check holds the clock tree, pins, pin order, outline, TopMetal1 and
+TopVia1, and the project's floorplan check holds the macro placement and
+the rest of the grid. The ECO B stepping adds 36 cells (4 registers) and
+revision B 143 (16 registers); their views have the same files and ports.
+What integration sees:
 
-* ``STATUS`` [23:16] reads the ring-overflow flags, and a write of 1
-  clears one (*Trace decoder interface*, Revision B).
-* After an Error message of a tracked core, that core's next address
-  and next timestamp are taken as absolute.
-* The clock latencies and clock-to-output of its models lie within 3 ps
-  of revision A's; take them from revision B's own views all the same.
+* In both, ``STATUS`` [23:16] reads the ring-overflow flags, and a write
+  of 1 clears one (*Trace decoder interface*, Revision B).
+* In revision B only, after an Error message of a tracked core, that
+  core's next address and next timestamp are taken as absolute.
+* The abstract's pins are those of revision A, pin for pin and shape for
+  shape. The pin file is the one committed file that all three revisions
+  hand off, so it is the same file in each views folder.
+* The clock latencies and clock-to-output of their models lie close to
+  revision A's; take them from each revision's own views all the same.
 
-Both revisions' views are built from the same commit, and either can be
-taken. ECO A waits on the MCU vendor's confirmation of its overrun
-behaviour; revision B without ECO A is the build ``make eco-b`` leaves
-in ``build/eco_b/``, which is proved equivalent to its RTL but not
-signed off on its own.
+Which database the next stepping takes depends on the MCU vendor's
+confirmation of ECO A's overrun behaviour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Database
+   * - confirmation late
+     - the ECO B stepping, ``build/eco_b/`` and ``build/eco_b/views/``
+   * - confirmation in time
+     - revision B, ``build/revb/`` and ``build/revb/views/``
+
+ECO A can follow later on the ECO B stepping's layout by the same ECO A
+stage, because revision B is built exactly that way: its ECO A stage
+starts from the stepping's database. All three revisions' views are built
+from the same commit.
 
 Checks
 ------
 
-``make views`` (and ``make views-revb``) fails unless each model reads
-in OpenSTA, carries each of the 232 port bits of the netlist with its
-direction, its clock-to-output, early and late on both clocks, falls from
-the slow corner through the typical one to the fast one, and the pin
-file places every port bit. The check was seen to
-fail on a fast model written with both corners loaded and on a cut-off
-model. The handed-off functional SDC, read with the netlist and the slow
-SPEF in OpenSTA alone, gave the same slack as the layout session (+0.95
-ns setup, +0.29 ns hold).
+``make views``, ``make views-ecob`` and ``make views-revb`` fail unless
+each model reads in OpenSTA, carries each of the 232 port bits of the
+netlist with its direction, its clock-to-output, early and late on both
+clocks, falls from the slow corner through the typical one to the fast
+one, and the pin file places every port bit. The check was seen to fail
+on a fast model written with both corners loaded and on a cut-off model.
+For the two ECO revisions it also compares each pin of the abstract
+(name, direction, use, layers and rectangles) with revision A's
+abstract; ``make check-views-selftest`` shows that comparison failing on
+a copy of revision A's abstract with one pin rectangle moved, one pin
+left out and one input turned into an output. The handed-off functional
+SDC, read with the netlist and the slow SPEF in OpenSTA alone, gave the
+same slack as the layout session (+0.95 ns setup, +0.29 ns hold).
 
 Not checked here are the abstract against the GDS, which only the top
 level's LVS shows, and the models against flat timing of the top.

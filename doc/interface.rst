@@ -284,6 +284,10 @@ message (TCODE 8) of a tracked core: that core's next address field and
 next TSTAMP are taken as absolute, and its records show SYNC clear until
 its next sync message.
 
+The ECO B stepping, revision A with ECO B alone, has the ``STATUS``
+change above and revision A's records. Of the rows below, the first
+three apply to it.
+
 These rows are added to the requests that meet:
 
 .. list-table::

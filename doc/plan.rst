@@ -614,6 +614,28 @@ the next probe stepping. ECO A waits on the MCU vendor's confirmation of
 its overrun behaviour, so it is applied last and can be withdrawn without
 redoing ECO B.
 
+We hand off three databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Database
+     - Content
+   * - revision A
+     - the base layout
+   * - ECO B stepping
+     - revision A with ECO B alone: the ECO B stage's layout as that stage
+       writes it, after its fill, antenna and hold repair, streamed to GDS
+       with no layout step in between
+   * - revision B
+     - the ECO B stepping with the ECO A stage on top
+
+Revision B's ECO A stage starts from exactly the ECO B stepping's
+database, so the stepping can tape out alone if the vendor's confirmation
+is late, and ECO A can follow later on its layout by the same stage. Each
+of the three is signed off on its own.
+
 ECO B: ring-overflow flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -716,8 +738,12 @@ there, leaving the datapath cells in place.
   other cell locked. Only the changed nets are routed again, followed by
   antenna and hold repair at the fast corner and fill.
 * Clock tree, macro placement, power grid, pins and outline stay as in
-  revision A. Revision B adds at most 150 instances and moves at most 400
-  against revision A.
+  revision A, in the ECO B stepping and in revision B. The power grid is
+  held on every layer: TopMetal1 and TopVia1 by sign-off's frozen check,
+  and the Metal1 followpins, the Metal5 patches and every via below
+  TopVia1 by the project's floorplan check against revision A's routed
+  layout. Each ECO revision adds at most 150 instances and moves at most
+  400 against revision A.
 * Each stage's netlist is proved equivalent to the RTL patched up to it,
   and each stage has a record of the cells it added, removed, resized and
   moved and the nets it routed again.

@@ -15,6 +15,22 @@ trace_decoder,setup_slack_ns,0.656998
 trace_decoder,synth_cells,16731
 trace_decoder,timed_endpoints,24959
 trace_decoder,wire_length_um,1.81196e+06
+trace_decoder-ecob,bench_latency_max_cycles,9
+trace_decoder-ecob,bench_message_bits_per_cycle,64
+trace_decoder-ecob,bench_messages_per_cycle,2
+trace_decoder-ecob,cell_area_um2,406435
+trace_decoder-ecob,core_area_um2,1.58714e+06
+trace_decoder-ecob,die_area_um2,1.6425e+06
+trace_decoder-ecob,excepted_endpoints,8762
+trace_decoder-ecob,exceptions,14
+trace_decoder-ecob,hold_slack_ns,0.054195
+trace_decoder-ecob,max_delays_ns,7.14
+trace_decoder-ecob,period_ns,7.14
+trace_decoder-ecob,power_mw,33.232
+trace_decoder-ecob,setup_slack_ns,0.496792
+trace_decoder-ecob,synth_cells,16826
+trace_decoder-ecob,timed_endpoints,24983
+trace_decoder-ecob,wire_length_um,1.82275e+06
 trace_decoder-revb,bench_latency_max_cycles,9
 trace_decoder-revb,bench_message_bits_per_cycle,64
 trace_decoder-revb,bench_messages_per_cycle,2

@@ -121,3 +121,12 @@ rows' area column counts the cells the stage added.
      - as revision A's, and the ECO stages' incremental routes
      - router 0, KLayout 0
      - 405,881 A, 408,405 B
+   * - `release_1_1 <release_1_1.rst>`_
+     - 988576f, 247087b
+     - GDS of all three revisions, SIGNOFF PASS for all three on clean clones; the ECO B stepping recorded alone, then the release bars on all three
+     - +1.23 A, +0.50 stepping, +0.34 B
+     - 0.00
+     - +0.05 each
+     - as revision A's, and the ECO stages' incremental routes
+     - router 0, KLayout 0
+     - 405,881 A, 406,435 stepping, 408,405 B

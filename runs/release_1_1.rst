@@ -137,6 +137,24 @@ Release run
 A release of over 10,000 cells leaves out the kit's extra DRC rules in every configuration; the recorded run of
 988576f ran them and passed on all three.
 
+Views
+-----
+
+``make views views-ecob views-revb check-views-selftest`` on the built clone of 247087b wrote and checked the views
+of all three revisions. Each ECO revision's abstract has revision A's pins, pin for pin and shape for shape, and the
+comparison rejects the three bad copies of revision A's abstract. The stepping's models, from its own lines of the
+view check:
+
+::
+
+   slow_1p08V_125C: 232 port bits, clk max 2.844 ns at scan_out[7], ring_clk max 3.091 ns at ring_out
+   typ_1p20V_25C: 232 port bits, clk max 1.729 ns at scan_out[7], ring_clk max 1.833 ns at ring_out
+   fast_1p32V_m40C: 232 port bits, clk max 1.093 ns at scan_out[7], ring_clk max 1.131 ns at ring_out
+   pins: 234 of 234 match build/views/trace_decoder.lef
+   FAIL pins: clk on Metal2 lacks RECT 688.22 0 688.42 0.72
+   FAIL pins: clk on Metal2 has RECT 688.7 0 688.9 0.72, which the reference has not
+   PASS selftest: a signal pin's rectangle moved by 0.48 um is rejected
+
 Not run
 -------
 

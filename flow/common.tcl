@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# A derivative layout reads its own settings over the project's.
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 set_thread_count $thread_count
 
 # From the clock tree on, hold is repaired at the fast corner as well.

@@ -105,7 +105,7 @@ puts "FLOORPLAN field $core_count pairs x $pair_width um + gaps = $field_width x
 puts "FLOORPLAN SRAM footprints $sram_area um2, keep-outs $keepout_area um2"
 puts "FLOORPLAN core $core_area um2 at [format %.3f $aspect_used]:1 gives $core_width x $core_height um"
 if {$field_width > $core_width} { error "SRAM field of $field_width um does not fit a core of $core_width um" }
-if {$field_height + $halo_south > 0.8 * $core_height} { error "SRAM field leaves too little room below it" }
+if {$field_height + $halo_south > $field_room_share * $core_height} { error "SRAM field leaves too little room below it" }
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -143,7 +143,24 @@ set probe [dict get $pairs [lindex $cores 0] 0]
 $probe setOrient R90
 set east_turn [expr {[pin_side $probe] eq "east" ? "R90" : "R270"}]
 set west_turn [expr {$east_turn eq "R90" ? "R270" : "R90"}]
-puts "FLOORPLAN bank 0 turned $east_turn (pins east), bank 1 turned $west_turn (pins west)"
+
+# With matched pin order bank 1 is the mirror image of bank 0, so that each bit of one bank faces the same bit of
+# the other across the channel. The two turns above reverse the order instead.
+proc first_pin_height {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} { return [expr {[[$iterm getBBox] yMin] - [[$inst getBBox] yMin]}] }
+  }
+}
+if {$bank_pin_order eq "matched"} {
+  set west_turn [dict get {R90 MXR90 R270 MYR90} $east_turn]
+  set twin [dict get $pairs [lindex $cores 0] 1]
+  $probe setOrient $east_turn
+  $twin setOrient $west_turn
+  if {[pin_side $twin] ne "west" || [first_pin_height $twin] != [first_pin_height $probe]} {
+    error "bank 1 turned $west_turn does not mirror bank 0 turned $east_turn"
+  }
+}
+puts "FLOORPLAN bank 0 turned $east_turn (pins east), bank 1 turned $west_turn (pins west), pin order $bank_pin_order"
 
 # MACRO PLACEMENT
 set core_left [microns [$core_box xMin]]

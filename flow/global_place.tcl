@@ -7,6 +7,26 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use
 
+# UNIT REGIONS
+# A listed unit's registers stay inside its box, and its gates follow them by their wires.
+foreach {name patterns box} $unit_regions {
+  set region [odb::dbRegion_create [block] $name]
+  odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+  set members 0
+  foreach inst [[block] getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} { error "region $name holds no instance" }
+  puts "PLACE region $name: $members cells inside $box um"
+}
+
 global_placement -density $place_density -timing_driven -routability_driven
 
 global_connect

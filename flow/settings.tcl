@@ -37,9 +37,11 @@ set channel_wires_extra 20           ;# clocks, resets and scan beside the bank 
 set channel_track_pitch 0.48         ;# Metal2 and Metal4
 set channel_track_share 0.6
 set channel_layers 2
+set bank_pin_order mirrored          ;# bank 1 turned the other way (matched: mirrored, each bit at bank 0's height)
 set halo_pin_side 2.5                ;# pin access, and 1.8 um of p-well from the bank's n-well (NW.b1)
 set halo_back 2.0                    ;# each side of the gap between pairs
 set halo_south 10.0
+set field_room_share 0.8             ;# most of the core height that the field and its south halo may take
 set row_min_width 20.0               ;# no row slivers in the gaps between pairs
 set track_pitch_x 0.48               ;# on the cells' grid, not the platform's
 set track_pitch_y 0.42
@@ -69,6 +71,7 @@ set synchronizer_first_stage {*stage1*}  ;# first flop of sync_2ff and reset_syn
 
 # GLOBAL PLACEMENT
 set place_density 0.60
+set unit_regions {}                  ;# name, register patterns, box in um: each unit's registers kept inside its box
 
 # DETAILED PLACEMENT
 set detail_max_displacement {200 40}

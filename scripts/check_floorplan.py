@@ -6,7 +6,9 @@ import os
 import re
 import sys
 
-ORIENTS = {"N": 0, "W": 90, "S": 180, "E": 270}
+ORIENTS = {"N": 0, "W": 90, "S": 180, "E": 270, "FN": 0, "FW": 90, "FS": 180, "FE": 270}
+# A flipped orientation mirrors the macro before it turns: FN and FE about the y axis, FS and FW about the x axis.
+MIRRORS = {"FN": (-1, 1), "FE": (-1, 1), "FS": (1, -1), "FW": (1, -1)}
 VIA_ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 NET_OPTIONS = {"USE": 1, "SOURCE": 1, "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1, "WEIGHT": 1, "VOLTAGE": 1, "FIXEDBUMP": 0}
 
@@ -139,6 +141,15 @@ def turned_box(lef, component, units):
     return [x0, y0, x0 + width, y0 + height]
 
 
+def turn_point(component, x, y):
+    """A point relative to the macro's centre, after the instance's mirror and turn."""
+    mirror = MIRRORS.get(component["orient"], (1, 1))
+    x, y = x * mirror[0], y * mirror[1]
+    for _ in range(ORIENTS[component["orient"]] // 90):
+        x, y = -y, x
+    return x, y
+
+
 def pin_side(lef, component):
     """The edge that the macro's signal pins face after its turn."""
     width, height = lef.size[component["master"]]
@@ -150,14 +161,21 @@ def pin_side(lef, component):
         for rect in pin["rects"]:
             xs.append((rect[0] + rect[2]) / 2)
             ys.append((rect[1] + rect[3]) / 2)
-    x = sum(xs) / len(xs) - width / 2
-    y = sum(ys) / len(ys) - height / 2
-    angle = ORIENTS[component["orient"]]
-    for _ in range(angle // 90):
-        x, y = -y, x
+    x, y = turn_point(component, sum(xs) / len(xs) - width / 2, sum(ys) / len(ys) - height / 2)
     if abs(x) > abs(y):
         return "east" if x > 0 else "west"
     return "north" if y > 0 else "south"
+
+
+def pin_heights(lef, component):
+    """Each signal pin's height above the centre of the turned macro."""
+    width, height = lef.size[component["master"]]
+    heights = {}
+    for name, pin in lef.pins[component["master"]].items():
+        if pin["use"] == "SIGNAL" and pin["rects"]:
+            rect = pin["rects"][0]
+            heights[name] = round(turn_point(component, (rect[0] + rect[2]) / 2 - width / 2, (rect[1] + rect[3]) / 2 - height / 2)[1], 3)
+    return heights
 
 
 class Report:
@@ -220,7 +238,7 @@ def check_macros(report, lef, placed, settings, core):
             boxes[bank] = box
             facing = pin_side(lef, component)
             wanted = "east" if bank == 0 else "west"
-            report.check("orientation %s" % name, facing == wanted and component["orient"] in ("W", "E"),
+            report.check("orientation %s" % name, facing == wanted and component["orient"] in ("W", "E", "FW", "FE"),
                          "turned %s, pins face %s" % (component["orient"], facing))
             report.check("grid %s" % name, component["x"] % grid == 0 and component["y"] % grid == 0,
                          "at (%.3f, %.3f)" % (box[0], box[1]))
@@ -229,6 +247,13 @@ def check_macros(report, lef, placed, settings, core):
             below = [block for block in placed.blockages
                      if abs(block[3] - box[1]) < 0.01 and block[0] <= box[0] + 0.01 and block[2] >= box[2] - 0.01]
             report.check("south keep-out %s" % name, bool(below), "%d blockage(s) under the bank" % len(below))
+        # Matched order puts each pin at the height of its twin across the channel, mirrored order at the opposite one.
+        heights = [pin_heights(lef, component) for _, component in (banks[0], banks[1])]
+        order = settings.get("bank_pin_order", "mirrored")
+        twins = [heights[1][pin] == (heights[0][pin] if order == "matched" else -heights[0][pin]) for pin in heights[0]]
+        report.check("pin order core %d" % core_index, all(twins) and len(twins) > 0,
+                     "%d of %d signal pins at the %s height of bank 0's, as the %s order asks"
+                     % (sum(twins), len(twins), "same" if order == "matched" else "opposite", order))
         channel = boxes[1][0] - boxes[0][2]
         report.check("channel core %d" % core_index, channel > 0, "%.2f um between the pin edges" % channel)
         if previous_right is not None:
@@ -563,13 +588,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF after placement with the chains stitched")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--base-settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="a derivative's settings, read over the base settings in the order given")
     parser.add_argument("--pins", default="flow/trace_decoder.pins")
     parser.add_argument("--reference", help="a layout whose macro placement and supply grid the placed one must keep")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in [arguments.base_settings] + arguments.settings:
+        settings.update(read_settings(path))
     lef = Lef([os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, settings["sram_master"] + ".lef")])
     floorplan = Def(arguments.floorplan)
     placed = Def(arguments.placed)

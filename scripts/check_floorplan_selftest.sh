@@ -1,14 +1,18 @@
 #!/bin/sh
-# Usage: check_floorplan_selftest.sh FLOORPLAN_DEF PLACED_DEF WORK_DIR
-# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel,
-# settings whose utilization target the floorplan misses, an SRAM moved from its reference place, a followpin taken
-# out of the supply grid, a via stack of the grid moved and a grid wire it cannot read, and must accept the unchanged
-# layout as its own reference.
+# Usage: check_floorplan_selftest.sh FLOORPLAN_DEF PLACED_DEF WORK_DIR [CHECK_OPTION...]
+# The options, such as a derivative's --settings and --pins, go to every run of the check.
+# The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel, a bank 1
+# whose pins run in the other order, settings whose utilization target the floorplan misses, an SRAM moved from its
+# reference place, a followpin taken out of the supply grid, a via stack of the grid moved and a grid wire it cannot
+# read, and must accept the unchanged layout as its own reference.
 set -e
+floorplan=$1
+placed=$2
 work=$3
+shift 3
 mkdir -p "$work"
 bad="$work/turned_wrongly.def"
-python3 - "$2" "$bad" <<'PY'
+python3 - "$placed" "$bad" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 turned, count = re.subn(r"(RM_IHPSG13_\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*\S+\s+\S+\s*\)\s+)W\b", r"\1E", text, count=1)
@@ -16,9 +20,20 @@ if count != 1:
     sys.exit("no SRAM turned W in %s" % sys.argv[1])
 open(sys.argv[2], "w").write(turned)
 PY
-sed 's/^set utilization .*/set utilization 0.40/' flow/settings.tcl > "$work/settings_40.tcl"
+reordered="$work/pin_order_reversed.def"
+python3 - "$placed" "$reordered" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+swap = {"E": "FW", "FW": "E"}
+flipped, count = re.subn(r"(u_bank1\S*\s+RM_IHPSG13_\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*\S+\s+\S+\s*\)\s+)(FW|E)\b",
+                         lambda match: match.group(1) + swap[match.group(2)], text, count=1)
+if count != 1:
+    sys.exit("no bank 1 turned E or FW in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(flipped)
+PY
+echo "set utilization 0.40" > "$work/settings_40.tcl"
 moved="$work/macro_moved.def"
-python3 - "$2" "$moved" <<'PY'
+python3 - "$placed" "$moved" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 shifted, count = re.subn(r"(RM_IHPSG13_\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1)
@@ -27,7 +42,7 @@ if count != 1:
 open(sys.argv[2], "w").write(shifted)
 PY
 followpin="$work/followpin_removed.def"
-python3 - "$2" "$followpin" <<'PY'
+python3 - "$placed" "$followpin" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 cut, count = re.subn(r"^ *NEW Metal1 \d+ \+ SHAPE FOLLOWPIN \( \d+ \d+ \) \( \d+ \d+ \)\n", "", text, count=1, flags=re.M)
@@ -36,7 +51,7 @@ if count != 1:
 open(sys.argv[2], "w").write(cut)
 PY
 stack="$work/via_stack_moved.def"
-python3 - "$2" "$stack" <<'PY'
+python3 - "$placed" "$stack" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 net = re.compile(r"^ *- VDD .*?;", re.S | re.M).search(text, text.find("\nSPECIALNETS"))
@@ -50,7 +65,7 @@ if count < 2:
 open(sys.argv[2], "w").write(text[:net.start()] + block + text[net.end():])
 PY
 garbled="$work/followpin_garbled.def"
-python3 - "$2" "$garbled" <<'PY'
+python3 - "$placed" "$garbled" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 cut, count = re.subn(r"(SHAPE FOLLOWPIN \( \d+ \d+ \) \( \d+) \d+ \)", r"\1 )", text, count=1)
@@ -59,13 +74,14 @@ if count != 1:
 open(sys.argv[2], "w").write(cut)
 PY
 
+options="$*"
 passed=0
 failed=0
 expect() {
   pattern=$1
   name=$2
   shift 2
-  if python3 scripts/check_floorplan.py "$@" > "$work/$pattern.log" 2>&1; then
+  if python3 scripts/check_floorplan.py $options "$@" > "$work/$pattern.log" 2>&1; then
     echo "FAIL selftest: the check passed $name"
     failed=$((failed + 1))
   elif ! grep -q "^FAIL $pattern" "$work/$pattern.log"; then
@@ -77,14 +93,15 @@ expect() {
     passed=$((passed + 1))
   fi
 }
-expect orientation "a bank turned the wrong way" --floorplan "$1" --placed "$bad"
-expect utilization "a utilization target of 40%" --floorplan "$1" --placed "$2" --settings "$work/settings_40.tcl"
-expect "macro placement" "an SRAM moved from the reference" --floorplan "$1" --placed "$2" --reference "$moved"
-expect "grid followpins" "a followpin missing from the grid" --floorplan "$1" --placed "$2" --reference "$followpin"
-expect "grid vias" "a via stack moved in the grid" --floorplan "$1" --placed "$2" --reference "$stack"
-expect "grid nets" "a followpin with half a point" --floorplan "$1" --placed "$garbled" --reference "$2"
+expect orientation "a bank turned the wrong way" --floorplan "$floorplan" --placed "$bad"
+expect "pin order" "a bank 1 with its pins in the other order" --floorplan "$floorplan" --placed "$reordered"
+expect utilization "a utilization target of 40%" --floorplan "$floorplan" --placed "$placed" --settings "$work/settings_40.tcl"
+expect "macro placement" "an SRAM moved from the reference" --floorplan "$floorplan" --placed "$placed" --reference "$moved"
+expect "grid followpins" "a followpin missing from the grid" --floorplan "$floorplan" --placed "$placed" --reference "$followpin"
+expect "grid vias" "a via stack moved in the grid" --floorplan "$floorplan" --placed "$placed" --reference "$stack"
+expect "grid nets" "a followpin with half a point" --floorplan "$floorplan" --placed "$garbled" --reference "$placed"
 
-if python3 scripts/check_floorplan.py --floorplan "$1" --placed "$2" --reference "$2" > "$work/unchanged.log" 2>&1 &&
+if python3 scripts/check_floorplan.py --floorplan "$floorplan" --placed "$placed" --reference "$placed" $options > "$work/unchanged.log" 2>&1 &&
    test "$(grep -c -E '^PASS grid (nets|followpins|vias|wires):' "$work/unchanged.log")" -eq 4; then
   grep -E "^PASS grid (nets|followpins|vias|wires):" "$work/unchanged.log"
   echo "PASS selftest: the unchanged layout passes against itself"

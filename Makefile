@@ -120,26 +120,30 @@ check-layout-selftest: place
 
 # SIGN-OFF
 # Every check runs even when one before it fails. Between layouts the quick run times the design and checks its
-# electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of all three revisions, and
-# SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone. The runs go side by side, except that a run that records waits
+# electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of the three revisions,
+# SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone, and SIGNOFF_COMPACT_FLAGS (SIGNOFF_FLAGS unless given) to the
+# compact derivative's. The four runs go side by side at three threads each, except that a run that records waits
 # for the others and then runs alone, since it writes the record file that they read. The layout extractor of the
 # LVS check crashes at start when HOME is unset, so the runs get a home of their own then.
-SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb
-SIGNOFF_JOBS := 5
+SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact
+SIGNOFF_JOBS := 3
 SIGNOFF_JOBS_ALONE := 14
+SIGNOFF_COMPACT_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: gds gds-revb gds-ecob
+signoff: gds gds-revb gds-ecob gds-compact
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) check-ecob || status=1; \
 	$(MAKE) check-revb || status=1; \
+	$(MAKE) check-compact || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	later=""; running=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
 	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
+	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
 	  case "$$flags" in *--record*) later="$$later $$config"; continue;; esac; \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 & running="$$running $$!"; \
@@ -148,6 +152,7 @@ signoff: gds gds-revb gds-ecob
 	for config in $$later; do \
 	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
 	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
+	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
 	done; \
@@ -186,4 +191,4 @@ clean:
 
 FORCE:
 
-include eco.mk revb.mk
+include eco.mk revb.mk compact.mk

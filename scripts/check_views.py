@@ -173,6 +173,58 @@ def compare_lef(path, reference, design):
     return not problems
 
 
+def lef_size(path, design):
+    words = re.sub(r"#.*", "", Path(path).read_text()).split()
+    for at in range(len(words) - 3):
+        if words[at] == "SIZE" and words[at + 2] == "BY":
+            return float(words[at + 1]), float(words[at + 3])
+    raise ValueError(f"no SIZE in {path}")
+
+
+def check_pin_edges(path, pin_file, design):
+    """Prints a FAIL line for every pin of the abstract that is off its pin-file edge or out of the file's order."""
+    try:
+        pins = lef_pins(path, design)
+        width, height = lef_size(path, design)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL pin edges: {error}")
+        return False
+    groups = []
+    for line in Path(pin_file).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "group":
+            groups.append({"name": words[1], "edge": words[2], "layer": words[3], "pins": []})
+        elif groups:
+            groups[-1]["pins"].append(words[0])
+    problems = []
+    placed = 0
+    for group in groups:
+        along = []
+        for name in group["pins"]:
+            shapes = pins.get(name, {}).get("shapes", {}).get(group["layer"], set())
+            rects = [[float(value) for value in shape.split()[1:5]] for shape in shapes if shape.startswith("RECT")]
+            if not rects:
+                problems.append(f"{name} has no rectangle on {group['layer']}")
+                continue
+            x0, y0, x1, y1 = rects[0]
+            touches = {"south": y0 <= 0.01, "north": y1 >= height - 0.01, "west": x0 <= 0.01, "east": x1 >= width - 0.01}
+            if not touches[group["edge"]]:
+                problems.append(f"{name} at ({x0:.2f}, {y0:.2f}) is not on the {group['edge']} edge")
+                continue
+            along.append((x0 + x1) / 2 if group["edge"] in ("south", "north") else (y0 + y1) / 2)
+            placed += 1
+        if along != sorted(along):
+            problems.append(f"group {group['name']} is not in the pin file's order along the {group['edge']} edge")
+    if not groups:
+        problems.append(f"no pin groups in {pin_file}")
+    for line in problems[:20]:
+        print(f"FAIL pin edges: {line}")
+    print(f"pin edges: {placed} pins of {sum(len(group['pins']) for group in groups)} on their edges of {pin_file}")
+    return not problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", help="folder of the written views")
@@ -180,6 +232,10 @@ def main():
     parser.add_argument("--load", default="0.015", help="output load in pF")
     parser.add_argument("--reference-lef", help="abstract LEF whose pins the views' abstract must repeat")
     parser.add_argument("--compare-lef", help="abstract LEF to compare with --reference-lef alone, without the views")
+    parser.add_argument("--pin-edges", action="store_true",
+                        help="check that the abstract's pins lie on the pin file's edges in its order")
+    parser.add_argument("--edges-of", nargs=2, metavar=("LEF", "PINS"),
+                        help="check an abstract's pins against a pin file alone, without the views")
     args = parser.parse_args()
     if args.compare_lef:
         if not args.reference_lef:
@@ -187,8 +243,12 @@ def main():
         same = compare_lef(args.compare_lef, args.reference_lef, args.design)
         print("PASS: the abstract's pins are those of the reference" if same else "FAIL")
         return 0 if same else 1
+    if args.edges_of:
+        same = check_pin_edges(args.edges_of[0], args.edges_of[1], args.design)
+        print("PASS: the abstract's pins lie on the pin file's edges in its order" if same else "FAIL")
+        return 0 if same else 1
     if not args.views:
-        parser.error("--views or --compare-lef is needed")
+        parser.error("--views, --compare-lef or --edges-of is needed")
     views = Path(args.views)
 
     ports = netlist_ports(views / f"{args.design}.v", args.design)
@@ -266,9 +326,15 @@ def main():
     if args.reference_lef and not compare_lef(views / f"{args.design}.lef", args.reference_lef, args.design):
         failed = True
 
+    # PIN EDGES
+    if args.pin_edges and (not pin_file.is_file() or not check_pin_edges(views / f"{args.design}.lef", pin_file, args.design)):
+        failed = True
+
     summary = "every view reads, carries every port and is fastest at the fast corner, "
     if args.reference_lef:
         summary += "the pin file places every port and the abstract's pins are those of the reference"
+    elif args.pin_edges:
+        summary += "the pin file places every port and the abstract's pins lie on its edges in its order"
     else:
         summary += "and the pin file places every port"
     print("FAIL" if failed else "PASS: " + summary)

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Landing checks: function of all three revisions, the flow through global placement, equivalence, early sign-off, floorplan.
+# Landing checks: function of all three revisions, the flow through global placement of revision A and of the compact
+# derivative, equivalence, early sign-off, floorplan.
 cd "$(dirname "$0")/.."
 passed=0
 failed=0
@@ -31,6 +32,10 @@ step equivalence make equiv
 step early make early
 step scan-shift make scan-sim
 step reset-x make xcheck
+step compact-flow make compact-ci-flow
+step compact-floorplan make check-compact-floorplan
+step compact-floorplan-selftest make check-compact-floorplan-selftest
+step compact-early make early-compact
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

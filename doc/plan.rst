@@ -747,3 +747,160 @@ there, leaving the datapath cells in place.
 * Each stage's netlist is proved equivalent to the RTL patched up to it,
   and each stage has a record of the cells it added, removed, resized and
   moved and the nets it routed again.
+
+Compact derivative
+------------------
+
+The compact derivative is revision B's function in a smaller die, for the
+ASIC's next full-mask stepping, which gives the decoder at most
+1,478,000 um2 as a rectangle from 1.2:1 to 1.5:1 with its long side south.
+It keeps revision B's clocks, port budgets, modes, scan, clock gating,
+layers, IR budget, throughput and latency, and the same eight 256x64
+SRAMs, since each core still writes up to two records a cycle. It is a
+second layout of one design: revision B's patched sources are synthesized
+anew and laid out from the floorplan on, by the same stage scripts with a
+settings file of its own (``flow/settings_compact.tcl``) read after the
+project's. Revision A, the ECO B stepping and revision B are not touched.
+
+Outline
+~~~~~~~
+
+The netlist has 313,459 um2 of standard cells, and the swap to scan flops
+adds 57,843 um2 over 3,985 flops, so 371,302 um2 are placed at the
+floorplan. The SRAM footprints take 745,444 um2 and the keep-outs about
+38,200 um2. At a utilization of 58.5%, by the definition above, the core is
+371,302 / 0.585 + 745,444 + 38,200 = 1,418,350 um2, and with the margins
+the die stays under the limit at any aspect from 1.2:1 to 1.5:1.
+
+The field still spans the core's width, so at a fixed die area the aspect
+only shares the free area out between the logic band, which gets the
+height left above the field, and the channels, which get the width left
+beside the banks. We take the lowest aspect allowed, because the channels
+cannot hold the band's logic (``runs/compact_floorplan.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - die (1,472,328 um2, 1.21:1)
+     - 1333.92
+     - 1103.76
+   * - core (1.215:1)
+     - 1313.76
+     - 1081.08
+   * - SRAM field
+     - 1309.76
+     - 784.48
+   * - logic band, below the field's 10 um halo
+     - 1313.76
+     - 286.60
+   * - channel, each of four
+     - 86.88
+     - 784.48
+
+The die is 170,169 um2 (10.4%) smaller than revision A's.
+
+Macros
+~~~~~~
+
+The four pairs stand along the north edge as in revision A, core 0
+westmost, pins facing their channel and away from the south port edge.
+Bank 0 is turned R90 with its pins east. Bank 1 is the mirror image of
+bank 0 (MXR90, ``FW`` in DEF) with its pins west, so each of its bits
+faces the same bit of bank 0 at one height. The facing turns of revision A
+reverse bank 1's order, and the drain's older/newer swap and the write
+path's bank select then run each bit from height *h* to 784 - *h* inside
+the channel. The floorplan check holds each core to the order its settings
+name.
+
+Channels
+~~~~~~~~
+
+Each core's banks have 277 signal nets that are not tied, and clocks,
+resets and scan add about 20. With the banks mirrored, most of them cross
+the channel on Metal3 at their own height. What runs along the channel is
+the record bus coming in (128 data bits and the write controls), the
+128-bit bank read going out to the drain, addresses and clocks, and the
+wires of the ring's own registers: 144 to 183 nets crossed each channel's
+mouth at global route, fewer higher up. A channel of 86.88 um has 181
+tracks on each of Metal2 and Metal4, 217 at the router's adjustments
+(0.35 and 0.85 of them), and 60% of the 362 tracks is also 217, so the
+recounted wires keep to the 1.0 plan's 60%. The floorplan script sizes the
+channel from its 297-wire count at 0.821 of the tracks, which gives that
+width.
+
+Each channel holds its core's ring (about 28,000 um2 with scan) in
+64,230 um2 of rows, and what the band cannot take.
+
+Band and regions
+~~~~~~~~~~~~~~~~
+
+The band has 376,524 um2 of rows. After the tree and repair the design
+has about 413,000 um2 of cells, of which the rings and the drain take
+about 111,000 um2. At the placement density of 0.75 the band holds up to
+282,000 um2 of the other 302,000 um2, so about 20,000 um2 of
+reconstruction, record builder and output port go into the channels'
+lower ends. The routed layout has 249,489 um2 in the band and 36,475 to
+43,415 um2 in each channel.
+
+The regions follow the data flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Region
+     - Units
+     - Why there
+   * - west edge, 80 x 189 um box
+     - register ring
+     - beside the ``ring_*`` pins, kept there by a placement region
+   * - west band
+     - reconstruction, register file
+     - the register file reads each core's state (516 bits) from the
+       reconstruction and talks to the register ring, so it sits between
+       them
+   * - centre band
+     - field decoders, record builder at the band's top
+     - the decoders sit between aligner and reconstruction, and the
+       record bus turns up the channels of cores 1 and 2 from the builder
+   * - east band, south half
+     - aligner
+     - see below
+   * - east band, north half
+     - output port
+     - beside the ``rec_*`` pins and under the channels of cores 2 and 3,
+       where the drain word comes down
+   * - channels
+     - each core's ring, the drain's collection spread over the channels
+       of cores 2 and 3
+     - beside the bank pins
+
+Input and output share the south edge, so the datapath folds. It folds
+on its narrowest bus: the ``msg_*`` inputs enter in the west half of the
+edge, and the 73-bit beat stream and its input registers run east along
+the edge to the aligner, while the wide buses (the aligner's two 12-beat
+slots, the decoded fields, the 516-bit state read-back) stay short. The
+placer chose this order with only the register ring held in place.
+
+Pins, grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's pin file (``flow/trace_decoder_compact.pins``) has revision
+A's pins and south order on the same shares of the south edge. The
+``ring_*`` group takes 0.05 to 0.15 of the west edge and the test group
+0.03 to 0.17 of the east edge, so both stay beside the band. The positions
+differ from revision A's and are given in the integration notes.
+
+The grid is revision A's: Metal1 followpins, TopMetal1 straps 4 um wide at
+a 30 um pitch, which are the supply pins, and stacked vias down to the
+SRAMs' Metal4 stripes, whose directions the mirror does not change. The
+IR drop is judged as revision A's, fed at every TopMetal1 pin, against
+the 3% per rail of which the block keeps 1%. No Metal5 strap was needed.
+
+The clock tree is built as in revision A, under the fanout limit of 8,
+with the SRAM clocks on an early branch 0.3 to 0.8 ns ahead of the mean
+register arrival and the spare leaf slots for later ECOs.

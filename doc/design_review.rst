@@ -6,7 +6,8 @@ requirements and the plan. Each row is a fault they could show with a
 concrete case. The first round covered ordinary operation (O), limits,
 errors and mode changes (L) and budgets (B). A second reading of the plan
 added the R rows, and a reading of the revision B plan the E rows. A
-reading of what release 1.0 handed off added the G rows. Each fix is in
+reading of what release 1.0 handed off added the G rows, and a reading
+of the compact derivative's work order the C rows. Each fix is in
 the specification; the last column names the bench run, check or flow
 step that covers it.
 
@@ -205,3 +206,59 @@ step that covers it.
        revision B's ECO A stage starts from that same database.
      - sign-off of ``trace_decoder-ecob`` in ``make signoff``, ``make
        views-ecob``
+   * - C1
+     - Channels of 119 um make the field 1438 um wide, so a die at the
+       goal is at most about 1011 um tall, and the field with its halo
+       then takes more than 0.8 of the core height, where the floorplan
+       stage stops. Revision A's pin file puts the east test group up to
+       0.24 of the edge, beside the field.
+     - high
+     - The guard is a setting (0.8 for revision A, 0.75 for the
+       derivative), and the derivative has its own pin file with the same
+       pins and south order and its west and east groups low on the
+       edges. Revision A's settings leave its commands unchanged.
+     - checksums of revision A's floorplan and routed DEF before and
+       after the change (``runs/compact_floorplan.rst``); the
+       derivative's floorplan check of pin sides and order
+   * - C2
+     - At the goal eight upright banks in one row leave a band of about
+       190 um against 305 um, so about half the cells must sit in the
+       channels, which were sized for wires alone and held 1,419 of
+       revision A's 1,437 overflow tracks.
+     - high
+     - The plan derives band and channel loading. Revision A's shape at
+       the goal gave 6,152 tracks, so the derivative takes the lowest
+       aspect (band 287 um, channels 86.88 um) and mirrors bank 1, which
+       takes the drain's swap and the bank select off the channel's
+       length.
+     - ``runs/compact_floorplan.rst`` (F1 to F3, 104 tracks at global
+       route), sign-off of ``trace_decoder_compact``
+   * - C3
+     - A bench fault in ``tb/pending`` and a miss in ``signoff/pending``
+       make sign-off stop on every configuration with "there are two
+       lists of open items".
+     - high
+     - One list, ``signoff/pending``, for bench faults and sign-off misses
+       alike, and no ``tb/pending``.
+     - the lock check in CI and in every sign-off run
+   * - C4
+     - With a missed die goal listed, ``--release`` on all four
+       configurations fails the derivative, while the release is to be
+       declared with it not signed off.
+     - high
+     - The derivative has its own flags, ``SIGNOFF_COMPACT_FLAGS``, so
+       that ``--release`` can go to the three released configurations
+       alone.
+     - ``make signoff``; not needed at release 1.2, where the derivative
+       met its goals and took ``--release`` with the others
+   * - C5
+     - The detailed-routing bar can be met by router settings, and the
+       post-route repair that the bar relies on does not exist: revision A
+       had none, and the ECO stage holds every existing cell.
+     - medium
+     - Overflow is counted at revision A's layer adjustments, detailed
+       routing starts from +0.3 ns of setup after global route, and a
+       post-route repair stage is written for the derivative if needed.
+     - ``runs/compact_floorplan.rst`` (every floorplan routed at
+       revision A's adjustments, +1.39 ns at global route); no repair
+       stage was needed (``runs/compact_closure.rst``)

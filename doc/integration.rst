@@ -6,11 +6,14 @@ The trace decoder is handed to chip integration as one hardened block,
 its eight SRAMs inside, in three revisions: revision A, the base; the
 ECO B stepping, which adds the ring-overflow flags; and revision B, which
 adds to the stepping the validity flags after an Error message (*Trace
-decoder specification*, Revision B). ``make views`` writes every view of
+decoder specification*, Revision B). A fourth database, the compact
+derivative, has revision B's function in a die of 1333.92 x 1103.76 um
+(Compact derivative, below). ``make views`` writes every view of
 revision A from its routed database into ``build/views/``, ``make
-views-ecob`` those of the ECO B stepping into ``build/eco_b/views/`` and
-``make views-revb`` those of revision B into ``build/revb/views/``; each
-then checks its timing models and pin file.
+views-ecob`` those of the ECO B stepping into ``build/eco_b/views/``,
+``make views-revb`` those of revision B into ``build/revb/views/`` and
+``make views-compact`` those of the derivative into
+``build/compact/views/``; each then checks its timing models and pin file.
 The ports and their behaviour are in the interface description (*Trace
 decoder interface*).
 
@@ -244,6 +247,90 @@ stage, because revision B is built exactly that way: its ECO A stage
 starts from the stepping's database. All three revisions' views are built
 from the same commit.
 
+Compact derivative
+------------------
+
+The compact derivative is revision B's function in a smaller die, laid
+out anew (*Trace decoder specification*, Compact derivative). At the
+registers and ports it behaves as revision B. ``make views-compact``
+writes the same set of views from its routed database into
+``build/compact/views/``, with its own pin file. What differs for chip
+integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision B
+     - Compact derivative
+   * - die (um)
+     - 1463.04 x 1122.66
+     - 1333.92 x 1103.76
+   * - core (um), from the die's lower left corner
+     - (10.08, 11.34) to (1452.96, 1111.32)
+     - (10.08, 11.34) to (1323.84, 1092.42)
+   * - ``msg_*`` on the south edge, x (um)
+     - 53.28 to 587.04
+     - 49.44 to 535.68
+   * - ``clk``, ``rst_n`` on the south edge, x (um)
+     - 688.32, 717.12
+     - 627.36, 653.76
+   * - ``rec_*`` on the south edge, x (um)
+     - 803.52 to 1409.76
+     - 732.48 to 1284.48
+   * - ``ring_*`` on the west edge, y (um)
+     - 121.38 to 231.42
+     - 65.52 to 173.46
+   * - test pins on the east edge, y (um)
+     - 77.28 to 275.52
+     - 43.68 to 195.30
+   * - supply straps on TopMetal1
+     - 48 VDD, 48 VSS
+     - 44 VDD, 44 VSS
+   * - SRAM banks 1
+     - turned R270
+     - mirrored (MXR90), pins still facing the channel
+
+The pin order on each edge is revision A's, and the pins keep their
+layers (Metal2 south, Metal3 west and east). The straps have revision A's
+width, pitch and offset, and run over the derivative's core. Nothing lies
+on the north edge.
+
+The clock latencies and clock-to-output of the derivative's models, at
+zero slew on the clock port and 15 fF on every output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Corner
+     - ``clk`` latency (ns)
+     - ``ring_clk`` latency (ns)
+     - ``clk`` to output (ns)
+     - ``ring_clk`` to output (ns)
+   * - ``slow_1p08V_125C``
+     - 0.69 to 1.36
+     - 0.22 to 0.28
+     - 1.83 to 2.76
+     - 1.04 to 2.23
+   * - ``typ_1p20V_25C``
+     - 0.43 to 0.84
+     - 0.14 to 0.18
+     - 1.12 to 1.66
+     - 0.63 to 1.31
+   * - ``fast_1p32V_m40C``
+     - 0.27 to 0.54
+     - 0.10 to 0.12
+     - 0.73 to 1.03
+     - 0.41 to 0.80
+
+The ring interface now sits beside its pins, so its clock arrives about
+0.8 ns earlier at slow than in revision A, and the latest ``clk`` output
+is ``rec_valid``. The top level must balance its tree against these
+figures, not revision B's. The rest of "What integration must do" holds
+unchanged.
+
 Checks
 ------
 
@@ -260,6 +347,12 @@ a copy of revision A's abstract with one pin rectangle moved, one pin
 left out and one input turned into an output. The handed-off functional
 SDC, read with the netlist and the slow SPEF in OpenSTA alone, gave the
 same slack as the layout session (+0.95 ns setup, +0.29 ns hold).
+
+For the compact derivative the view check holds each pin of the abstract
+to its pin file's edge and layer, in the file's order along the edge;
+``make check-views-compact-selftest`` shows it failing on a pin file with
+two south pins swapped and on one with the ring group moved to the east
+edge.
 
 Not checked here are the abstract against the GDS, which only the top
 level's LVS shows, and the models against flat timing of the top.

@@ -286,7 +286,9 @@ its next sync message.
 
 The ECO B stepping, revision A with ECO B alone, has the ``STATUS``
 change above and revision A's records. Of the rows below, the first
-three apply to it.
+three apply to it. The compact derivative shows exactly revision B's
+behaviour, and every row below applies to it; only its pin positions
+differ (*Trace decoder integration*, Compact derivative).
 
 These rows are added to the requests that meet:
 

@@ -78,9 +78,36 @@ with no region holding most of it, and at least +0.3 ns of setup at slow with ho
      - +1.31
      - +0.23 / +0.10
 
+Setup held at every floorplan, because the pipeline has slack everywhere but at the SRAM reads and the
+timestamp adder. The worst path at slow after global route was an SRAM read into its capture register in F1
+(``g_ring[2].u_ring.bank1_read[62]``, +1.14 ns) and the timestamp update of the reconstruction in F2 and F3
+(``u_reconstruction.timestamp[3][31]``, +1.27 and +1.39 ns), so congestion alone decided between them.
+
 The floorplan in bold goes on. It reached global route with 104 tracks of overflow, the largest region holding
 36 of them, and +1.39 ns at slow, so it was routed in detail. The utilization is the floorplan check's, by the
 plan's definition; the densities are the placer's target.
+
+Each trial ran ``make compact-global-route COMPACT_DIR=build/NAME COMPACT_SYNTH_DIR=build/compact/synth
+COMPACT_SETTINGS=FILE`` at commit 6aa4573 plus the derivative's make file, with a settings file that differs from
+the committed ``flow/settings_compact.tcl`` only in these values (all kept the register ring's region, and had
+``field_room_share 0.85``, a guard that changes no layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Floorplan
+     - Settings
+   * - F1
+     - ``aspect 1.46``, ``channel_track_share 0.6``, ``bank_pin_order mirrored``, ``place_density 0.70``
+   * - F1b
+     - as F1, with ``place_density`` 0.62, 0.70 and 0.80 and two more regions, ``u_beat_aligner.*`` in
+       (10.08, 11.34) to (520, 203) and ``u_output_port.*`` in (950, 11.34) to (1452, 203)
+   * - F2
+     - ``aspect 1.2``, ``channel_track_share 0.842``, ``bank_pin_order mirrored``, ``place_density`` 0.75 and
+       0.82; and ``aspect 1.3``, ``channel_track_share 0.727``, ``place_density 0.80``
+   * - F3
+     - as committed, with ``place_density`` 0.82 and 0.75; and as F1 with ``bank_pin_order matched``
 
 F1: revision A's arrangement cut to the goal
 --------------------------------------------
@@ -153,8 +180,8 @@ Revision A unchanged
 
 The floorplan stage's fixed guard on the room below the field (0.8 of the core height), the banks' turns and the
 unit regions became settings, and the stages read a derivative's settings file after the project's. Revision A's
-settings keep its values. We rebuilt revision A from clean clones before and after that change and compared the
-checksums of its floorplan DEF and routed DEF:
+settings keep its values. We rebuilt revision A from clean clones before and after that change, and again with the derivative added, and
+compared the checksums of its floorplan DEF and routed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +194,9 @@ checksums of its floorplan DEF and routed DEF:
      - ``7cd402c47f4c7c17091b944853e23321024f33b6d9fea65a5e4417f96f28bb3f``
      - ``2f386042ad10b048c6552dd032d5d9809c2ef3d0c1dd28a7816538858aa58022``
    * - 6aa4573 (the settings)
+     - ``7cd402c47f4c7c17091b944853e23321024f33b6d9fea65a5e4417f96f28bb3f``
+     - ``2f386042ad10b048c6552dd032d5d9809c2ef3d0c1dd28a7816538858aa58022``
+   * - 9b14d7d (with the derivative, the record run's clone)
      - ``7cd402c47f4c7c17091b944853e23321024f33b6d9fea65a5e4417f96f28bb3f``
      - ``2f386042ad10b048c6552dd032d5d9809c2ef3d0c1dd28a7816538858aa58022``
 

@@ -47,3 +47,20 @@ trace_decoder-revb,setup_slack_ns,0.342043
 trace_decoder-revb,synth_cells,17027
 trace_decoder-revb,timed_endpoints,25055
 trace_decoder-revb,wire_length_um,1.84531e+06
+trace_decoder_compact,bench_latency_max_cycles,9
+trace_decoder_compact,bench_message_bits_per_cycle,64
+trace_decoder_compact,bench_messages_per_cycle,2
+trace_decoder_compact,cell_area_um2,413393
+trace_decoder_compact,core_area_um2,1.42028e+06
+trace_decoder_compact,die_area_um2,1.47233e+06
+trace_decoder_compact,die_aspect,1.20852
+trace_decoder_compact,excepted_endpoints,8786
+trace_decoder_compact,exceptions,14
+trace_decoder_compact,hold_slack_ns,0.080186
+trace_decoder_compact,max_delays_ns,7.14
+trace_decoder_compact,period_ns,7.14
+trace_decoder_compact,power_mw,32.9591
+trace_decoder_compact,setup_slack_ns,0.540572
+trace_decoder_compact,synth_cells,17027
+trace_decoder_compact,timed_endpoints,25055
+trace_decoder_compact,wire_length_um,1.57058e+06

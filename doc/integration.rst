@@ -297,8 +297,9 @@ layers (Metal2 south, Metal3 west and east). The straps have revision A's
 width, pitch and offset, and run over the derivative's core. Nothing lies
 on the north edge.
 
-The clock latencies and clock-to-output of the derivative's models, at
-zero slew on the clock port and 15 fF on every output:
+The clock latencies and clock-to-output of the derivative's models, from
+``make views-compact`` on the built clone of its recorded run (commit
+9b14d7d), at zero slew on the clock port and 15 fF on every output:
 
 .. list-table::
    :header-rows: 1

@@ -130,3 +130,39 @@ rows' area column counts the cells the stage added.
      - as revision A's, and the ECO stages' incremental routes
      - router 0, KLayout 0
      - 405,881 A, 406,435 stepping, 408,405 B
+   * - `compact F1 <compact_floorplan.rst#f1-revision-a-s-arrangement-cut-to-the-goal>`_
+     - revision B, 6aa4573
+     - global route at the compact goal, revision A's floorplan shape
+     - +1.14
+     - 0.00
+     - +0.10 (fast)
+     - 6,152 tracks on 2,737 edges
+     - not routed
+     - 1,476,588 die
+   * - `compact F2 <compact_floorplan.rst#f2-the-lowest-aspect>`_
+     - revision B, 6aa4573
+     - global route at 1.19:1 and 1.29:1
+     - +1.15 to +1.27
+     - 0.00
+     - +0.10 (fast)
+     - 1,001 to 2,476 tracks, most in core 2's or 3's channel
+     - not routed
+     - 1,473,880 and 1,476,210 die
+   * - `compact F3 <compact_floorplan.rst#f3-bank-1-mirrored>`_
+     - revision B, 6aa4573
+     - global route with bank 1 mirrored, then detailed route of the 0.75 density trial
+     - +1.11 to +1.39
+     - 0.00
+     - +0.10 (fast)
+     - 104 tracks on 92 edges (0.75), 255 (0.82), 3,049 (revision A's shape)
+     - router 0
+     - 1,472,328 die
+   * - `compact_closure <compact_closure.rst>`_
+     - revision B, 9b14d7d, 67ac7c3
+     - GDS, SIGNOFF PASS on a clean clone, recorded alone
+     - +1.19 (func), +0.54 (shift)
+     - 0.00
+     - +0.08 (fast)
+     - 104 tracks on 92 edges
+     - router 0, KLayout 0
+     - 413,393

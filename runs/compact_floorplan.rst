@@ -180,8 +180,8 @@ Revision A unchanged
 
 The floorplan stage's fixed guard on the room below the field (0.8 of the core height), the banks' turns and the
 unit regions became settings, and the stages read a derivative's settings file after the project's. Revision A's
-settings keep its values. We rebuilt revision A from clean clones before and after that change, and again with the derivative added, and
-compared the checksums of its floorplan DEF and routed DEF:
+settings keep its values. We rebuilt revision A from clean clones before and after that change, and again with the
+derivative added, and compared the checksums of its floorplan DEF and routed DEF:
 
 .. list-table::
    :header-rows: 1

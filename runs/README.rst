@@ -166,3 +166,12 @@ rows' area column counts the cells the stage added.
      - 104 tracks on 92 edges
      - router 0, KLayout 0
      - 413,393
+   * - `release_1_2 <release_1_2.rst>`_
+     - 9b14d7d, 67ac7c3
+     - GDS of all four databases, SIGNOFF PASS for all four on clean clones; the compact derivative recorded alone, then the release bars on all four
+     - +1.23 A, +0.50 stepping, +0.34 B, +1.19 compact
+     - 0.00
+     - +0.05 A, stepping and B, +0.08 compact
+     - as before; 104 tracks for the compact derivative
+     - router 0, KLayout 0
+     - 405,881 A, 406,435 stepping, 408,405 B, 413,393 compact

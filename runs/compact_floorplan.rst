@@ -32,7 +32,7 @@ with no region holding most of it, and at least +0.3 ns of setup at slow with ho
      - as F1, aligner and output port kept in the band
      - 58.4%
      - 0.62, 0.70, 0.80
-     - the router stopped (GRT-0116): 2,029 to 2,879 nets must cross the band's edge against 938 tracks
+     - the router stopped with congestion left: 2,029 to 2,879 nets must cross the band's edge against 938 tracks
      - not reached
      - not reached
    * - F2

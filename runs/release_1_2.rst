@@ -48,7 +48,8 @@ Own checks of the derivative in the recorded run, each passing (``make check-com
 check with its settings and pin file, and its self-test, which rejects a bank turned the wrong way, a bank 1 with
 its pins in the other order, a missed utilization target, a moved SRAM, a missing followpin, a moved via stack and
 an unreadable point; the SRAM clock offsets and spare clock slots; scan shift through all nine chains and the
-four-state reset check on its final netlist; and the proof of that netlist against revision B's patched RTL.
+four-state reset check on its final netlist; and the proof of that netlist against revision B's patched RTL, which
+ended equivalent with exit status 0 (``tools/README.rst`` names the tool).
 
 ::
 
@@ -62,7 +63,6 @@ four-state reset check on its final netlist; and the proof of that netlist again
    scan flops 3985, in chains 3985; clk chains 480 to 481 flops; ring_clk chain 142 flops
    PASS scan shift through 9 chains
    PASS no control output unknown after reset
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 Figures
 -------

@@ -15,6 +15,18 @@ The picture is ``make compact-picture``, and ``make compact-unit-picture`` gives
 .. image:: ../doc/placement_units_compact.png
    :width: 600
 
+The band is empty east of about x = 1230 um, beyond core 3's channel (1116 to 1203 um). That strip is 94 um wide and
+has 26,600 um2 of rows. After global placement it held 265 um2 of cells, nearly all of them the buffers and ties that
+drive the ``scan_out`` pins until the chains are stitched, and the routed layout has 517 um2 there. No net pulls
+logic that far east. The aligner is fed from the ``msg_*`` pins at 49 to 536 um and feeds the field decoders, which
+reach 1142 um, and it ends at 1223 um. The 13 ``rec_data`` pins east of 1230 um (``rec_data[115]`` to
+``rec_data[127]``, up to 1284.5 um) have their output registers at 1158 to 1215 um, at the mouth of core 3's channel.
+The scan chains are stitched after global placement, so the ``scan_in`` pins had no load while it ran.
+
+Nor did density push cells east. After global placement the band holds 237,400 um2 of cells in 372,500 um2 of full
+rows, which at the placer's 0.75 target would fill 316,600 um2, or 85% of the band. West of 1230 um it is filled to
+0.69 on average, and its 50 um columns from 60 to 1210 um run at 0.60 to 0.75.
+
 Summary
 -------
 
@@ -204,9 +216,19 @@ reset through the reset tree under the one-period bound, and the far base regist
      - clk
      - ``g_ring[0].u_ring``
 
-The hold paths end at the banks' write data, as in revision A: the SRAM clocks branch off 0.47 to 0.53 ns ahead of
-the registers at slow, inside the plan's 0.3 to 0.8 ns, and that lead comes out of the hold margin at the banks.
-Hold was repaired at the fast corner in the clock-tree and global-route stages.
+As in revision A, the worst hold paths end at the banks' write data, four of the five at fast and all five at slow.
+The SRAM clocks branch off 0.47 to 0.53 ns ahead of the registers at slow, inside the plan's 0.3 to 0.8 ns, and an
+early capture clock adds to the hold margin at the banks' inputs (the plan, Clock tree). The write data is worst
+because the SRAM's Liberty gives A_DIN the largest hold time of its timed inputs, 0.40 ns at fast and 1.06 ns at
+slow, against 0.37 ns on A_ADDR and 0.21 to 0.22 ns on the control pins at fast. At fast the lead over the mean
+register clock (0.562 ns) is 0.21 to 0.23 ns, which matches the control pins' hold but pays only 51 to 57% of the
+write data's.
+
+Hold was repaired at the fast corner in the clock-tree and global-route stages, and 504 of the 512 write data pins
+and all 64 address pins carry hold cells. In the worst path A_CLK arrives at 0.349 ns, 0.166 ns before the clock of
+``write_records[115]``. With the library hold time of 0.401 ns, the uncertainty and 0.011 ns of CRPR, that leaves
+0.275 ns. The register, the bank-select AOI and an inverter take 0.237 ns, and a dlygate4sd2_1 (0.117 ns) brings the
+path to +0.080 ns.
 
 Clock tree and scan
 -------------------

@@ -145,8 +145,15 @@ registers limits the group.
      - ``g_ring[0].u_ring.u_bank1`` (SRAM)
      - ring 0
 
-Every worst hold path ends at a bank's write data. The SRAM clocks branch off early, 0.54 to 0.70 ns ahead of the
-registers, to give the read paths time, and that lead is taken out of the hold margin at the banks.
+Every worst hold path ends at a bank's write data (A_DIN). The SRAM clocks branch off early, 0.54 to 0.70 ns ahead of
+the registers, to give the read paths time, and an early capture clock adds to the hold margin at the banks' inputs
+(the plan, Clock tree). The write data is worst because the SRAM's Liberty gives A_DIN the largest hold time of its
+timed inputs, 0.40 ns at fast and 1.06 ns at slow, against 0.37 ns on A_ADDR and 0.21 to 0.22 ns on A_WEN, A_REN and
+A_MEN at fast. At fast the lead is 0.23 to 0.30 ns, which covers the control pins' hold but only 57 to 75% of the
+write data's. In the worst path A_CLK arrives at 0.441 ns, 0.188 ns before the clock of ``write_records[78]``. With
+the library hold time of 0.380 ns, the uncertainty and 0.031 ns of CRPR, that leaves 0.211 ns for the register, the
+bank-select AOI and an inverter, which take 0.265 ns with no hold cell (+0.054 ns). The address pins have no logic
+after their registers and carry hold cells on 63 of 64, and their worst is +0.098 ns.
 
 Hold at the fast corner and the ECOs
 ------------------------------------

@@ -1,5 +1,10 @@
+# CORE PERIOD
+# The released configurations run the core clock at 7.14 ns. A faster grade gives its period in CORE_PERIOD,
+# and the crossings and raw resets keep their bound of one core period.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.14}]
+
 # CLOCKS
-create_clock -name clk -period 7.14 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -60,14 +65,14 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 
 # CROSSINGS AND ASYNCHRONOUS RESETS
 # The ring and core domains meet only through the request and acknowledge synchronizers and held data, so bound each direction to one core period.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The ring and core domains meet only through the request and acknowledge synchronizers and held data, so bound each direction to one core period.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning across a synchronizer.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning across a synchronizer.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The resets assert asynchronously and are released through reset synchronizers, so their raw paths get one core period.
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The raw resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

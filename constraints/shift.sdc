@@ -1,3 +1,8 @@
+# CORE PERIOD
+# The released configurations run the core clock at 7.14 ns. A faster grade gives its period in CORE_PERIOD,
+# and the crossings and raw resets keep their bound of one core period.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.14}]
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -48,14 +53,14 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 
 # CROSSINGS AND ASYNCHRONOUS RESETS
 # No chain crosses between the clocks, and the functional crossings keep their one-period bound in shift as well.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No chain crosses between the clocks, and the functional crossings keep their one-period bound in shift as well.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning across a synchronizer.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning across a synchronizer.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The resets reach the flops straight from their pins in test mode and are held steady while the chains shift.
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The raw resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
-# A derivative layout reads its own settings over the project's.
-if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
+# A derivative layout reads its own settings files over the project's, in the order given.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) { source $settings_file }
+}
 set_thread_count $thread_count
 
 # From the clock tree on, hold is repaired at the fast corner as well.

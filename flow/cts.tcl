@@ -51,6 +51,16 @@ foreach port {clk ring_clk} {
   }
 }
 
+# CLOCK ROOT DELAY
+# A layout that needs the banks further ahead than the tree's own depth allows puts buffers between the clock pin and
+# the registers' tree. The SRAM clock gates below can then tap the clock ahead of them.
+foreach cell $clock_root_delay {
+  set net [[$db_block findBTerm clk] getNet]
+  set name clk_root_delay_[incr root_delay_count]
+  insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name $name -net_name $name
+}
+if {[llength $clock_root_delay]} { puts "CTS [llength $clock_root_delay] buffers between clk and the register tree" }
+
 # EARLY SRAM BRANCH
 # Each gate joins the tree net, or the clock port's own net, whose arrival puts its banks' clock pins nearest the aim.
 # The wire to that net is priced at 0.3 ns/mm for its delay and at 0.2 ns/mm for the load that it adds to the tree,

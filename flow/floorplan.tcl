@@ -78,23 +78,29 @@ set keepout_area [expr {($core_count - 1) * $pair_gap * $field_height \
   + $field_width * $halo_south}]
 
 # OUTLINE
-set core_area [expr {$scan_area / $utilization + $sram_area + $keepout_area}]
-set core_height [expr {sqrt($core_area / $aspect)}]
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set row_height [microns [$found getHeight]] }
 }
-set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-# The field needs a back halo at each end. Where the outline at 1.3:1 is narrower, it widens at the
-# same area, as far as the specification's "about 1.3:1" allows (the floorplan check's 0.02).
-set aspect_tolerance 0.02
-set field_need [expr {$field_width + 2 * $halo_back}]
-if {$core_width < $field_need} {
-  set core_width [expr {ceil($field_need / $track_pitch_x) * $track_pitch_x}]
+# A grade that drops into another configuration's outline gives its core outright.
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+  set core_area [expr {$core_width * $core_height}]
+} else {
+  set core_area [expr {$scan_area / $utilization + $sram_area + $keepout_area}]
+  set core_height [expr {sqrt($core_area / $aspect)}]
+  set core_width [expr {ceil($core_area / $core_height / $track_pitch_x) * $track_pitch_x}]
   set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+  # The field needs a back halo at each end. Where the outline at 1.3:1 is narrower, it widens at the
+  # same area, as far as the specification's "about 1.3:1" allows (the floorplan check's 0.02).
+  set field_need [expr {$field_width + 2 * $halo_back}]
+  if {$core_width < $field_need} {
+    set core_width [expr {ceil($field_need / $track_pitch_x) * $track_pitch_x}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+  }
 }
+set aspect_tolerance 0.02
 set aspect_used [expr {$core_width / $core_height}]
 if {abs($aspect_used - $aspect) > $aspect_tolerance} { error "outline at [format %.3f $aspect_used]:1 is not about $aspect:1" }
 
@@ -204,6 +210,71 @@ foreach box $keepouts {
   set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
 }
 cut_rows -halo_width_x $halo_pin_side -halo_width_y $halo_south -row_min_width $row_min_width
+
+# ROW ENDS UNDER STRAPS
+# The grid generator centres each rail-to-strap via stack on the overlap of rail and strap, and stretches a rail
+# that ends under a strap out to the strap's far edge only where no bank is in the way. A row that ends less than
+# row_strap_overlap under a strap that also covers a bank therefore gets no via there, so it is cut back to end
+# clear of the strap. The strap lanes repeat the power grid stage's pattern (first power strap centred a quarter
+# pitch into the core).
+if {$row_strap_overlap ne ""} {
+  set strap_step [expr {$strap_width + $strap_spacing}]
+  set lanes {}
+  for {set centre [expr {$core_left + $strap_pitch / 4}]} {$centre < $core_left + $core_width} {set centre [expr {$centre + $strap_pitch}]} {
+    foreach net_centre [list $centre [expr {$centre + $strap_step}]] {
+      lappend lanes [list [expr {$net_centre - $strap_width / 2}] [expr {$net_centre + $strap_width / 2}]]
+    }
+  }
+  set banks {}
+  foreach core $cores {
+    foreach bank {0 1} {
+      set bank_box [[dict get $pairs $core $bank] getBBox]
+      lappend banks [lmap edge [list [$bank_box xMin] [$bank_box yMin] [$bank_box xMax] [$bank_box yMax]] { microns $edge }]
+    }
+  }
+
+  set rows_cut 0
+  set rows_dropped 0
+  set sites_lost 0
+  foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    set site_width [microns [$row getSpacing]]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] row_left row_bottom row_right row_top
+    set count [$row getSiteCount]
+    set first 0
+    set last $count
+    foreach lane $lanes {
+      lassign $lane strap_left strap_right
+      set left_short [expr {$strap_left < $row_left && $row_left < $strap_right && $strap_right - $row_left < $row_strap_overlap}]
+      set right_short [expr {$strap_left < $row_right && $row_right < $strap_right && $row_right - $strap_left < $row_strap_overlap}]
+      if {!$left_short && !$right_short} { continue }
+      set bank_in_way 0
+      foreach bank_box $banks {
+        lassign $bank_box x0 y0 x1 y1
+        if {$x0 < $strap_right && $strap_left < $x1 && $y0 < $row_top && $row_bottom < $y1} { set bank_in_way 1 }
+      }
+      if {!$bank_in_way} { continue }
+      if {$left_short} { set first [expr {max($first, int(ceil(($strap_right - $row_left) / $site_width - 1e-6)))}] }
+      if {$right_short} { set last [expr {min($last, int(floor(($strap_left - $row_left) / $site_width + 1e-6)))}] }
+    }
+    if {$first == 0 && $last == $count} { continue }
+
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    incr sites_lost [expr {$count - max(0, $last - $first)}]
+    if {($last - $first) * $site_width < $row_min_width} {
+      incr rows_dropped
+      continue
+    }
+    odb::dbRow_create $db_block $name $site [expr {$origin_x + $first * $spacing}] $origin_y $orient HORIZONTAL [expr {$last - $first}] $spacing
+    incr rows_cut
+  }
+  puts "FLOORPLAN rows cut back clear of straps $rows_cut, dropped $rows_dropped, sites lost $sites_lost"
+}
 
 # PINS
 # Each group is spread evenly over its share of one edge, in the file's order.

@@ -153,6 +153,148 @@ repair_design
 set enable_net [[$db_block findBTerm scan_en] getNet]
 puts "SCAN enable drives [llength [$enable_net getITerms]] pins at the port"
 
+# RESET TREES
+# A reset net with many flops gets a tree before timing repair, which would otherwise string buffers along it. In
+# shift mode the test-mode multiplexer passes the reset pin straight to every flop, under a bound of one core period.
+# The sinks are halved by place into groups, and each group gets a buffer at its centre. The upper levels span the
+# band, so they take fewer loads.
+proc split_by_place {items groups} {
+  if {$groups <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round([llength $items] * double($first) / $groups))}]
+  return [concat [split_by_place [lrange $items 0 [expr {$cut - 1}]] $first] \
+    [split_by_place [lrange $items $cut end] [expr {$groups - $first}]]]
+}
+
+# Buffers of one level, each at the centre of its group of items, and the items of the level above.
+proc reset_tree_level {items level prefix {ceiling ""}} {
+  set fanout [lindex $::reset_tree_fanout [expr {min($level, [llength $::reset_tree_fanout] - 1)}]]
+  set groups [expr {([llength $items] + $fanout - 1) / $fanout}]
+  set master [[ord::get_db] findMaster [expr {$level == 0 ? $::reset_tree_leaf : $::reset_tree_buffer}]]
+  set next {}
+  set index 0
+  foreach group [split_by_place $items $groups] {
+    set name ${prefix}_${level}_$index
+    set buffer [odb::dbInst_create [block] $master $name]
+    set group_net [odb::dbNet_create [block] $name]
+    [$buffer findITerm X] connect $group_net
+    lappend ::reset_tree_made $buffer $group_net
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm item_x item_y
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      $iterm connect $group_net
+      set x [expr {$x + $item_x}]
+      set y [expr {$y + $item_y}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$ceiling ne ""} { set y [expr {min($y, $ceiling)}] }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $next
+}
+
+# The flops of each SRAM channel and of the band get a subtree of their own, since a group that spans two channels
+# would send its wire down one channel and up the other. The subtrees' roots then join in the band.
+proc build_reset_tree {net prefix} {
+  set field_bottom ""
+  set bank_rights {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} { continue }
+    set box [$inst getBBox]
+    lappend bank_rights [$box xMax]
+    if {$field_bottom eq "" || [$box yMin] < $field_bottom} { set field_bottom [$box yMin] }
+  }
+  set areas {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "RESET_B"} { continue }
+    lassign [$iterm getAvgXY] found x y
+    set area band
+    if {$y > $field_bottom} { set area channel[llength [lmap right $bank_rights { expr {$x > $right ? 1 : [continue]} }]] }
+    dict lappend areas $area [list $iterm $x $y]
+  }
+
+  set ::reset_tree_made {}
+  set roots {}
+  set depth 0
+  dict for {area items} $areas {
+    set level 0
+    while {[llength $items] > 1} {
+      set items [reset_tree_level $items $level ${prefix}_$area]
+      incr level
+    }
+    lappend roots {*}$items
+    set depth [expr {max($depth, $level)}]
+  }
+  set level [expr {[llength $::reset_tree_fanout] - 1}]
+  while {[llength $roots] > 1} {
+    set roots [reset_tree_level $roots $level ${prefix}_top [expr {$field_bottom - [dbu $::halo_south] * 2}]]
+    incr level
+    incr depth
+  }
+  lassign [lindex $roots 0] root x y
+  $root connect $net
+  if {$::reset_tree_fixed} {
+    foreach {buffer group_net} $::reset_tree_made {
+      $buffer setDoNotTouch 1
+      $group_net setDoNotTouch 1
+    }
+  }
+  # The driver moves to the root, so that the reset pin's wire to it is buffered once, by repair.
+  set driver [[driver_of $net] getInst]
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  puts "RESET tree on [$net getName]: [expr {[llength $::reset_tree_made] / 2}] buffers, [dict size $areas] areas, $depth levels below [$driver getName]"
+}
+
+# The buffers that placement and repair put on a reset net are taken off first.
+proc buffer_cone {net} {
+  set buffers {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      lappend buffers [$inst getName]
+      if {$output eq "NULL"} { continue }
+      lassign [buffer_cone $output] more count
+      lappend buffers {*}$more
+      incr sinks $count
+    } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr sinks
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+if {$reset_tree_sinks > 0} {
+  set roots {}
+  foreach net [$db_block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} { continue }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master in [list [lindex $tie_high 0] [lindex $tie_low 0]]} { continue }
+    lassign [buffer_cone $net] buffers sinks
+    if {$sinks >= $reset_tree_sinks} { lappend roots $driver $buffers }
+  }
+  if {![llength $roots]} { error "no reset net reaches $reset_tree_sinks flops" }
+  set tree_count 0
+  foreach {driver buffers} $roots {
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+    build_reset_tree [$driver getNet] reset_tree_$tree_count
+    incr tree_count
+  }
+}
+
 global_connect
 report_timing_summary scan_stitch
 check_design scan_stitch

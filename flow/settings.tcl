@@ -30,6 +30,7 @@ set tie_fanout 8
 # FLOORPLAN
 set utilization 0.46
 set aspect 1.3                       ;# width over height
+set core_size {}                     ;# width and height in um, or derived from the netlist when empty
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -52,6 +53,7 @@ set strap_layer TopMetal1
 set strap_width 4.0
 set strap_pitch 30.0                 ;# at least one VDD strap over each 38.8 um periphery band of a turned SRAM
 set strap_spacing 11.0
+set row_strap_overlap {}             ;# least rail under a strap at a row end, else the row is cut back (empty: rows as cut)
 
 # ROUTING
 set signal_layers Metal2-Metal5
@@ -68,6 +70,11 @@ set scan_twins {
 set scan_clk_chains 8
 set scan_balance 0.05
 set synchronizer_first_stage {*stage1*}  ;# first flop of sync_2ff and reset_sync
+set reset_tree_sinks 0                ;# a reset net with this many flops or more gets its own tree, none when 0
+set reset_tree_leaf sg13g2_buf_4
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_fanout {8 8 4 4 2}     ;# loads of each level's buffers, leaves first, the last for every level above
+set reset_tree_fixed 0                 ;# keep later repair off the tree
 
 # GLOBAL PLACEMENT
 set place_density 0.60
@@ -83,6 +90,7 @@ set cts_buffer_distance 150
 set cts_max_skew 0.18
 set sram_clock_early {0.3 0.8}       ;# SRAM clock pins ahead of the mean register arrival at slow
 set sram_clock_aim 0.55
+set clock_root_delay {}               ;# buffers from the clk pin to the registers' tree, ahead of the SRAM branch
 set spare_slot_groups {
   reconstruction {u_reconstruction.program_base* u_reconstruction.data_base* u_reconstruction.timestamp* u_reconstruction.ownership* u_reconstruction.synchronized*}
   register_file {u_register_file.trigger_armed* u_register_file.frozen* u_register_file.drained* u_register_file.drop_count* u_register_file.error_count*}

@@ -584,6 +584,44 @@ def check_grid(report, placed, reference):
         report.check("grid " + group, not (removed or added or empty), detail)
 
 
+def check_straps(report, placed, reference):
+    """The TopMetal1 strap wires are shape for shape those of the reference layout, and none of its TopVia1 vias is
+    gone. Vias may be added where the grid below was mended."""
+    nets = ("VDD", "VSS")
+    found = {}
+    problems = []
+    for layout, name in ((reference, "reference"), (placed, "placed layout")):
+        shapes, unread = grid_shapes(layout, nets)
+        problems += ["%s in the %s" % (line, name) for line in unread]
+        problems += ["no special net %s in the %s" % (net, name) for net in nets if net not in shapes]
+        wires = collections.Counter()
+        vias = collections.Counter()
+        for shape in (shape for net in nets for shape in shapes.get(net, [])):
+            if shape[1] == "via":
+                if "TopVia1" in layout.vias[shape[5]]:
+                    vias[shape] += 1
+            elif shape[2] == "TopMetal1":
+                wires[shape] += 1
+        found[name] = (wires, vias)
+    report.check("strap nets", not problems, "; ".join(problems[:5]) or "VDD and VSS read in both layouts")
+    wanted, kept = found["reference"][0], found["placed layout"][0]
+    removed = wanted - kept
+    added = kept - wanted
+    detail = "%d TopMetal1 wires as in the reference" % sum(wanted.values())
+    if removed or added:
+        detail = "%d removed, %d added of %d: %s" % (
+            sum(removed.values()), sum(added.values()), sum(wanted.values()),
+            "; ".join(["removed " + shape_text(shape) for shape in list(removed)[:3]]
+                      + ["added " + shape_text(shape) for shape in list(added)[:3]]))
+    report.check("strap wires", bool(wanted) and not (removed or added), detail)
+    wanted, kept = found["reference"][1], found["placed layout"][1]
+    gone = wanted - kept
+    report.check("strap vias", bool(wanted) and not gone,
+                 "%d of the reference's %d TopVia1 vias kept, %d added" % (
+                     sum((wanted & kept).values()), sum(wanted.values()), sum((kept - wanted).values()))
+                 + ("; gone: " + "; ".join(shape_text(shape) for shape in list(gone)[:3]) if gone else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan, scan flops in")
@@ -593,6 +631,8 @@ def main():
                         help="a derivative's settings, read over the base settings in the order given")
     parser.add_argument("--pins", default="flow/trace_decoder.pins")
     parser.add_argument("--reference", help="a layout whose macro placement and supply grid the placed one must keep")
+    parser.add_argument("--reference-straps",
+                        help="a layout whose macro placement and TopMetal1 straps the placed one must keep")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -614,6 +654,10 @@ def main():
         reference = Def(arguments.reference)
         check_reference(report, lef, placed, reference)
         check_grid(report, placed, reference)
+    if arguments.reference_straps:
+        reference = Def(arguments.reference_straps)
+        check_reference(report, lef, placed, reference)
+        check_straps(report, placed, reference)
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
 

@@ -3,8 +3,8 @@
 # The options, such as a derivative's --settings and --pins, go to every run of the check.
 # The floorplan check must reject a layout whose first SRAM is turned with its pins away from the channel, a bank 1
 # whose pins run in the other order, settings whose utilization target the floorplan misses, an SRAM moved from its
-# reference place, a followpin taken out of the supply grid, a via stack of the grid moved and a grid wire it cannot
-# read, and must accept the unchanged layout as its own reference.
+# reference place, a followpin taken out of the supply grid, a via stack of the grid moved, a grid wire it cannot
+# read and a TopMetal1 strap moved, and must accept the unchanged layout as its own reference.
 set -e
 floorplan=$1
 placed=$2
@@ -73,6 +73,16 @@ if count != 1:
     sys.exit("no followpin in %s" % sys.argv[1])
 open(sys.argv[2], "w").write(cut)
 PY
+strap="$work/strap_moved.def"
+python3 - "$placed" "$strap" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+moved, count = re.subn(r"(NEW TopMetal1 \d+ \+ SHAPE STRIPE \( )(\d+)( \d+ \) \( )(\d+)",
+                       lambda m: "%s%d%s%d" % (m.group(1), int(m.group(2)) + 2280, m.group(3), int(m.group(4)) + 2280), text, count=1)
+if count != 1:
+    sys.exit("no TopMetal1 strap in %s" % sys.argv[1])
+open(sys.argv[2], "w").write(moved)
+PY
 
 options="$*"
 passed=0
@@ -100,10 +110,12 @@ expect "macro placement" "an SRAM moved from the reference" --floorplan "$floorp
 expect "grid followpins" "a followpin missing from the grid" --floorplan "$floorplan" --placed "$placed" --reference "$followpin"
 expect "grid vias" "a via stack moved in the grid" --floorplan "$floorplan" --placed "$placed" --reference "$stack"
 expect "grid nets" "a followpin with half a point" --floorplan "$floorplan" --placed "$garbled" --reference "$placed"
+expect "strap wires" "a TopMetal1 strap moved by one track" --floorplan "$floorplan" --placed "$placed" --reference-straps "$strap"
 
-if python3 scripts/check_floorplan.py --floorplan "$floorplan" --placed "$placed" --reference "$placed" $options > "$work/unchanged.log" 2>&1 &&
-   test "$(grep -c -E '^PASS grid (nets|followpins|vias|wires):' "$work/unchanged.log")" -eq 4; then
-  grep -E "^PASS grid (nets|followpins|vias|wires):" "$work/unchanged.log"
+if python3 scripts/check_floorplan.py --floorplan "$floorplan" --placed "$placed" --reference "$placed" --reference-straps "$placed" \
+     $options > "$work/unchanged.log" 2>&1 &&
+   test "$(grep -c -E '^PASS (grid|strap) (nets|followpins|vias|wires):' "$work/unchanged.log")" -eq 7; then
+  grep -E "^PASS (grid|strap) (nets|followpins|vias|wires):" "$work/unchanged.log"
   echo "PASS selftest: the unchanged layout passes against itself"
   passed=$((passed + 1))
 else

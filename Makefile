@@ -121,16 +121,18 @@ check-layout-selftest: place
 # SIGN-OFF
 # Every check runs even when one before it fails. Between layouts the quick run times the design and checks its
 # electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of the three revisions,
-# SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone, and SIGNOFF_COMPACT_FLAGS (SIGNOFF_FLAGS unless given) to the
-# compact derivative's. The four runs go side by side at three threads each, except that a run that records waits
-# for the others and then runs alone, since it writes the record file that they read. The layout extractor of the
-# LVS check crashes at start when HOME is unset, so the runs get a home of their own then.
-SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact
+# SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone, and SIGNOFF_COMPACT_FLAGS and SIGNOFF_FAST_FLAGS (SIGNOFF_FLAGS
+# unless given) to the compact derivative's and the 175 MHz grade's. The five runs go side by side at three threads
+# each, except that a run that records waits for the others and then runs alone, since it writes the record file
+# that they read. The layout extractor of the LVS check crashes at start when HOME is unset, so the runs get a home
+# of their own then.
+SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact fast:$(DESIGN)_fast
 SIGNOFF_JOBS := 3
 SIGNOFF_JOBS_ALONE := 14
 SIGNOFF_COMPACT_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: gds gds-revb gds-ecob gds-compact
+signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
@@ -138,12 +140,14 @@ signoff: gds gds-revb gds-ecob gds-compact
 	$(MAKE) check-ecob || status=1; \
 	$(MAKE) check-revb || status=1; \
 	$(MAKE) check-compact || status=1; \
+	$(MAKE) check-fast || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	later=""; running=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
 	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
 	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
+	  if [ "$$out" = fast ]; then flags="$(SIGNOFF_FAST_FLAGS)"; fi; \
 	  case "$$flags" in *--record*) later="$$later $$config"; continue;; esac; \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 & running="$$running $$!"; \
@@ -153,6 +157,7 @@ signoff: gds gds-revb gds-ecob gds-compact
 	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
 	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
 	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
+	  if [ "$$out" = fast ]; then flags="$(SIGNOFF_FAST_FLAGS)"; fi; \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
 	done; \
@@ -191,4 +196,4 @@ clean:
 
 FORCE:
 
-include eco.mk revb.mk compact.mk
+include eco.mk revb.mk compact.mk fast.mk

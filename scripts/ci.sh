@@ -1,6 +1,6 @@
 #!/bin/sh
-# Landing checks: function of all three revisions, the flow through global placement of revision A and of the compact
-# derivative, equivalence, early sign-off, floorplan.
+# Landing checks: function of all three revisions, the flows through global placement of revision A, the compact
+# derivative and the 175 MHz grade side by side, equivalence, early sign-off, floorplan.
 cd "$(dirname "$0")/.."
 passed=0
 failed=0
@@ -25,17 +25,19 @@ step ecob-source make ecob-source
 step ecob-function signoff run signoff/trace_decoder_ecob.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-ecob-function -j 4
 step revb-source make revb-source
 step revb-function signoff run signoff/trace_decoder_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-revb-function -j 4
-step flow make ci-flow
+step flows make -j3 ci-flow compact-ci-flow fast-ci-flow fast-design SYNTH_THREADS=5 PNR_THREADS=5
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step equivalence make equiv
 step early make early
 step scan-shift make scan-sim
 step reset-x make xcheck
-step compact-flow make compact-ci-flow
 step compact-floorplan make check-compact-floorplan
 step compact-floorplan-selftest make check-compact-floorplan-selftest
 step compact-early make early-compact
+step fast-floorplan make check-fast-floorplan
+step fast-floorplan-selftest make check-fast-floorplan-selftest
+step fast-early make early-fast
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

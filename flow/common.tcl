@@ -205,3 +205,16 @@ proc spare_slots {leaves} {
   }
   return $spare
 }
+
+# Items {object x y} halved by place, along the wider spread each time, into the given number of groups.
+proc split_by_place {items groups} {
+  if {$groups <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round([llength $items] * double($first) / $groups))}]
+  return [concat [split_by_place [lrange $items 0 [expr {$cut - 1}]] $first] \
+    [split_by_place [lrange $items $cut end] [expr {$groups - $first}]]]
+}

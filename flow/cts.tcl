@@ -51,6 +51,39 @@ foreach port {clk ring_clk} {
   }
 }
 
+# CLOCK PORT FANOUT
+# The tree builder can hang a clock's leaf buffers straight on its port. Such loads get a level of buffers, one for
+# each group of them by place.
+foreach port {clk ring_clk} {
+  set net [[$db_block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] <= $max_fanout} { continue }
+  set items [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set groups [expr {([llength $items] + $max_fanout - 1) / $max_fanout}]
+  set index 0
+  foreach group [split_by_place $items $groups] {
+    set name ${port}_split_$index
+    set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set group_net [odb::dbNet_create $db_block ${name}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm X] connect $group_net
+    [$buffer findITerm A] connect $net
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm item_x item_y
+      $iterm disconnect
+      $iterm connect $group_net
+      set x [expr {$x + $item_x}]
+      set y [expr {$y + $item_y}]
+    }
+    $buffer setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "CTS $port drove [llength $loads] loads and got $index buffers between"
+}
+
 # CLOCK ROOT DELAY
 # A layout that needs the banks further ahead than the tree's own depth allows puts buffers between the clock pin and
 # the registers' tree. The SRAM clock gates below can then tap the clock ahead of them.

@@ -17,7 +17,30 @@ check_antennas -report_file [report_file global_route_antenna.rpt]
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+
+# The crossing into the core domain lost about 0.9 ns from global route to sign-off in an earlier layout, in gates
+# that drive long wires. Repair here times it that much tighter, and the constraints are read again after.
+if {$crossing_route_margin ne ""} {
+  set bound [expr {[get_property [get_clocks clk] period] - $crossing_route_margin}]
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 repair_timing -setup
+if {$crossing_route_margin ne ""} {
+  read_constraints
+  estimate_parasitics -global_routing
+}
+
+# In shift mode the test-mode multiplexer passes rst_n on to the reset logic under a bound of one core period,
+# which functional mode does not time. A layout that asks for it is repaired in shift mode as well.
+if {$repair_shift_mode} {
+  set sdc_func $project_dir/constraints/shift.sdc
+  read_constraints
+  estimate_parasitics -global_routing
+  repair_timing -setup
+  set sdc_func $project_dir/constraints/func.sdc
+  read_constraints
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

@@ -158,17 +158,6 @@ puts "SCAN enable drives [llength [$enable_net getITerms]] pins at the port"
 # shift mode the test-mode multiplexer passes the reset pin straight to every flop, under a bound of one core period.
 # The sinks are halved by place into groups, and each group gets a buffer at its centre. The upper levels span the
 # band, so they take fewer loads.
-proc split_by_place {items groups} {
-  if {$groups <= 1} { return [list $items] }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set items [lsort -real -index $index $items]
-  set first [expr {$groups / 2}]
-  set cut [expr {int(round([llength $items] * double($first) / $groups))}]
-  return [concat [split_by_place [lrange $items 0 [expr {$cut - 1}]] $first] \
-    [split_by_place [lrange $items $cut end] [expr {$groups - $first}]]]
-}
 
 # Buffers of one level, each at the centre of its group of items, and the items of the level above.
 proc reset_tree_level {items level prefix {ceiling ""}} {
@@ -180,7 +169,7 @@ proc reset_tree_level {items level prefix {ceiling ""}} {
   foreach group [split_by_place $items $groups] {
     set name ${prefix}_${level}_$index
     set buffer [odb::dbInst_create [block] $master $name]
-    set group_net [odb::dbNet_create [block] $name]
+    set group_net [odb::dbNet_create [block] ${name}_net]
     [$buffer findITerm X] connect $group_net
     lappend ::reset_tree_made $buffer $group_net
     set x 0

@@ -101,6 +101,8 @@ set hold_margin 0.1                  ;# hold into the SRAMs
 # GLOBAL ROUTE
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30                ;# percent below the allowed ratios
+set crossing_route_margin {}          ;# ns by which repair at global route tightens the ring-to-core crossing
+set repair_shift_mode 0               ;# repair at global route in shift mode too
 
 # DETAILED ROUTE
 # Decap cells break the kit's M1.b rule, so the rows are filled with plain fill cells alone.

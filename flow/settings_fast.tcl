@@ -19,3 +19,9 @@ set reset_tree_fixed 1
 set sram_clock_early {0.75 1.25}
 set sram_clock_aim 0.95
 set clock_root_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+
+# GLOBAL ROUTE
+# The register crossing lost 0.93 ns from global route to sign-off in the compact derivative.
+set crossing_route_margin 0.9
+# The reset logic behind the test-mode multiplexer meets its shift-mode bound only when repaired in that mode.
+set repair_shift_mode 1

@@ -7,7 +7,11 @@ concrete case. The first round covered ordinary operation (O), limits,
 errors and mode changes (L) and budgets (B). A second reading of the plan
 added the R rows, and a reading of the revision B plan the E rows. A
 reading of what release 1.0 handed off added the G rows, and a reading
-of the compact derivative's work order the C rows. Each fix is in
+of the compact derivative's work order the C rows, and a reading of the
+175 MHz grade's work order the F rows. That reading also corrected two
+closure records, which now give the cause of the worst hold paths at the
+banks from the SRAM's hold tables and say why the compact derivative's
+band is empty at its east end. Each fix is in
 the specification; the last column names the bench run, check or flow
 step that covers it.
 
@@ -262,3 +266,64 @@ step that covers it.
      - ``runs/compact_floorplan.rst`` (every floorplan routed at
        revision A's adjustments, +1.39 ns at global route); no repair
        stage was needed (``runs/compact_closure.rst``)
+   * - F1
+     - The floorplan stage derives the core from the netlist's area and
+       the utilization setting, so a netlist synthesized at 5.714 ns with
+       more area would give another core, miss the die goals by more
+       than 0.01 um and move the pins, which sit at shares of the edges.
+     - high
+     - The grade's settings give the core outright (``core_size``, unset
+       for the released configurations), and the plan derives the
+       grade's utilization at that core from its netlist (58.6%), which
+       is the floorplan check's target.
+     - checksums of revision A's and the compact derivative's floorplan
+       and routed DEF rebuilt with the change (``runs/fast_closure.rst``);
+       the grade's floorplan check; the goals on die width and height in
+       sign-off of ``trace_decoder_fast``
+   * - F2
+     - Revision B's design description states clk at 7.14 ns, so the
+       bench and the power workload would run at 140 MHz and the power
+       check would fail; the locked bench had never run at 5.714 ns.
+     - high
+     - The grade's own description, written by ``make fast-design`` from
+       revision B's with clk at 5.714 ns. The locked bench was run at
+       that period before the first layout: its directed run fails,
+       because the locked case generator aims the arm-against-trigger
+       race at 7.14 ns, and it is listed in ``signoff/pending`` with the
+       coverage and mutant runs that stop on it.
+     - sign-off of ``trace_decoder_fast`` (bench, power at 5.714 ns); a
+       scratch copy with the generator's watchpoint lead scaled to 302
+       cycles passed all 16 runs (``runs/fast_closure.rst``)
+   * - F3
+     - The frozen check counts a TopVia1 via as a TopMetal1 shape, so
+       freezing TopMetal1 would reject the vias that mend the missing
+       stacks.
+     - high
+     - ``[frozen]`` keeps pins, pin order and outline, with no layers. The
+       floorplan check's ``--reference-straps`` holds the TopMetal1 strap
+       wires to the compact derivative's and allows added TopVia1 vias;
+       its self-test rejects a strap moved by one track.
+     - ``make check-fast``; frozen check in sign-off of
+       ``trace_decoder_fast``
+   * - F4
+     - The detailed-routing bar had slipped: the draft's 0.2 ns loss
+       compared two different paths, and its overflow bar was revision
+       A's 1,437 tracks.
+     - medium
+     - +0.3 ns after global route, measured again per path class on the
+       same endpoints; the register crossing lost 0.93 ns, so its bar is
+       +1.0 ns and the grade's repair times it 0.9 ns tighter at global
+       route. Overflow within 104 tracks (36 in one region) unless a
+       detailed route of the attempt finishes clean.
+     - ``scripts/class_loss.py`` on the compact derivative's records;
+       ``runs/fast_closure.rst`` (each attempt at global route, and the
+       taken one's clean detailed route)
+   * - F5
+     - Registering ``rec_ready`` would advance the port one cycle late and
+       lose a word, since the word holds while ``rec_valid`` is high and
+       ``rec_ready`` low.
+     - medium
+     - ``rec_ready`` is not registered; its enables are met by repair's
+       duplicated buffers, placement under the pins and sizing.
+     - the locked bench's ``backpressure`` run; the record port class in
+       ``runs/fast_closure.rst`` and sign-off's port budgets

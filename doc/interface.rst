@@ -288,7 +288,11 @@ The ECO B stepping, revision A with ECO B alone, has the ``STATUS``
 change above and revision A's records. Of the rows below, the first
 three apply to it. The compact derivative shows exactly revision B's
 behaviour, and every row below applies to it; only its pin positions
-differ (*Trace decoder integration*, Compact derivative).
+differ (*Trace decoder integration*, Compact derivative). The 175 MHz
+grade shows revision B's behaviour cycle for cycle at its faster
+``clk``, with the compact derivative's pins. Only timings counted in
+``ring_clk`` cycles span more ``clk`` cycles there, such as the delay
+from a frame's end to the core's execute of its access.
 
 These rows are added to the requests that meet:
 

@@ -904,3 +904,207 @@ the 3% per rail of which the block keeps 1%. No Metal5 strap was needed.
 The clock tree is built as in revision A, under the fanout limit of 8,
 with the SRAM clocks on an early branch 0.3 to 0.8 ns ahead of the mean
 register arrival and the spare leaf slots for later ECOs.
+
+175 MHz grade
+-------------
+
+The 175 MHz grade is revision B's function with the core clock at
+5.714 ns, so that the decoder takes 64 message bits and two messages a
+cycle at 11.2 Gb/s. It keeps the compact derivative's die (1333.92 x
+1103.76 um), pins, supply pins and TopMetal1 straps, so that the chip's
+top level can take either database in the same place. Every other target
+is the compact derivative's, and the external budgets stay in ns: 2.9 ns
+message input, 3.2 ns record output and ``rec_ready``, 18 ns ring I/O.
+Crossings and raw resets keep their bound of one core period, now
+5.714 ns. The grade is a third layout of revision B's sources, which are
+synthesized anew at its period and laid out by the same stage scripts,
+with the compact derivative's settings and then its own
+(``flow/settings_fast.tcl``). The constraints take the period from
+``CORE_PERIOD``, which only the grade sets, so the four released
+configurations read exactly the values they read before.
+
+Where 140 MHz margins leave it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path with slack *S* at 7.14 ns has about *S* - 1.43 ns at 5.714 ns. From
+the compact derivative's recorded sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Class
+     - 7.14 ns
+     - 5.714 ns
+     - Cause
+   * - SRAM read
+     - +1.370
+     - -0.06
+     - access 5.48 ns derated, read register setup 0.334 ns, bank clock
+       0.55 ns ahead
+   * - register crossing
+     - +1.195
+     - -0.23
+     - read multiplexer, one ``a221oi_1`` driving 86 fF at 1.73 ns slew
+   * - ``rst_n`` in shift mode
+     - +0.541
+     - -0.89
+     - 15 buffers in a chain from the test-mode multiplexer, most of them
+       ``buf_1``
+   * - aligner, decoder into reconstruction, drain, timestamp
+     - +1.23 to +1.39
+     - -0.04 to -0.20
+     - logic depth of the one-cycle stages
+   * - record port
+     - +1.40 (``rec_ready``)
+     - about 0
+     - 2.3 ns from the mean clock arrival for clock-to-output and wire,
+       and for ``rec_ready``'s fan-out to the output register enables
+
+SRAM reads
+~~~~~~~~~~
+
+The bank's access time at slow is 5.217 ns at the 0.18 ns clock slew and
+3 fF load seen in the layouts, 5.478 ns with the 5% derate, and it hardly
+moves with slew or load. The read register takes ``A_DOUT`` directly and
+needs 0.334 ns of setup. Since the bank clock is on the late-derated
+launch side, each ns of lead buys 1.05 ns, and the worst read path at
+5.714 ns has -0.056 + 1.05 (*L* - 0.548) ns. It needs a lead *L* of
+0.60 ns to meet, 0.89 ns for +0.3 ns and 1.08 ns for +0.5 ns.
+
+The lead costs input setup at the banks, since the capture edge moves
+earlier by *L*. ``A_DIN`` and ``A_ADDR`` have negative setup times (-0.84
+to -0.62 ns at slow), ``A_WEN`` and ``A_MEN`` 0.33 to 0.42 ns, and the
+worst input path keeps 2.05 ns at *L* = 1.0 ns. At the inputs hold goes
+the other way: an earlier capture clock adds to the hold margin, about
+0.43 ns at fast per ns of lead at slow, against the banks' hold times of
+0.40 ns on ``A_DIN``, 0.37 ns on ``A_ADDR`` and 0.21 ns on the control pins
+at fast. On the read side a larger lead launches the data earlier, but the
+minimum access at fast is 1.77 ns, so the read registers keep 1.39 ns of
+hold at *L* = 1.0 ns.
+
+We aim at 0.95 ns, inside a window of 0.75 to 1.25 ns at the tree step
+(which reads about 0.05 ns below sign-off). The tree itself cannot give
+it: with the gate hung on the clock port's own net the banks came 0.67 ns
+early in the first placement. Five ``buf_8`` between the clock pin and the
+registers' tree (``clock_root_delay``) move the mean register arrival at
+slow from 1.41 ns to 1.94 ns, and the SRAM clock gates tap the clock ahead
+of them. The port budgets count from the mean arrival, so they do not
+move. The paths that pay are those of ``rst_n`` in shift mode, whose
+input delay also counts from the mean arrival.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The crossing from ``u_register_ring.command_address`` to
+``u_register_file.response_data`` is bounded at one core period. The
+command address selects among the register file's read sources, among
+them the 516-bit state read-back, and at 7.14 ns repair left the
+multiplexer's last gates small because the path had 1.2 ns to spare. At
+5.714 ns synthesis and repair size it, and the register file stays
+beside the reconstruction, where the wide side of the multiplexer is. A
+placement region that packed the register file beside the ring overflowed
+the global route by 2,400 tracks (``runs/fast_closure.rst``).
+
+This class loses the most between global route and sign-off, because the
+multiplexer's gates drive long wires whose capacitance the global routes
+underestimate: 0.93 ns in the compact derivative's records, against 0.25 ns
+or less for every other class. Its bar at global route is therefore
++1.0 ns rather than +0.3 ns, and the grade's repair at global route times
+the crossing 0.9 ns tighter (``crossing_route_margin``), which sizes those
+gates before they are routed.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+In shift mode ``test_mode`` passes ``rst_n`` through the test-mode
+multiplexer of ``u_core_reset`` to all 3,737 flops of the core reset, and
+the path must end within 5.714 ns of the mean clock arrival, less the
+flops' recovery time (0.30 to 0.33 ns). The compact derivative left the
+net to placement's and repair's buffering, which strung 15 buffers from
+the multiplexer to the farthest flops (4.75 ns).
+
+The grade builds the tree itself after the scan enable's repair
+(``reset_tree_sinks``): the buffers that placement and repair had put on
+the net are taken off, the flops are split by area (the band and each SRAM
+channel, so that no group's wire goes down one channel and up another),
+each area is halved by place into groups of 8 flops under a ``buf_4``,
+then 8, 4, 4 and 2 loads under ``buf_8``, and the areas' roots join in the
+band. The multiplexer moves to the root, and later repair leaves the tree
+alone. That gives about 565 buffers in up to nine levels of about 0.2 ns,
+and the pin reaches the multiplexer in about 0.9 ns, so the farthest flop
+sees the reset about 2.7 ns after the mean clock arrival. In functional
+mode the same tree carries the synchronizer's release. The multiplexer
+also feeds the rings' pointer clock gates through an ``and2``, a path
+that functional mode starts at the synchronizer and never stresses, so
+the grade's repair at global route runs in shift mode as well
+(``repair_shift_mode``).
+
+Record port and register paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_*`` leave registers at the pins, so their 2.3 ns hold clock-to-output
+and the wire. ``rec_ready`` arrives 3.2 ns after the mean clock edge and
+reaches about 130 register enables of the output port. The port keeps its
+transfer rule, so ``rec_ready`` is not registered: repair duplicates the
+enable's buffers and placement keeps the output port under the ``rec_*``
+pins. The register-to-register classes are 0.04 to 0.20 ns short by the
+estimate and are met by synthesis at 5.714 ns, placement and sizing.
+
+Expected margins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Class
+     - Fix at the cause
+     - Expected at sign-off, slow
+   * - SRAM read
+     - bank clocks 0.95 ns ahead, behind five root buffers
+     - +0.37 ns by the formula above
+   * - register crossing
+     - synthesis and repair at 5.714 ns, repair bound 0.9 ns tighter at
+       global route, register file beside the reconstruction
+     - +0.3 ns or more
+   * - ``rst_n`` in shift mode
+     - own reset tree, multiplexer at its root, repair in shift mode
+     - +0.5 to +0.8 ns
+   * - record port
+     - duplicated enables, output port under the pins, sizing
+     - +0.2 to +0.4 ns
+   * - register to register
+     - synthesis at 5.714 ns, placement, sizing
+     - +0.3 to +0.5 ns
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage takes the grade's core outright (``core_size``,
+1313.76 x 1081.08 um), which with the margins gives the compact
+derivative's die, pins and strap positions. Synthesis at 5.714 ns gave
+313,419 um2 of standard cells, 40 um2 less than at 7.14 ns, and
+371,263 um2 with the scan flops. At the fixed core that is a utilization
+of 58.6% (371,263 over 633,584 um2), which is the floorplan check's target
+for the grade. The area added in layout is the reset tree (563
+buffers, 9,025 um2), the clock root buffers and repair at the faster clock.
+It is more than offset by the buffers that repair had strung on the reset
+net before, so the routed grade holds 402,301 um2 of cells against the
+compact derivative's 404,678 um2, 244,991 um2 of them in the band and
+157,310 um2 in the channels, and the band's east end stays empty.
+
+Power grid
+~~~~~~~~~~
+
+The grade keeps the compact derivative's grid and straps. The straps'
+wires must stay where they are, while the grid below them may change. The
+compact derivative's grid generator left out 368 via stacks. 104 of them
+are from Metal1 where a VSS strap meets the rows of core 2's channel beside
+bank 1's halo: those rows end 1.10 um under the strap, and a TopVia1 cut of
+0.42 um with 0.42 um of TopMetal1 enclosure on each side needs 1.26 um.
+The grade cuts such rows back clear of the strap (``row_strap_overlap``),
+which gives up 624 sites. The other 264 join straps to the banks' own
+Metal4 stripes that a strap covers by 0.04 to 1.18 um. They feed no rows,
+and each of those stripes is joined by its other stacks, so they are
+listed in the closure record rather than moved.

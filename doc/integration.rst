@@ -8,12 +8,15 @@ ECO B stepping, which adds the ring-overflow flags; and revision B, which
 adds to the stepping the validity flags after an Error message (*Trace
 decoder specification*, Revision B). A fourth database, the compact
 derivative, has revision B's function in a die of 1333.92 x 1103.76 um
-(Compact derivative, below). ``make views`` writes every view of
+(Compact derivative, below), and a fifth, the 175 MHz grade, has it at
+a 5.714 ns core clock in the compact derivative's die and pins (175 MHz
+grade, below). ``make views`` writes every view of
 revision A from its routed database into ``build/views/``, ``make
 views-ecob`` those of the ECO B stepping into ``build/eco_b/views/``,
 ``make views-revb`` those of revision B into ``build/revb/views/`` and
 ``make views-compact`` those of the derivative into
-``build/compact/views/``; each then checks its timing models and pin file.
+``build/compact/views/`` and ``make views-fast`` those of the grade into
+``build/fast/views/``; each then checks its timing models and pin file.
 The ports and their behaviour are in the interface description (*Trace
 decoder interface*).
 
@@ -332,6 +335,61 @@ is ``rec_valid``. The top level must balance its tree against these
 figures, not revision B's. The rest of "What integration must do" holds
 unchanged.
 
+175 MHz grade
+-------------
+
+The 175 MHz grade is revision B's function at a 5.714 ns core clock in
+the compact derivative's die, with the same pins on the same edges at
+the same positions and layers, and the same TopMetal1 supply straps
+(*Trace decoder specification*, 175 MHz grade). It drops into the
+compact derivative's place in the chip. ``make views-fast`` writes its
+views into ``build/fast/views/`` and holds the abstract's pins (names,
+directions, uses, layers and rectangles, the supply straps included) to
+the compact derivative's abstract. At the registers and ports it behaves
+as revision B, two messages and 64 message bits a cycle, so 11.2 Gb/s at
+175 MHz. The external budgets stay in ns: 2.9 ns for the message input,
+3.2 ns for the record output and ``rec_ready``, 18 ns for the ring.
+
+What differs from the compact derivative is the clock inside. Five
+buffers stand between the ``clk`` pin and the registers' tree, so that
+the SRAM clocks can arrive about 1.1 ns ahead of the registers, and the
+registers' clock arrives about 0.5 ns later. The models, from ``make
+views-fast`` at zero slew on the clock port and 15 fF on every output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Corner
+     - ``clk`` latency (ns)
+     - ``ring_clk`` latency (ns)
+     - ``clk`` to output (ns)
+     - ``ring_clk`` to output (ns)
+   * - ``slow_1p08V_125C``
+     - 0.80 to 2.06
+     - 0.22 to 0.28
+     - 2.59 to 3.41
+     - 0.97 to 2.17
+   * - ``typ_1p20V_25C``
+     - 0.50 to 1.24
+     - 0.14 to 0.18
+     - 1.57 to 2.03
+     - 0.59 to 1.28
+   * - ``fast_1p32V_m40C``
+     - 0.34 to 0.79
+     - 0.10 to 0.12
+     - 1.00 to 1.27
+     - 0.38 to 0.78
+
+The later register clock moves the models' arcs at the ``clk`` ports
+together: clock-to-output grows by about 0.65 ns at slow, and the input
+setup arcs shrink by about as much (``msg_valid`` -1.34 to -0.43 ns at
+slow, against -0.58 to +0.35 ns), while the input hold arcs grow (0.80 to
+1.71 ns, against -0.06 to 0.87 ns). The top level's tree must deliver
+``clk`` to the grade that much earlier than to the compact derivative, or
+balance against these figures. The power on the workload is 40.2 mW at
+175 MHz, typical, against 33.0 mW at 140 MHz.
+
 Checks
 ------
 
@@ -348,6 +406,12 @@ a copy of revision A's abstract with one pin rectangle moved, one pin
 left out and one input turned into an output. The handed-off functional
 SDC, read with the netlist and the slow SPEF in OpenSTA alone, gave the
 same slack as the layout session (+0.95 ns setup, +0.29 ns hold).
+
+For the 175 MHz grade it compares each pin of the abstract with the
+compact derivative's (234 of 234 match), and ``make
+check-views-fast-selftest`` shows that comparison failing on a copy of
+the compact derivative's abstract with one pin rectangle moved, one pin
+left out and one input turned into an output.
 
 For the compact derivative the view check holds each pin of the abstract
 to its pin file's edge and layer, in the file's order along the edge;

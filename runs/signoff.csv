@@ -64,3 +64,19 @@ trace_decoder_compact,setup_slack_ns,0.540572
 trace_decoder_compact,synth_cells,17027
 trace_decoder_compact,timed_endpoints,25055
 trace_decoder_compact,wire_length_um,1.57058e+06
+trace_decoder_fast,bench_latency_max_cycles,9
+trace_decoder_fast,bench_message_bits_per_cycle,64
+trace_decoder_fast,bench_messages_per_cycle,2
+trace_decoder_fast,cell_area_um2,410922
+trace_decoder_fast,core_area_um2,1.42028e+06
+trace_decoder_fast,die_area_um2,1.47233e+06
+trace_decoder_fast,excepted_endpoints,8786
+trace_decoder_fast,exceptions,14
+trace_decoder_fast,hold_slack_ns,0.09228
+trace_decoder_fast,max_delays_ns,5.714
+trace_decoder_fast,period_ns,5.714
+trace_decoder_fast,power_mw,40.219
+trace_decoder_fast,setup_slack_ns,0.321591
+trace_decoder_fast,synth_cells,17002
+trace_decoder_fast,timed_endpoints,25055
+trace_decoder_fast,wire_length_um,1.58563e+06

@@ -1,0 +1,528 @@
+175 MHz grade closure
+=====================
+
+The 175 MHz grade is revision B's function synthesized at 5.714 ns and laid out in the compact derivative's die,
+pins and straps (the plan, 175 MHz grade). Its layout took three attempts to reach the bars at global route, and
+two sign-off runs of the taken layout led to three more changes in the flow. The figures below come from sign-off's
+reports of the recorded run, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FAST_FLAGS=--record`` on a clean clone
+of 3a5ca25 beside the locked folder, by ``scripts/timing_paths.py``, ``scripts/path_classes.tcl`` and
+``scripts/congestion_map.py``.
+
+.. image:: ../doc/layout_fast.png
+   :width: 600
+
+The picture is ``make fast-picture``, and ``make fast-unit-picture`` gives the placement by unit:
+
+.. image:: ../doc/placement_units_fast.png
+   :width: 600
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 175 MHz grade
+     - Compact derivative
+   * - core clock
+     - 5.714 ns
+     - 7.14 ns
+   * - die, pins, straps
+     - 1333.92 x 1103.76 um, as the compact derivative's
+     - 1333.92 x 1103.76 um
+   * - utilization by the plan's definition
+     - 58.6%
+     - 58.6%
+   * - placed cells, of them in the reset tree
+     - 21,241, 563
+     - 21,535, none
+   * - setup at slow, func and shift
+     - +0.322 ns, +0.341 ns
+     - +1.195 ns, +0.541 ns
+   * - hold at fast and slow
+     - +0.092 ns, +0.310 ns
+     - +0.080 ns, +0.223 ns
+   * - IR drop, fed at every TopMetal1 pin
+     - 0.048% (VSS), 0.026% (VDD)
+     - 0.031% (VSS), 0.026% (VDD)
+   * - power on the workload, typical
+     - 40.2 mW at 175 MHz
+     - 33.0 mW at 140 MHz
+   * - overflow at the last global route
+     - 325 tracks, detailed route clean
+     - 104 tracks
+   * - SRAM clock lead at slow (tree stage, sign-off)
+     - 0.99 to 1.02 ns, 1.13 ns
+     - 0.47 to 0.53 ns, 0.50 to 0.55 ns
+
+The bench, the power workload and the gate-level runs ran at 5.714 ns. The locked bench's ``directed`` run fails
+there, since its case generator aims the arm-against-trigger race at 7.14 ns: it issues the arm 242 clk cycles
+before the watchpoint that it races, which at 5.714 ns lands the arm after the drain has started, and the expected
+STATUS and TRIGGER reads (0x0a and 0) then differ from what the design returns (0x01 and 1). A scratch copy of revision B's
+sources with that lead scaled to 302 cycles, with cases regenerated and the description at 5.714 ns, passed all 16
+runs. The run stands in ``signoff/pending``, with the coverage and mutant runs that stop on it and its two
+gate-level replays, so the grade's verdict is ``SIGNOFF OPEN`` with those rows alone open:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN trace_decoder_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+Attempts
+--------
+
+Each attempt was judged at global route on its worst path per class at slow (``scripts/path_classes.tcl``,
+functional mode, and shift mode for ``rst_n``), its hold (the flow's worst over both corners, with the 0.1 ns
+margin into the SRAMs) and its overflow by region (``make fast-congestion``, counted at revision A's layer
+adjustments). The bars were the compact derivative's regime (104 tracks, at most 36 in one region) and +0.3 ns of
+setup, +1.0 ns for the register crossing (below).
+
+.. list-table:: worst setup per class at global route, slow (ns), and overflow (tracks)
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 9 9 9 12
+
+   * - Attempt
+     - SRAM read
+     - crossing
+     - ``rst_n`` shift
+     - ``rec_ready``
+     - aligner
+     - decoder to reconstruction
+     - drain
+     - hold
+     - overflow (largest region)
+   * - 1
+     - +0.495
+     - +0.876
+     - -0.064
+     - +0.355
+     - +0.776
+     - +0.454
+     - +0.579
+     - +0.100
+     - 326 (core 2, 168)
+   * - 2
+     - +0.345
+     - +1.042
+     - +0.813
+     - +0.452
+     - +0.858
+     - +0.354
+     - +0.637
+     - +0.100
+     - 727 (core 2, 477)
+   * - 3
+     - +0.606
+     - +1.079
+     - +0.601
+     - +0.568
+     - +0.819
+     - +0.582
+     - +0.424
+     - +0.098
+     - 310 (core 2, 124)
+   * - 4
+     - +0.461
+     - +1.037
+     - +0.531
+     - +0.369
+     - +0.741
+     - +0.470
+     - +0.469
+     - +0.100
+     - 126 (core 2, 50)
+   * - 5
+     - +0.372
+     - +0.961
+     - +0.929
+     - +0.131
+     - +0.983
+     - +0.276
+     - +0.735
+     - +0.103
+     - 2,374
+   * - taken
+     - +0.624
+     - +1.084
+     - +0.863
+     - +0.416
+     - +0.909
+     - +0.395
+     - +0.413
+     - +0.102
+     - 325 (core 2, 150)
+
+Before the first attempt, the clock stage could not hang the SRAM clock gates 0.7 ns ahead of the registers: on the
+clock port's own net the banks came 0.665 ns early, and the stage stopped. The registers' tree was only 1.2 ns deep
+at its mean. Buffers between the clock pin and that tree (``clock_root_delay``) make the room; three gave 0.90 to
+1.14 ns, and five give 0.99 to 1.02 ns at the tree stage.
+
+1. The reset tree was built before the scan enable's repair, and the first cut put the tree's groups by place alone.
+   Repair then rebuilt the net into chains of ``buf_1`` with leaf buffers driving leaf buffers: ``rst_n`` in shift
+   mode reached ``u_beat_aligner.slot0_beat[5][3]`` 5.47 ns after the clock (-0.064 ns). Core 2's channel held 168
+   tracks of overflow.
+2. The tree went after the repair and was marked ``dont_touch``, with fewer loads on its upper levels (8, 8, 4, 4,
+   2), and global placement was given the banks' clock 0.9 ns early as a latency, so as not to pull the read
+   registers towards the banks for a path the tree mends. The shift-mode reset rose to +0.813 ns, but overflow rose
+   to 727 tracks, 477 of them in core 2's channel. Without the latency it was 859, and without ``dont_touch`` 572
+   (and the reset again -0.747 ns); at a placement density of 0.85, 1,908. The unit picture showed core 2's channel
+   full of drain and ring cells from its top to its mouth. The tree's groups spanned channels: a group of flops
+   at one height in two channels is wired down one channel, across the band and up the other.
+3. The tree was split by area, the band and each channel with a subtree of its own, joined in the band, and the
+   placement latency was dropped. Overflow fell to 310 tracks, and every class was above +0.42 ns. The detailed
+   route of this attempt finished with no violation (34, 9, 9 and 0 in its passes), which the regime allows.
+4. The lower 40 um of each channel was kept free of cells, to leave the mouths to the bank buses. Overflow fell to
+   126 tracks (50 in core 2's channel), and a 70 um keep-out gave 247. The detailed route was clean, but the
+   register crossing lost 1.07 ns after it and ended at -0.028 ns: in this placement the read multiplexer's last
+   gates drove longer wires.
+5. The register file was held in a box beside the ring (90 to 330 um by the band's height), to shorten the read
+   multiplexer. Its 516-bit read-back then crossed the band, and global route overflowed by 2,374 tracks (2,519
+   without the mouth keep-out).
+
+The taken layout is attempt 3 with changes that two sign-off runs of it asked for. The tree builder had hung
+all 18 leaf buffers of ``ring_clk`` on the port, which broke the fanout limit of 8, so a clock port with more loads
+now gets a level of buffers by place. The reset tree's nets had the names of their buffers, which the netlist reader
+refused. And ``rst_n`` missed its shift-mode bound by 0.043 ns into ``g_ring[2].u_pointer_gate``: behind the
+test-mode multiplexer a ``buf_4`` and an ``and2_1`` drove 278 fF and 145 fF to the rings' pointer clock gates, a
+path that functional mode starts at the synchronizer a full period earlier and so never repairs. Repair at global
+route now runs in shift mode as well (``repair_shift_mode``), and times the register crossing 0.9 ns tighter
+(``crossing_route_margin``), the loss that class showed in the compact derivative. After the detailed route the
+crossing read +0.266 ns without the tighter bound and +0.577 ns with it, on the router's extraction.
+
+Loss from global route to sign-off
+----------------------------------
+
+The bar for detailed routing was +0.3 ns of setup after global route, the loss measured before. We measured it again
+per class with ``scripts/class_loss.py``: each class's worst endpoint in the compact derivative's last global route
+against sign-off's slack of the same endpoint in its recorded run.
+
+.. list-table:: loss per class, slow (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Compact, global route
+     - Compact, sign-off
+     - Grade, global route
+     - Grade, sign-off
+   * - SRAM read
+     - +1.390
+     - +1.413
+     - +0.624
+     - +0.575
+   * - register crossing
+     - +2.124
+     - +1.195
+     - +1.084
+     - +0.819
+   * - ``rst_n`` in shift mode
+     - +0.792
+     - +0.541
+     - +0.863
+     - +0.702
+   * - ``rst_n`` to ``g_ring[2]``'s pointer clock gate, shift mode
+     - 
+     - 
+     - +1.007
+     - +0.341
+   * - ``rec_ready``
+     - +1.399
+     - +1.395
+     - +0.416
+     - +0.363
+   * - aligner
+     - +1.819
+     - +1.894
+     - +0.909
+     - +0.658
+   * - decoder into reconstruction
+     - +1.387
+     - +1.398
+     - +0.395
+     - +0.435
+   * - drain
+     - +1.651
+     - +1.818
+     - +0.413
+     - +0.503
+
+Only the register crossing lost more than 0.3 ns (0.93 ns), because the read multiplexer's last gates, a
+``nand4_1`` and an ``a221oi_1``, drive wires whose capacitance the global routes underestimate (37 fF against 66 fF
+after routing in attempt 4). Its bar was therefore +1.0 ns, and the grade's repair at global route times it 0.9 ns
+tighter, which sizes those gates; the grade lost 0.27 ns on it. The shift-mode reset recovery lost 0.25 ns,
+inside the bar. The reset logic in front of the rings' pointer clock gates lost 0.67 ns in the grade, for the same
+reason as the crossing: behind the multiplexer a ``buf_2`` and an ``and2_2`` drive wires from the band's centre to
+the four channels (202 fF and 79 fF at global route). It still meets by +0.341 ns, and it is the first thing to
+watch in a later layout of the grade.
+
+Worst paths
+-----------
+
+.. list-table:: setup, func slow_1p08V_125C, worst 5 of 20
+   :header-rows: 1
+   :widths: 10 28 28 12 22
+
+   * - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Group
+     - Units
+   * - 0.322
+     - ``rec_ready``
+     - ``u_output_port.skid_data[92]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+   * - 0.323
+     - ``rec_ready``
+     - ``u_output_port.skid_data[77]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+   * - 0.326
+     - ``rec_ready``
+     - ``u_output_port.skid_data[105]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+   * - 0.327
+     - ``rec_ready``
+     - ``u_output_port.rec_data[112]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+   * - 0.332
+     - ``rec_ready``
+     - ``u_output_port.skid_data[85]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+
+.. list-table:: setup, shift slow_1p08V_125C, worst 5 of 15
+   :header-rows: 1
+   :widths: 10 28 28 12 22
+
+   * - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Group
+     - Units
+   * - 0.341
+     - ``rst_n``
+     - ``g_ring[2].u_pointer_gate.u_cell``
+     - path delay
+     - ``g_ring[2].u_pointer_gate``
+   * - 0.366
+     - ``u_register_ring.command_address[7]$_DFFE_PP_``
+     - ``u_register_file.response_data[10]$_DFFE_PP_``
+     - path delay
+     - ``u_register_ring``, ``u_register_file``
+   * - 0.376
+     - ``u_register_ring.command_address[1]$_DFFE_PP_``
+     - ``u_register_file.response_data[13]$_DFFE_PP_``
+     - path delay
+     - ``u_register_ring``, ``u_register_file``
+   * - 0.376
+     - ``u_register_ring.command_address[7]$_DFFE_PP_``
+     - ``u_register_file.response_data[1]$_DFFE_PP_``
+     - path delay
+     - ``u_register_ring``, ``u_register_file``
+   * - 0.396
+     - ``u_register_ring.command_address[7]$_DFFE_PP_``
+     - ``u_register_file.response_data[2]$_DFFE_PP_``
+     - path delay
+     - ``u_register_ring``, ``u_register_file``
+
+.. list-table:: hold, func fast_1p32V_m40C, worst 5 of 15
+   :header-rows: 1
+   :widths: 10 28 28 12 22
+
+   * - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Group
+     - Units
+   * - 0.092
+     - ``scan_in[5]``
+     - ``g_ring[3].u_ring.bank1_read[9]$_DFF_PP0_``
+     - clk
+     - ``g_ring[3].u_ring``
+   * - 0.092
+     - ``msg_data[59]``
+     - ``beat_data[59]$_DFF_P_``
+     - clk
+     - 
+   * - 0.097
+     - ``scan_in[4]``
+     - ``u_output_port.skid_data[120]$_DFFE_PP0P_``
+     - clk
+     - ``u_output_port``
+   * - 0.101
+     - ``g_ring[1].u_ring.bank0_address[7]$_DFF_PP0_``
+     - ``g_ring[1].u_ring.write_pointer[8]$_DFFE_PP0P_``
+     - clk
+     - ``g_ring[1].u_ring``
+   * - 0.103
+     - ``g_ring[1].u_ring.bank0_enable$_DFF_PP0_``
+     - ``g_ring[1].u_ring.drain_single$_DFF_PP0_``
+     - clk
+     - ``g_ring[1].u_ring``
+
+.. list-table:: hold, func slow_1p08V_125C, worst 5 of 15
+   :header-rows: 1
+   :widths: 10 28 28 12 22
+
+   * - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Group
+     - Units
+   * - 0.310
+     - ``msg_data[34]``
+     - ``beat_data[34]$_DFF_P_``
+     - clk
+     - 
+   * - 0.313
+     - ``msg_data[59]``
+     - ``beat_data[59]$_DFF_P_``
+     - clk
+     - 
+   * - 0.320
+     - ``msg_data[33]``
+     - ``beat_data[33]$_DFF_P_``
+     - clk
+     - 
+   * - 0.325
+     - ``msg_data[39]``
+     - ``beat_data[39]$_DFF_P_``
+     - clk
+     - 
+   * - 0.328
+     - ``scan_in[0]``
+     - ``u_beat_aligner.s1_field_end[3]$_DFF_PP0_``
+     - clk
+     - ``u_beat_aligner``
+
+The worst functional paths are ``rec_ready`` into the output port's enables, as the plan expected for the record
+port: the pin arrives 3.2 ns after the mean clock edge and fans out to about 130 enables through repair's buffers.
+In shift mode the worst is ``rst_n`` through the test-mode multiplexer to the reset logic of ``g_ring[2]``'s pointer
+clock gate, ahead of the register crossing.
+
+Clock tree and reset tree
+-------------------------
+
+Five ``buf_8`` stand between the clock pin and the registers' tree, which puts the mean register clock at 1.94 ns at
+slow (1.41 ns in the compact derivative), and the SRAM clock gates tap the clock ahead of them. At the tree stage the
+banks came 0.99 to 1.02 ns early, and on the routed layout 1.13 ns (``make check-fast``), against the plan's 0.75 to
+1.25 ns. The ``ring_clk`` port drives three buffers by place in front of the tree builder's 18 leaves. The spare leaf
+slots number 17 beside the reconstruction's state registers and 8 beside the register file's status registers.
+
+The core reset's tree has 563 buffers (9,025 um2) in up to nine levels below the test-mode multiplexer, in five areas:
+the band and the channels of the four cores. In shift mode the latest reset arrives about 2.7 ns after the mean clock arrival, and the worst reset recovery in that mode keeps +0.70 ns.
+
+The nine scan chains hold 480 to 481 flops on ``clk`` and 142 on ``ring_clk``. Scan shift through all nine and the
+four-state reset check passed on the final netlist, and the final netlist was proved equivalent to revision B's
+patched RTL (``make check-fast``).
+
+Congestion
+----------
+
+The last global route, counted at revision A's layer adjustments, left 325 tracks of overflow, against the compact
+derivative's 104. The detailed router finished with no violation (34, 9, 9 and 0 in its passes), so the layout went
+on under the regime's exception for an attempt whose detailed route is clean.
+
+::
+
+   Region                          Edges   Overflow
+   SRAM channels                     224        279
+     channel of core 0                30         40
+     channel of core 1                57         73
+     channel of core 2               123        150
+     channel of core 3                14         16
+   over the SRAMs                      3          3
+   logic band                         37         43
+
+Placed cells take 402,301 um2 (244,991 in the band, 157,310 in the channels), 2,377 um2 less than in the compact
+derivative, although the reset tree adds 9,025 um2: the compact derivative's repair had strung about 630 buffers on
+the reset net. The band's east end beyond core 3's channel stays as empty as in the compact derivative.
+
+Power grid
+----------
+
+The rows of core 2's channel that ended 1.10 um under a VSS strap are cut back clear of it (``row_strap_overlap``,
+624 sites), so the 104 Metal1-to-TopMetal1 stacks that the compact derivative lacked are no longer needed. The
+TopMetal1 strap wires are the compact derivative's, all 88 of them, with its 9,762 TopVia1 vias and none added
+(``make check-fast``). The grid generator still leaves out 264 stacks from TopMetal1 to the banks' own Metal4
+stripes, where a strap covers a stripe by less than the 1.26 um a stack needs:
+
+.. list-table:: stacks that the grid generator leaves out (its PDN-0110 warnings in ``build/fast/layout/pdn.log``)
+   :header-rows: 1
+   :widths: 26 12 12 18 16 16
+
+   * - Bank and pin
+     - Stacks
+     - Overlap (um)
+     - x (um)
+     - y (um)
+     - Stacks kept on each stripe
+   * - core 0 bank 1, ``VDD!``
+     - 64
+     - 0.90
+     - 255.58 to 256.48
+     - 312.20 to 1085.35
+     - 1
+   * - core 2 bank 1, ``VSS!``
+     - 68
+     - 0.04
+     - 874.54 to 874.58
+     - 317.82 to 1079.73
+     - 4
+   * - core 3 bank 1, ``VDDARRAY!``
+     - 64
+     - 1.13
+     - 1248.45 to 1249.58
+     - 312.20 to 1085.35
+     - 2
+   * - core 3 bank 1, ``VSS!``
+     - 68
+     - 1.18
+     - 1320.58 to 1321.76
+     - 317.82 to 1079.73
+     - 4
+
+Each row of the table is one stack on each of the bank's stripes of that pin, one stripe every 11.24 um. They feed
+no standard-cell rows, so no row's IR drop depends on them, and each of those stripes is joined to the grid by its
+other stacks; core 0 bank 1's ``VDD!`` periphery stripes keep a single stack each, the weakest point of the grid. Sign-off's static IR drop, fed at all 44
+TopMetal1 pins of each net, is 0.048% on VSS and 0.026% on VDD at 40.2 mW, against the block's 1% of the 3% per
+rail; the analysis lumps each bank's current at its pins, so it says nothing of the drop along these stripes.
+
+Released layouts
+----------------
+
+Every flow change for the grade is a setting whose default leaves the released configurations' commands as they
+were. Rebuilt from clean checkouts with the final scripts, revision A's floorplan and routed DEF and the compact
+derivative's were identical to release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layout
+     - ``floorplan.def`` (sha256)
+     - ``trace_decoder.def`` (sha256)
+   * - revision A
+     - ``7cd402c47f4c7c17091b944853e23321024f33b6d9fea65a5e4417f96f28bb3f``
+     - ``2f386042ad10b048c6552dd032d5d9809c2ef3d0c1dd28a7816538858aa58022``
+   * - compact derivative
+     - ``64f3cb13eef1983ad3b72b6e431879fbf00d474af42d3ad424faf99611def062``
+     - ``46940a4d426bd8287682d1c24fc8e796f2e7b84c5ea11957c799d6d69a7a607a``
+
+Not run
+-------
+
+The antenna deck's stricter copy, density rules and an IR drop at the top level's real feed points were not run,
+as for the other configurations. The locked bench's ``directed`` run was not run at 5.714 ns with its 140 MHz case
+timing corrected in the project, since the bench and its cases are locked; the scratch copy above is the only such
+run.

@@ -175,3 +175,66 @@ rows' area column counts the cells the stage added.
      - as before; 104 tracks for the compact derivative
      - router 0, KLayout 0
      - 405,881 A, 406,435 stepping, 408,405 B, 413,393 compact
+   * - `fast attempt 1 <fast_closure.rst#attempts>`_
+     - revision B at 5.714 ns, scratch settings
+     - global route; reset tree before repair, three clock root buffers
+     - +0.355 (func), -0.064 (shift)
+     - 
+     - +0.10 (both corners)
+     - 326 tracks, 168 in core 2's channel
+     - not routed
+     - 
+   * - `fast attempt 2 <fast_closure.rst#attempts>`_
+     - revision B at 5.714 ns, scratch settings
+     - global route; tree kept from repair, placement timed with the SRAM lead
+     - +0.345 (func), +0.813 (shift)
+     - 
+     - +0.10 (both corners)
+     - 727 tracks (572 to 1,908 in variants)
+     - not routed
+     - 
+   * - `fast attempt 3 <fast_closure.rst#attempts>`_
+     - revision B at 5.714 ns, scratch settings
+     - detailed route; tree by area, no placement lead
+     - +0.424 (func) at global route, +0.559 routed (router's extraction)
+     - 0.00
+     - +0.09 (both corners)
+     - 310 tracks, 124 in core 2's channel
+     - router 0
+     - 
+   * - `fast attempt 4 <fast_closure.rst#attempts>`_
+     - revision B at 5.714 ns, scratch settings
+     - detailed route; channel mouths kept free of cells
+     - +0.369 (func) at global route, -0.028 routed (register crossing)
+     - -0.03
+     - +0.08 (both corners)
+     - 126 tracks, 50 in core 2's channel
+     - router 0
+     - 
+   * - `fast attempt 5 <fast_closure.rst#attempts>`_
+     - revision B at 5.714 ns, scratch settings
+     - detailed route; register file in a box beside the ring
+     - -0.220 routed
+     - -0.22
+     - +0.11 (both corners)
+     - 2,374 tracks
+     - router 0
+     - 
+   * - `fast_closure <fast_closure.rst>`_
+     - revision B at 5.714 ns, 3a5ca25, 9cf0dfc
+     - GDS, SIGNOFF OPEN on a clean clone (the locked directed run and what stops on it), recorded alone
+     - +0.32 (func), +0.34 (shift)
+     - 0.00
+     - +0.09 (fast)
+     - 325 tracks, detailed route clean
+     - router 0, KLayout 0
+     - 410,922
+   * - `release_1_3 <release_1_3.rst>`_
+     - 3a5ca25, 9cf0dfc
+     - GDS of all five databases; SIGNOFF PASS for the four released under the release bars, SIGNOFF OPEN for the grade with its listed rows alone
+     - +1.23 A, +0.50 stepping, +0.34 B, +1.19 compact, +0.32 grade
+     - 0.00
+     - +0.05 A, stepping and B, +0.08 compact, +0.09 grade
+     - as before; 325 tracks for the grade
+     - router 0, KLayout 0
+     - as before; 410,922 grade

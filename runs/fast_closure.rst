@@ -457,7 +457,7 @@ TopMetal1 strap wires are the compact derivative's, all 88 of them, with its 9,7
 (``make check-fast``). The grid generator still leaves out 264 stacks from TopMetal1 to the banks' own Metal4
 stripes, where a strap covers a stripe by less than the 1.26 um a stack needs:
 
-.. list-table:: stacks that the grid generator leaves out (its PDN-0110 warnings in ``build/fast/layout/pdn.log``)
+.. list-table:: stacks that the grid generator leaves out (its warnings in ``build/fast/layout/pdn.log``, named in the tools notes)
    :header-rows: 1
    :widths: 26 12 12 18 16 16
 

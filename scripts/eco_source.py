@@ -33,11 +33,14 @@ shutil.copy(base_design, os.path.join(args.out, "design.json"))
 # PATCHES
 for patch in args.patch:
     with open(patch) as text:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", args.out],
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", args.out],
                                 stdin=text, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"eco_source.py: {patch} does not apply:\n{result.stdout}{result.stderr}")
     print(f"applied {patch}")
+    for line in result.stdout.splitlines():
+        if not line.startswith("patching file"):
+            print(f"  {line}")
 shutil.move(os.path.join(args.out, "design.json"), os.path.join(args.out, "design.source.json"))
 
 # CASES

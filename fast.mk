@@ -7,6 +7,7 @@ FAST_DIR := $(BUILD)/fast
 FAST_PERIOD := 5.714
 FAST_SRC := $(REVB_SRC)
 FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_CASES := $(FAST_DIR)/cases
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
 FAST_LAYOUT_DIR := $(FAST_DIR)/layout
 FAST_GDS_DIR := $(FAST_DIR)/gds
@@ -25,12 +26,22 @@ FAST_FLOORPLAN_ARGS := --floorplan $(FAST_LAYOUT_DIR)/scan_swap.def $(foreach fi
   views-fast check-fast check-fast-floorplan check-fast-floorplan-selftest early-fast equiv-fast fast-congestion \
   fast-picture fast-unit-picture check-views-fast-selftest
 
+# CASES
+# Revision B's generator at the grade's period, so that the ring-write races meet the core's stream at 175 MHz.
+# They go to the grade's own folder and revision B's copy keeps its cases at 7.14 ns.
+$(FAST_CASES)/cases.stamp: $(FAST_SRC)/source.stamp FORCE
+	@$(STAMP) $@ $(FAST_SRC)/source.stamp -- \
+	  sh -c 'rm -rf $(FAST_CASES) && mkdir -p $(FAST_CASES) && \
+	    python3 $(FAST_SRC)/model/gen_cases.py --period $(FAST_PERIOD) --out $(FAST_CASES)'
+
 # DESIGN DESCRIPTION
-# Revision B's, with the core clock at the grade's period, so that the bench and the power workload run at 175 MHz.
+# Revision B's, with the core clock at the grade's period and the grade's cases, so that the bench and the power
+# workload run at 175 MHz.
 fast-design: $(FAST_DESIGN)
-$(FAST_DESIGN): $(FAST_SRC)/source.stamp scripts/grade_design.py fast.mk
+$(FAST_DESIGN): $(FAST_SRC)/source.stamp $(FAST_CASES)/cases.stamp scripts/grade_design.py fast.mk
 	mkdir -p $(FAST_DIR)
-	python3 scripts/grade_design.py --design $(FAST_SRC)/design.json --clock clk=$(FAST_PERIOD) --out $@
+	python3 scripts/grade_design.py --design $(FAST_SRC)/design.json --clock clk=$(FAST_PERIOD) \
+	  --cases $(FAST_CASES) --out $@
 
 # SYNTHESIS
 $(FAST_SYNTH_DIR)/synth.stamp: $(FAST_SRC)/source.stamp FORCE

@@ -32,7 +32,8 @@ export NETLIST := $(abspath $(NETLIST))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk Makefile
 
 .PHONY: ci all synth floorplan place cts route gds picture unit-picture ci-flow route-probe early equiv check-floorplan \
-  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views check-views-selftest clean FORCE
+  check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views check-views-selftest \
+  check-cases check-cases-selftest clean FORCE
 
 all: gds
 
@@ -135,6 +136,7 @@ SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
+	$(MAKE) check-cases check-cases-selftest || status=1; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) check-ecob || status=1; \
@@ -186,6 +188,15 @@ $(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp FORCE
 # rectangle moved, one pin left out and one pin turned around.
 check-views-selftest: views
 	scripts/check_views_selftest.sh $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/views_selftest
+
+# CASES
+# The generator at its default period must write the released cases, and in the ECO source copies the cases of
+# release 1.3's generator, whose digests are in tests/eco_cases.sha256. The self-test moves a race lead by a cycle.
+check-cases:
+	python3 scripts/check_cases.py --work $(BUILD)/cases_check
+
+check-cases-selftest:
+	scripts/check_cases_selftest.sh $(BUILD)/cases_selftest
 
 # LANDING CHECKS
 ci:

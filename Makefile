@@ -33,7 +33,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc tools/tool
 
 .PHONY: ci all synth floorplan place cts route gds picture unit-picture ci-flow route-probe early equiv check-floorplan \
   check-floorplan-selftest check-layout check-layout-selftest signoff signoff-quick views check-views-selftest \
-  check-cases check-cases-selftest clean FORCE
+  check-cases check-cases-selftest race-counts clean FORCE
 
 all: gds
 
@@ -188,6 +188,14 @@ $(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.stamp $(GDS_DIR)/gds.stamp FORCE
 # rectangle moved, one pin left out and one pin turned around.
 check-views-selftest: views
 	scripts/check_views_selftest.sh $(VIEWS_DIR)/$(DESIGN).lef $(BUILD)/views_selftest
+
+# RING-WRITE RACES
+# The bench's ring-write races counted in simulation of revision B's RTL with the monitors of tests/race, at 7.14 ns
+# with its cases and at the 175 MHz grade's 5.714 ns with the grade's, and the collision changes of tb/README.rst, each
+# of which must fail the trigger run. The table goes to build/race/race_counts.rst. Not part of CI.
+race-counts: revb-source fast-design
+	python3 scripts/race_counts.py --src $(REVB_SRC) --run 7.14:$(REVB_SRC)/tests/cases --run $(FAST_PERIOD):$(FAST_CASES) \
+	  --out $(BUILD)/race
 
 # CASES
 # The generator at its default period must write the released cases, and in the ECO source copies the cases of

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the outcomes of the bench's ring-write races in simulation of revision B's RTL, and checks the collision changes.
-
-Each race sends a register write over the ring in the background and a stream a set number of clk cycles (the lead)
-after issuing it, so that the write's execute meets the stream's trigger or ring overwrite around that cycle. The
-leads come from the case generator's own derivation, so they are not evidence that the races are reached: this script
-runs directed, trigger and registers through tools/race_sim.sh with the monitors of tests/race bound into the RTL,
-places every try from the monitor lines, and counts its outcome. It fails when a race window misses one of its
-outcomes at any period, when a run does not end with BENCH PASS, when a log cannot be parsed, or when the tries in a
-log differ from the generator's sweep. The collision changes of tb/README.rst are then each made in a copy of the
-register file and must fail the trigger run at every period.
-"""
+"""Counts the outcomes of the bench's ring-write races in simulation of revision B's RTL, and checks the collision changes."""
 
 import argparse
 import collections

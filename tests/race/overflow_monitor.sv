@@ -1,7 +1,4 @@
-// Overflow monitor of revision B's register file (ECO B adds ring_overwrite and the overflow flags; revision A's
-// register file has neither). It prints the first and last cycle of each run of overwrites of a core's ring, in the
-// cycle in which the register file sees them, so that the overflow clear's race can be placed against the clear's
-// execute, which race_monitor.sv prints.
+// Overflow monitor of revision B's register file, printing each run of overwrites of a core's ring.
 `timescale 1ns / 1ps
 
 module race_overflow_monitor #(

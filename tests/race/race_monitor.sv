@@ -1,6 +1,4 @@
-// Race monitors: bound into the decoder, they print one "RACE <cycle> <event> key=value ..." line per event, so
-// that scripts/race_counts.py can place each ring-write race of the bench's cases in clk cycles. They only read.
-// The cycle is the count of rising clk edges before the one that samples the event, as the bench counts them.
+// Race monitors bound into the decoder, printing one line per event of the bench's ring-write races.
 `timescale 1ns / 1ps
 
 // REGISTER FILE

@@ -481,6 +481,79 @@ Clock gates take their test enable from ``scan_en``: one per record ring
 (write pointer and drain state), one for the SRAM clock of each core and
 one per group of configuration registers (enabled on write).
 
+Bench stimulus timing
+---------------------
+
+The bench drives the message pins and the register ring from one command
+list, so a register write that must meet the core's stream is placed by a
+count of ``clk`` cycles, the lead, from issuing the write to the stream.
+The case generator derives every such lead from the core clock period
+(``model/gen_cases.py --period``, 7.14 ns unless given) in one function,
+``race_lead``.
+
+* The frame begins on the first falling ``ring_clk`` edge after the write
+  is issued and lasts 41 ring periods. The ring samples its end half a
+  period later, takes the command on the next rising edge and raises the
+  request on the one after, 1740 ns after the frame began.
+* The core's two synchronizer flops take the request on the next two
+  ``clk`` edges, and the write executes in the cycle after the second.
+* A watchpoint fires the trigger in S6, seven cycles after its cycle at
+  the pins, and a record reaches its ring as a write request in S7, eight
+  cycles after.
+
+The write's place in the ring period sets the frame's start, so each race
+takes the start that fits how its write is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 30 12 13 13
+
+   * - Race
+     - Run
+     - Frame begins after the issue
+     - Depth
+     - Lead at 7.14 ns
+     - Lead at 5.714 ns
+   * - force against watchpoints
+     - ``trigger``
+     - one ring period less one ``clk`` period, since the write follows
+       the arm's response, which ends on a falling edge
+     - 1 + 7
+     - 242
+     - 304
+   * - arm against a watchpoint trigger
+     - ``directed``
+     - half a ring period, since the write follows a stream
+     - 1 + 7
+     - 240
+     - 302
+   * - overflow clear against overwrites (revision B)
+     - ``registers``
+     - half a ring period
+     - 8
+     - 240
+     - 302
+
+In the two watchpoint races the watchpoint is at the pins in the cycle
+after the lead, and in the clear the last store is at the pins in the
+lead's own cycle, which gives the depths above. The sweeps around these
+leads are those of the released cases: eight
+leads from the lead less 4 for the force, nine from the lead less 5 for
+the arm, and 24 from the lead less 12 for the clear. At 7.14 ns the
+generator writes ``tests/cases`` and the ECO source copies' cases byte for
+byte (``make check-cases``). The cases have been run at two periods: at
+7.14 ns by revision A, the ECO B stepping, revision B and the compact
+derivative, and at 5.714 ns by the 175 MHz grade.
+
+For a new period we write the revision's cases with ``--period`` into a
+folder of the grade's own named ``cases`` and give that folder to the
+grade's design description (``scripts/grade_design.py --cases``), as
+``fast.mk`` does. The released cases are never rewritten. Before the
+bench is trusted at that period, ``make race-counts`` (with the new
+period added) measures in simulation of the RTL which outcomes each race
+reached, since the leads themselves come from the derivation under test.
+A race that misses an outcome is a weakness of the bench at that period.
+
 Floorplan
 ---------
 

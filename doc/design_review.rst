@@ -8,7 +8,9 @@ errors and mode changes (L) and budgets (B). A second reading of the plan
 added the R rows, and a reading of the revision B plan the E rows. A
 reading of what release 1.0 handed off added the G rows, and a reading
 of the compact derivative's work order the C rows, and a reading of the
-175 MHz grade's work order the F rows. That reading also corrected two
+175 MHz grade's work order the F rows, and a reading of the work order
+that signs the grade off with its own cases the K rows. The F reading also
+corrected two
 closure records, which now give the cause of the worst hold paths at the
 banks from the SRAM's hold tables and say why the compact derivative's
 band is empty at its east end. Each fix is in
@@ -287,13 +289,12 @@ step that covers it.
      - high
      - The grade's own description, written by ``make fast-design`` from
        revision B's with clk at 5.714 ns. The locked bench was run at
-       that period before the first layout: its directed run fails,
-       because the locked case generator aims the arm-against-trigger
-       race at 7.14 ns, and it is listed in ``signoff/pending`` with the
-       coverage and mutant runs that stop on it.
-     - sign-off of ``trace_decoder_fast`` (bench, power at 5.714 ns); a
-       scratch copy with the generator's watchpoint lead scaled to 302
-       cycles passed all 16 runs (``runs/fast_closure.rst``)
+       that period before the first layout: its directed run failed,
+       because the then locked case generator aimed the
+       arm-against-trigger race at 7.14 ns, and it was listed in
+       ``signoff/pending`` with the coverage and mutant runs that stopped
+       on it until the generator took the period (K1, K2).
+     - sign-off of ``trace_decoder_fast`` (bench, power at 5.714 ns)
    * - F3
      - The frozen check counts a TopVia1 via as a TopMetal1 shape, so
        freezing TopMetal1 would reject the vias that mend the missing
@@ -327,3 +328,55 @@ step that covers it.
        duplicated buffers, placement under the pins and sizing.
      - the locked bench's ``backpressure`` run; the record port class in
        ``runs/fast_closure.rst`` and sign-off's port budgets
+   * - K1
+     - The grade has no source copy of its own and the generator writes
+       into its own tree, so cases at 5.714 ns would overwrite revision
+       B's, whose bench would then pass at 7.14 ns with every race on one
+       side. A ``+cases=`` appended after revision B's is ignored, since
+       the bench takes the first.
+     - high
+     - The generator takes ``--out``, and the grade's cases go to
+       ``build/fast/cases``. The grade's description replaces the cases
+       folder in the bench's data and in every run's plusargs
+       (``scripts/grade_design.py --cases``), and fails when a run does not
+       name revision B's folder exactly once.
+     - ``make check-cases`` (revision B's copy keeps release 1.3's cases);
+       the grade's bench in CI and in sign-off
+   * - K2
+     - The evidence that the races are still tested could not fail: the
+       bench prints no count for force against watchpoint, offsets from
+       the generator come from the derivation under test, and the
+       same-cycle case that catches the ``fire_once`` change was not asked
+       for.
+     - high
+     - Monitors of the project's own bound into the RTL place every try
+       of the arm, force and overflow-clear races at both periods, and the
+       ``fire_once`` and ``arm_ignored_until_drained`` changes must fail
+       ``trigger`` at both. The expected single ring phase at 5.714 ns was
+       measured and not found.
+     - ``make race-counts``, seen failing on revision B's 7.14 ns cases
+       at 5.714 ns (``runs/fast_closure.rst``, Bench at 5.714 ns)
+   * - K3
+     - CI ran the function checks of the three revisions only, and the
+       case check compares only the 7.14 ns output, so the 5.714 ns cases
+       would never run in CI.
+     - medium
+     - CI runs the grade's ``--only lock,design,bench`` once its design
+       description is built.
+     - ``scripts/ci.sh``
+   * - K4
+     - Release 1.3 recorded no checksum of the grade's layout, so "the
+       grade's layout unchanged" had no reference.
+     - medium
+     - The grade's floorplan and routed DEF checksums were taken from a
+       clean clone of 9cf0dfc built to the routed DEF and compared with
+       the release run's.
+     - ``runs/fast_closure.rst`` (Released layouts)
+   * - K5
+     - The locked ECO B patch edits the generator at the end of its
+       imports and after the RUNS table, so a change there would leave
+       revision B and the grade unbuildable.
+     - medium
+     - Those context lines are kept, and the source copies apply both
+       patches with ``--fuzz=0``, printing the offsets.
+     - every build of the ECO source copies; ``make check-cases``

@@ -221,8 +221,9 @@ rows' area column counts the cells the stage added.
      - router 0
      - 
    * - `fast_closure <fast_closure.rst>`_
-     - revision B at 5.714 ns, 3a5ca25, 9cf0dfc
-     - GDS, SIGNOFF OPEN on a clean clone (the locked directed run and what stops on it), recorded alone
+     - revision B at 5.714 ns, 3a5ca25, 9cf0dfc, 50b2884
+     - GDS, SIGNOFF OPEN on a clean clone at release 1.3 (the directed run at 7.14 ns leads and what stops on it),
+       recorded alone; SIGNOFF PASS at release 1.3.1 with cases at 5.714 ns, same layout
      - +0.32 (func), +0.34 (shift)
      - 0.00
      - +0.09 (fast)
@@ -238,3 +239,12 @@ rows' area column counts the cells the stage added.
      - as before; 325 tracks for the grade
      - router 0, KLayout 0
      - as before; 410,922 grade
+   * - `release_1_3_1 <release_1_3_1.rst>`_
+     - 50b2884
+     - GDS of all five databases, layouts unchanged; SIGNOFF PASS for all five under the release bars
+     - as release 1.3
+     - 0.00
+     - as release 1.3
+     - as release 1.3
+     - router 0, KLayout 0
+     - as release 1.3

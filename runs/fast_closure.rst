@@ -57,23 +57,195 @@ Summary
      - 0.99 to 1.02 ns, 1.13 ns
      - 0.47 to 0.53 ns, 0.50 to 0.55 ns
 
-The bench, the power workload and the gate-level runs ran at 5.714 ns. The locked bench's ``directed`` run fails
-there, since its case generator aims the arm-against-trigger race at 7.14 ns: it issues the arm 242 clk cycles
-before the watchpoint that it races, which at 5.714 ns lands the arm after the drain has started, and the expected
-STATUS and TRIGGER reads (0x0a and 0) then differ from what the design returns (0x01 and 1). A scratch copy of revision B's
-sources with that lead scaled to 302 cycles, with cases regenerated and the description at 5.714 ns, passed all 16
-runs. The run stands in ``signoff/pending``, with the coverage and mutant runs that stop on it and its two
-gate-level replays, so the grade's verdict is ``SIGNOFF OPEN`` with those rows alone open:
+The bench, the power workload and the gate-level runs ran at 5.714 ns. In release 1.3 the bench's ``directed`` run
+failed there, because the case generator counted its ring-write races in clk cycles calibrated at 7.14 ns, and the
+grade's verdict was ``SIGNOFF OPEN`` on that run, coverage, mutants and two gate-level replays (record of 3a5ca25,
+release run of 9cf0dfc):
 
 ::
 
-   PASS  slack        39 of 39 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  lvs          10 of 10 items passed
-   PASS  frozen       3 of 3 items passed
-   PASS  goals        7 of 7 items passed
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN trace_decoder_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+The generator now derives those leads from the core period, and the grade runs cases of its own written at
+5.714 ns (next section). Its layout is release 1.3's, byte for byte (Released layouts), and the release run of
+release 1.3.1 gave:
+
+::
+
+   SIGNOFF PASS trace_decoder_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+Bench at 5.714 ns
+-----------------
+
+The bench drives the register ring and the message pins from one command list, so three races place a ring write
+against the core's stream by a lead in clk cycles (the plan, Bench stimulus timing). Release 1.3's generator fixed
+those leads at their 7.14 ns values (242 cycles for the arm and the force, 240 for the overflow clear of revision
+B's cases). At 5.714 ns the same 242 cycles are 1.38 us, where a ring write takes about 1.78 us to execute, so
+every arm in ``directed`` executed after the trigger and its drain, and the run failed on STATUS (0x01 for 0x0a)
+and TRIGGER (1 for 0).
+
+The generator's ``race_lead`` now takes the period. The frame starts on the first falling ring_clk edge after the
+write is issued (one ring period less one clk period for the force, which follows the arm's response; half a ring
+period for the arm and the clear, which follow a stream), lasts 41 ring periods, and the request rises 2.5 ring
+periods after its last bit. The core's synchronizer takes it on the next two clk edges and executes in the cycle
+after. The depth is 1 + 7 cycles to the trigger in S6 for the watchpoint races and 8 cycles to the ring write
+request in S7 for the clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Race
+     - Execute (cycles after the issue) at 7.14 / 5.714 ns
+     - Lead at 7.14 ns
+     - Lead at 5.714 ns
+   * - force against watchpoints (``trigger``)
+     - 250 / 312
+     - 242
+     - 304
+   * - arm against a watchpoint (``directed``)
+     - 248 / 310
+     - 240
+     - 302
+   * - overflow clear against overwrites (``registers``)
+     - 248 / 310
+     - 240
+     - 302
+
+At 7.14 ns these are the released leads (the arm's sweep of 235 to 243 is now written as 240 less 5 to 240 plus 3),
+and ``make check-cases`` showed the generator writing ``tests/cases`` and both ECO copies' cases byte for byte
+(36 and 72 files). Its self-test failed a generator with the force lead one cycle off (the ``trigger`` cases of all
+three differ) and one with the clear lead one cycle off in the ECO copies (their ``registers`` cases differ). The
+clear's lead lives in the ECO copies' own case file; the generator sets it from ``race_lead`` when that file is
+loaded, which leaves it at 240 at 7.14 ns. Both locked patches still apply with no fuzz, at offsets of 2 and 47
+lines.
+
+The generator's offsets are not evidence, so ``make race-counts`` ran ``directed``, ``trigger`` and ``registers``
+on revision B's RTL with monitors of the project's own bound in (``tests/race``), at 7.14 ns with revision B's cases
+and at 5.714 ns with the grade's, and placed every try from the register file's execute, the trigger's cause and
+the ring overwrites. All six runs passed, and every window reached each of its outcomes at both periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 50
+
+   * - Race
+     - Period
+     - Leads
+     - Outcomes (tries)
+   * - arm (``directed``, 4 tries a lead)
+     - 7.14
+     - 235 to 243
+     - before the trigger 11, same cycle 9, after the trigger 16
+   * - arm
+     - 5.714
+     - 297 to 305
+     - before the trigger 16, same cycle 5, after the trigger 15
+   * - force (``trigger``, 3 tries a lead)
+     - 7.14
+     - 238 to 245
+     - force first 8, same cycle 3, watchpoint first 13
+   * - force
+     - 5.714
+     - 300 to 307
+     - force first 6, same cycle 5, watchpoint first 13
+   * - overflow clear (``registers``, 1 try a lead)
+     - 7.14
+     - 228 to 251
+     - kept 12, raced 1, cleared 11
+   * - overflow clear
+     - 5.714
+     - 290 to 313
+     - kept 13, raced 2, cleared 9
+
+The tries per lead, as measured (a try's *meets* is the lead at which its write would have executed in the cycle of
+the event it races):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 36 40
+
+   * - Race
+     - Period
+     - Meets (tries)
+     - Outcome by lead
+   * - arm
+     - 7.14
+     - 237 (1), 238 (15), 239 (8), 241 (2), 242 (4), 243 (6)
+     - 235 to 237 all after; 238 all same; 239 to 243 mixed
+   * - arm
+     - 5.714
+     - 298 (5), 299 (13), 300 (6), 303 (1), 304 (3), 305 (8)
+     - 297, 298 all after; 299 same or after; 300, 301 all before; 302 to 305 mixed
+   * - force
+     - 7.14
+     - 242 (18), 243 (6)
+     - 238 to 241 watchpoint; 242 same (2) and watchpoint; 243 force (2) and same; 244, 245 force
+   * - force
+     - 5.714
+     - 304 (7), 305 (17)
+     - 300 to 303 watchpoint; 304 same (2) and watchpoint; 305 same; 306, 307 force
+   * - clear
+     - 7.14
+     - 238 (20), 243 (4)
+     - 228 to 237 cleared; 238 raced; 239, 240 kept; 241 cleared; 242 to 251 kept
+   * - clear
+     - 5.714
+     - 299 (6), 300 (18)
+     - 290 to 298 cleared; 299, 300 raced; 301 to 313 kept
+
+At 5.714 ns seven clk periods are 39.998 ns, so the clk and ring_clk edges slip by only 2 ps a ring period, and we
+expected the repeats of a lead to meet one ring phase. They do not. A try lasts about 400 ring periods, so the
+request's rise moved 0.69 ns (``directed``), 0.84 ns (``trigger``) and 0.58 ns (``registers``) earlier in the clk
+cycle from one try to the next, and the repeats of one lead spanned up to 2.07 ns of the period, against 4.14 ns at
+7.14 ns. The write's place in the ring period also moves the frame's start by whole clk cycles: in ``directed`` the
+four tries of lead 297 met 299, 299, 299 and 305. The force's writes follow the arm's response, so its tries met
+only 304 or 305, one cycle apart.
+
+The collision changes that tb/README.rst lists were made in a copy of the register file and the ``trigger`` run
+repeated at both periods: with ``fire_once`` (stay armed when a watchpoint and a force fire together) the assertion
+``fire_once`` failed 3 times at 7.14 ns and 5 times at 5.714 ns, once for each same-cycle try, while the bench's own
+checks passed; with ``arm_ignored_until_drained`` (take an arm at any time) that assertion failed and the bench
+failed at both periods. ``make race-counts`` also failed, as it should, when given revision B's 7.14 ns cases at
+5.714 ns: every arm came after the drain, every try of the force race was watchpoint first and every clear cleared
+(36, 24 and 24 tries), so ECO B's lead of 240 no longer straddles its stores at 5.714 ns, which is why the
+generator now sets it.
+
+With its own cases the grade's bench, coverage and mutants passed at 5.714 ns (``signoff run --only
+lock,design,bench,coverage,mutants``, 50b2884's sources), as revision B's did at 7.14 ns on the same sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - revision B, 7.14 ns
+     - 175 MHz grade, 5.714 ns
+   * - bench
+     - 16 of 16 runs
+     - 16 of 16 runs
+   * - lines, branches
+     - 100% (760 of 760), 99.66% (296 of 297)
+     - 100% (760 of 760), 99.66% (296 of 297)
+   * - mutants, control mutants
+     - 30 of 30, 20 of 20 caught (2 proved equivalent)
+     - 30 of 30, 20 of 20 caught (2 proved equivalent)
+
+Both runs drew the same 32 mutants and caught the same 30, so no mutant that revision B's run kills survives the
+grade's. The release run of 50b2884 gave the same coverage and mutant figures, and its gate-level replays of every
+bench run on the synthesized and the routed netlist at 5.714 ns passed, 24 of 24, each from three random start
+states and from all ones.
+
+Weaknesses that remain, all measured above:
+
+* The clear's window at 7.14 ns reached ``raced`` in one try (lead 238). Had that try met 243, as four others did,
+  the window would have missed it. At 5.714 ns two tries raced.
+* The arm's sweep ends at the latest meet seen, 243 at 7.14 ns and 305 at 5.714 ns, so it has no lead to spare on
+  that side.
+* The arm and clear leads take the frame's start at half a ring period after the issue, but the tries met mostly
+  238 and 239 at 7.14 ns and 299 and 300 at 5.714 ns, one to three cycles below the derived 240 and 302. The force
+  lead matches its meets (242 and 304 are the earliest).
+* The ``fire_once`` change is caught by the assertion alone; the bench's own checks pass with it at both periods.
 
 Attempts
 --------
@@ -503,7 +675,10 @@ Released layouts
 
 Every flow change for the grade is a setting whose default leaves the released configurations' commands as they
 were. Rebuilt from clean checkouts with the final scripts, revision A's floorplan and routed DEF and the compact
-derivative's were identical to release 1.2's:
+derivative's were identical to release 1.2's. Release 1.3 recorded no checksum of the grade's own layout, so its
+pair below was taken from a clean clone of 9cf0dfc built to the grade's routed DEF (``make fast-route``). The release
+run of release 1.3.1, on a clean clone of 50b2884, rebuilt all three with the same checksums, so the grade is signed
+off on release 1.3's layout:
 
 .. list-table::
    :header-rows: 1
@@ -518,11 +693,13 @@ derivative's were identical to release 1.2's:
    * - compact derivative
      - ``64f3cb13eef1983ad3b72b6e431879fbf00d474af42d3ad424faf99611def062``
      - ``46940a4d426bd8287682d1c24fc8e796f2e7b84c5ea11957c799d6d69a7a607a``
+   * - 175 MHz grade
+     - ``246733037d3f75048cb534580beda7d780bb473289c4d598136b7266df645462``
+     - ``44bd2fff17fb9198322af31659ebb1be3e4b60f7ec683bf44dd90b12a49dab82``
 
 Not run
 -------
 
 The antenna deck's stricter copy, density rules and an IR drop at the top level's real feed points were not run,
-as for the other configurations. The locked bench's ``directed`` run was not run at 5.714 ns with its 140 MHz case
-timing corrected in the project, since the bench and its cases are locked; the scratch copy above is the only such
-run.
+as for the other configurations. The race counts ran on the RTL only; the gate-level replays run the same cases but
+are not counted by outcome.

@@ -696,9 +696,9 @@ def read_engine(path, names):
     for row in rows:
         if row.get("instance") in names:
             try:
-                engine[row["instance"]] = float(row["total_w"]) * 1000
+                engine[row["instance"]] = float(row["internal_w"]) * 1000
             except (KeyError, TypeError, ValueError):
-                raise InputError("%s: no usable total_w for %s" % (path, row["instance"]))
+                raise InputError("%s: no usable internal_w for %s" % (path, row["instance"]))
     missing = [name for name in names if name not in engine]
     if missing:
         raise InputError("%s: no row for %s" % (path, ", ".join(missing)))
@@ -888,7 +888,7 @@ def main():
     print("Window %.3f to %.3f ns (%.3f ns) in %s" % (args.from_ns, args.to_ns, ns(stop_fs - start_fs), args.vcd))
     print("Outputs (A_DOUT) are not counted, only inputs.")
     if engine:
-        print("Engine total_w from %s" % args.engine)
+        print("Engine internal_w (leakage stays booked by the engine) from %s" % args.engine)
     print()
     for name, result in results.items():
         print_instance(name, result, clock, engine[name] if engine else None)

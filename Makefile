@@ -145,6 +145,7 @@ signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-de
 	$(MAKE) check-layouts || status=1; \
 	$(MAKE) check-cases check-cases-selftest || status=1; \
 	$(MAKE) model-tests || status=1; \
+	$(MAKE) power-window power-window-selftest bank-energy-selftest || status=1; \
 	$(MAKE) check-floorplan check-floorplan-selftest check-layout check-layout-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LAYOUT_DIR)/$(DESIGN).v || status=1; \
 	$(MAKE) check-ecob || status=1; \
@@ -174,7 +175,9 @@ signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-de
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
 	done; \
+	$(MAKE) bank-energy > $(SIGNOFF_DIR)/bank_energy.log 2>&1 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
+	cat $(SIGNOFF_DIR)/bank_energy.log; \
 	exit $$status
 
 signoff-quick: gds
@@ -234,4 +237,4 @@ clean:
 FORCE:
 
 include eco.mk revb.mk compact.mk fast.mk deep.mk
-include model.mk
+include model.mk power.mk

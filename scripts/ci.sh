@@ -46,6 +46,15 @@ function_group() {
     --out build/signoff/ci-fast-function -j $function_jobs
   step deep-function signoff run signoff/trace_decoder_deep.toml --only lock,design,bench \
     --out build/signoff/ci-deep-function -j $function_jobs
+  step power-window python3 scripts/workload_window.py \
+    signoff/trace_decoder.toml:build/signoff/ci-function/bench/run.test=workload.log \
+    signoff/trace_decoder_ecob.toml:build/signoff/ci-ecob-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_revb.toml:build/signoff/ci-revb-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_compact.toml:build/signoff/ci-revb-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_fast.toml:build/signoff/ci-fast-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_deep.toml:build/signoff/ci-deep-function/bench/run.test=workload,cases=cases.log
+  step power-window-selftest make power-window-selftest
+  step bank-energy-selftest make bank-energy-selftest
 }
 
 # FLOWS

@@ -1,0 +1,42 @@
+# BANK ENERGY
+# Each configuration's workload run on its final netlist dumps the SRAM pins, and the banks' energy is counted
+# over the sign-off file's window beside the sign-off's own figure for each bank.
+POWER_DIR = $(BUILD)/power
+
+# name:sign-off file:sign-off folder:netlist:design description:macro
+POWER_CONFIGS = \
+  full:$(DESIGN):full:$(LAYOUT_DIR)/$(DESIGN).v:design.json:RM_IHPSG13_1P_256x64_c2_bm_bist \
+  ecob:$(DESIGN)_ecob:ecob:$(BUILD)/eco_b/$(DESIGN).v:$(BUILD)/eco_b/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist \
+  revb:$(DESIGN)_revb:revb:$(BUILD)/revb/$(DESIGN).v:$(BUILD)/revb/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist \
+  compact:$(DESIGN)_compact:compact:$(BUILD)/compact/layout/$(DESIGN).v:$(BUILD)/revb/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist \
+  fast:$(DESIGN)_fast:fast:$(BUILD)/fast/layout/$(DESIGN).v:$(BUILD)/fast/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist \
+  deep:$(DESIGN)_deep:deep:$(BUILD)/deep/layout/$(DESIGN).v:$(BUILD)/deep/design.json:RM_IHPSG13_1P_512x64_c2_bm_bist
+
+.PHONY: power-window power-window-selftest bank-energy bank-energy-selftest
+
+# The sign-off files' windows against the case files and the core periods.
+power-window:
+	python3 scripts/workload_window.py $(foreach config,$(POWER_CONFIGS),signoff/$(word 2,$(subst :, ,$(config))).toml)
+
+power-window-selftest:
+	scripts/workload_window_selftest.sh
+
+# Needs the final netlists and the sign-off runs in $(SIGNOFF_DIR), whose bench logs hold the window and whose
+# power tables give the engine's figure for each bank.
+bank-energy:
+	@status=0; for config in $(POWER_CONFIGS); do \
+	  set -- $$(echo $$config | tr : ' '); \
+	  window=$$(python3 -c "import sys, tomllib; power = tomllib.load(open(sys.argv[1], 'rb'))['power']; \
+	    print(power['from_ns'], power['to_ns'])" signoff/$$2.toml) || { status=1; continue; }; \
+	  python3 scripts/workload_window.py signoff/$$2.toml:$$(echo $(SIGNOFF_DIR)/$$3/bench/run.test=workload*.log) \
+	    || status=1; \
+	  tools/power_sim.sh $$4 $$5 $(POWER_DIR)/$$1 || { status=1; continue; }; \
+	  python3 scripts/sram_energy.py --vcd $(POWER_DIR)/$$1/banks.vcd --macro $$6 \
+	    --from-ns $${window% *} --to-ns $${window#* } --window-var window_on \
+	    --engine $(SIGNOFF_DIR)/$$3/power/instances.tsv --json $(POWER_DIR)/$$1/energy.json \
+	    > $(POWER_DIR)/$$1/energy.txt 2>&1 || status=1; \
+	  echo "== $$1"; cat $(POWER_DIR)/$$1/energy.txt; \
+	done; exit $$status
+
+bank-energy-selftest:
+	scripts/sram_energy_selftest.sh

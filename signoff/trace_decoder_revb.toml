@@ -30,6 +30,12 @@ reason = "the layout flow swaps in the scan flops and stitches the chains after 
 [power]
 mode = "func"
 workload = "test=workload,cases=cases"
+# bench's throughput window, written by scripts/workload_window.py
+from_ns = 1004.170
+to_ns = 22424.170
+# The engine books the banks' write energy on few of their clock edges, so the energy counted per bank over
+# the same window, less the engine's own figure, is added to each bank.
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.154
 
 [[crossing]]
 scheme = "synchroniser"

@@ -26,13 +26,15 @@ power-window-selftest:
 bank-energy:
 	@status=0; for config in $(POWER_CONFIGS); do \
 	  set -- $$(echo $$config | tr : ' '); \
-	  window=$$(python3 -c "import sys, tomllib; power = tomllib.load(open(sys.argv[1], 'rb'))['power']; \
-	    print(power['from_ns'], power['to_ns'])" signoff/$$2.toml) || { status=1; continue; }; \
+	  power=$$(python3 -c "import sys, tomllib; power = tomllib.load(open(sys.argv[1], 'rb'))['power']; \
+	    print(power['from_ns'], power['to_ns'], power['macro_mw'][sys.argv[2]])" signoff/$$2.toml $$6) \
+	    || { status=1; continue; }; \
+	  set -- "$$@" $$power; \
 	  python3 scripts/workload_window.py signoff/$$2.toml:$$(echo $(SIGNOFF_DIR)/$$3/bench/run.test=workload*.log) \
 	    || status=1; \
 	  tools/power_sim.sh $$4 $$5 $(POWER_DIR)/$$1 || { status=1; continue; }; \
 	  python3 scripts/sram_energy.py --vcd $(POWER_DIR)/$$1/banks.vcd --macro $$6 \
-	    --from-ns $${window% *} --to-ns $${window#* } --window-var window_on \
+	    --from-ns $$7 --to-ns $$8 --macro-mw $$9 --window-var window_on \
 	    --engine $(SIGNOFF_DIR)/$$3/power/instances.tsv --json $(POWER_DIR)/$$1/energy.json \
 	    > $(POWER_DIR)/$$1/energy.txt 2>&1 || status=1; \
 	  echo "== $$1"; cat $(POWER_DIR)/$$1/energy.txt; \

@@ -838,6 +838,8 @@ def parse_arguments():
     parser.add_argument("--json", help="write the results to this file")
     parser.add_argument("--expect", help="JSON of expected counts per instance")
     parser.add_argument("--window-var", help="1-bit var that must be high over exactly the window")
+    parser.add_argument("--macro-mw", type=float,
+                        help="the sign-off file's added power per bank, which the count must give within 2%%")
     parser.add_argument("--liberty-table", action="store_true", help="print the Liberty energies and stop")
     args = parser.parse_args()
 
@@ -929,6 +931,17 @@ def main():
         failures += check_expect(args.expect, results)
     if args.window_var:
         failures += check_window_var(args.window_var, counter.window_changes, start_fs, stop_fs)
+
+    # The sign-off file's figure goes stale when the workload, the rings or the wrapper change.
+    if args.macro_mw is not None:
+        if not engine:
+            raise InputError("--macro-mw needs --engine")
+        excess = totals["mean_mw"] / len(results) - mean_engine
+        if abs(excess - args.macro_mw) > 0.02 * abs(args.macro_mw):
+            print("MISMATCH the sign-off file adds %.4f mW per bank, the count gives %+.4f mW" % (args.macro_mw, excess))
+            failures += 1
+        else:
+            print("The sign-off file adds %.4f mW per bank, the count gives %+.4f mW, within 2%%" % (args.macro_mw, excess))
     return 1 if failures else 0
 
 

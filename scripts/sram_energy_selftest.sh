@@ -92,6 +92,10 @@ cp "$work/engine.tsv" "$work/engine_short.tsv"
 printf '%s\t%s\t0.002\t0.0\t0.0\t0.002\n' 'g_ring[0].u_ring.u_bank1.u_macro' $small >> "$work/engine.tsv"
 passes engine "Total 0.2277 nJ, mean 3.7947 mW, engine 1.0000 mW, difference +2.7947 mW" --macro $small \
   --vcd tests/power/plain.vcd --from-ns 5 --to-ns 65 --engine "$work/engine.tsv"
+passes macro_mw "the count gives +0.9427 mW, within 2%" --macro $small --vcd tests/power/plain.vcd \
+  --from-ns 5 --to-ns 65 --engine "$work/engine.tsv" --macro-mw 0.94
+fails macro_mw_stale 1 "MISMATCH the sign-off file adds 0.9000 mW per bank" --macro $small \
+  --vcd tests/power/plain.vcd --from-ns 5 --to-ns 65 --engine "$work/engine.tsv" --macro-mw 0.90
 fails engine_short 1 "no row for g_ring[0].u_ring.u_bank1.u_macro" --macro $small --vcd tests/power/plain.vcd \
   --from-ns 5 --to-ns 65 --engine "$work/engine_short.tsv"
 

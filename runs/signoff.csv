@@ -10,7 +10,7 @@ trace_decoder,exceptions,14
 trace_decoder,hold_slack_ns,0.054193
 trace_decoder,max_delays_ns,7.14
 trace_decoder,period_ns,7.14
-trace_decoder,power_mw,33.1958
+trace_decoder,power_mw,54.7483
 trace_decoder,setup_slack_ns,0.656998
 trace_decoder,synth_cells,16731
 trace_decoder,timed_endpoints,24959
@@ -26,7 +26,7 @@ trace_decoder-ecob,exceptions,14
 trace_decoder-ecob,hold_slack_ns,0.054195
 trace_decoder-ecob,max_delays_ns,7.14
 trace_decoder-ecob,period_ns,7.14
-trace_decoder-ecob,power_mw,33.232
+trace_decoder-ecob,power_mw,54.7979
 trace_decoder-ecob,setup_slack_ns,0.496792
 trace_decoder-ecob,synth_cells,16826
 trace_decoder-ecob,timed_endpoints,24983
@@ -42,7 +42,7 @@ trace_decoder-revb,exceptions,14
 trace_decoder-revb,hold_slack_ns,0.054414
 trace_decoder-revb,max_delays_ns,7.14
 trace_decoder-revb,period_ns,7.14
-trace_decoder-revb,power_mw,33.396
+trace_decoder-revb,power_mw,55.0576
 trace_decoder-revb,setup_slack_ns,0.342043
 trace_decoder-revb,synth_cells,17027
 trace_decoder-revb,timed_endpoints,25055
@@ -59,7 +59,7 @@ trace_decoder_compact,exceptions,14
 trace_decoder_compact,hold_slack_ns,0.080186
 trace_decoder_compact,max_delays_ns,7.14
 trace_decoder_compact,period_ns,7.14
-trace_decoder_compact,power_mw,32.9591
+trace_decoder_compact,power_mw,54.4588
 trace_decoder_compact,setup_slack_ns,0.540572
 trace_decoder_compact,synth_cells,17027
 trace_decoder_compact,timed_endpoints,25055
@@ -76,7 +76,7 @@ trace_decoder_deep,exceptions,14
 trace_decoder_deep,hold_slack_ns,0.086162
 trace_decoder_deep,max_delays_ns,7.14
 trace_decoder_deep,period_ns,7.14
-trace_decoder_deep,power_mw,33.2838
+trace_decoder_deep,power_mw,57.8395
 trace_decoder_deep,setup_slack_ns,0.115116
 trace_decoder_deep,synth_cells,17026
 trace_decoder_deep,timed_endpoints,25191
@@ -92,7 +92,7 @@ trace_decoder_fast,exceptions,14
 trace_decoder_fast,hold_slack_ns,0.09228
 trace_decoder_fast,max_delays_ns,5.714
 trace_decoder_fast,period_ns,5.714
-trace_decoder_fast,power_mw,40.219
+trace_decoder_fast,power_mw,67.208
 trace_decoder_fast,setup_slack_ns,0.321591
 trace_decoder_fast,synth_cells,17002
 trace_decoder_fast,timed_endpoints,25055

@@ -1434,3 +1434,273 @@ reaches the flops through the test-mode multiplexer by a built tree
 rather than by repair's buffering, which the compact derivative, 1.31 mm
 wide, still relied on. At sign-off the worst shift-mode recovery path from
 ``rst_n`` keeps +0.47 ns.
+
+Power
+-----
+
+The block's power is judged on the bench's ``workload`` run, which
+streams two messages a cycle with the output port always ready. Sign-off
+weighs the power over the run's throughput window alone, because the
+rest of the run reads 23 registers over the 25 MHz ring with the core
+clock running and almost nothing else switching, and a mean over the
+whole run would hand integration a figure between the two.
+
+Window
+~~~~~~
+
+The window is where the case's two window commands start and stop the
+bench's throughput count. Its times follow from the bench's fixed start
+and the core clock period ``P``, so ``scripts/workload_window.py`` derives
+them from each configuration's workload case and design description and
+writes them into the sign-off file's power table.
+
+* ``ring_clk`` rises at 20 ns and then every 40 ns. The bench waits for
+  three of its rising edges, 5 ns and three more, so the command list
+  starts at 220 ns.
+* ``clk`` rises at ``P/2 + k*P``. Each cycle command waits for the next
+  rising edge and drives the pins 1 ns after it, so the first cycle is
+  edge 31 at 7.14 ns and edge 39 at 5.714 ns.
+* With ``B`` cycles before the window command and ``W`` inside it, the
+  window opens 1 ns after edge ``first + B - 1`` and closes 1 ns after
+  the edge ``W`` cycles later. Only cycle commands, waits and commands of
+  no duration may come before the close, since a register access lasts
+  as long as the design takes.
+* Sign-off counts a toggle at a time after ``from_ns`` and up to
+  ``to_ns``, so the window holds exactly the ``W`` rising edges after the
+  one it opens on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configurations
+     - ``P`` (ns)
+     - ``B``
+     - ``W``
+     - ``from_ns``
+     - ``to_ns``
+   * - revision A, the ECO B stepping, revision B, the compact derivative,
+       the deep-ring derivative
+     - 7.14
+     - 110
+     - 3,000
+     - 1004.170
+     - 22424.170
+   * - 175 MHz grade
+     - 5.714
+     - 110
+     - 3,000
+     - 849.529
+     - 17991.529
+
+The script also counts the messages that end and the message beats
+driven inside the window (6,000 and 12,000) and must reproduce the
+bench's printed ``messages_per_cycle`` and ``message_bits_per_cycle``
+(2.000 and 64.00) from them, else it fails. CI holds each sign-off file to
+its case and to the bench logs of its own runs, and ``make signoff`` to
+the logs of the sign-off runs. The dump of the netlist simulation below
+carries the bench's window flag, which must change at exactly these
+times.
+
+SRAM bank energy
+~~~~~~~~~~~~~~~~
+
+The engine takes each bank pin's toggle rate and the fraction of time it
+is high, and books the A_CLK energy of each Liberty state weighted by
+the product of those fractions. The bank clock is gated per ring, so it
+rises mostly while its ring writes, and the wrapper ties ``A_REN`` to the
+inverse of ``A_WEN``. Both make that weighting low. We therefore count
+the banks' energy from the workload run of the final netlist, with
+``scripts/sram_energy.py`` on the dump that ``make bank-energy`` writes.
+
+* Each A_CLK rising edge in the window is booked at the typical Liberty's
+  energy for its (``A_MEN``, ``A_WEN``, ``A_REN``) state. The enables are
+  registered on the same clock as the gated A_CLK and can change in the
+  edge's own time step, so an edge takes the values held before that
+  time step. An x or z at an edge is an error.
+* Every other input bit's rise and fall is booked at the Liberty's energy
+  for the state of ``A_MEN`` before its time step. ``A_DIN`` follows the
+  ring's write register, which loads the record bus on every cycle.
+* The output pins are not counted, and the engine keeps the leakage.
+
+The sign-off file then adds to each bank
+
+    ``macro_mw = (E_counted - E_engine) / (N_banks * (to_ns - from_ns))``
+
+where ``E_counted`` is the counted energy of all banks in the window and
+``E_engine`` the engine's internal energy of the same banks over the same
+window (the internal column of ``power/instances.tsv`` of a run with the
+window set and no ``macro_mw``). The signed-off bank figure is then the
+counted one, and the IR check draws that current at the banks' own
+supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Clock
+     - Counted (mW per bank)
+     - Engine (mW per bank)
+     - ``macro_mw``
+   * - 256x64
+     - 140 MHz
+     - 1.900
+     - 0.746
+     - 1.154
+   * - 256x64
+     - 175 MHz
+     - 2.374
+     - 0.932
+     - 1.442
+   * - 512x64
+     - 140 MHz
+     - 2.291
+     - 0.856
+     - 1.435
+
+The counted banks differ from their mean by -4.2% to +2.0% (ring 0's
+banks store the fewest records), far inside the 20% at which one figure
+per macro would misplace the IR check's current, and at most 0.1 mW per
+bank either way. A change to the workload, the
+rings or the wrapper changes the count, so ``make signoff`` counts the
+banks again beside the engine's figure after every run
+(``bank_energy.log``).
+
+Breakdown and recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+The next stepping takes the compact derivative or the 175 MHz grade, so
+the recovery is planned on their window. ``scripts/power_breakdown.py``
+splits each window run by class and by unit, with the banks at their
+counted figure, and estimates each candidate below
+(``runs/power_breakdown_compact.txt``, ``runs/power_breakdown_fast.txt``,
+from the window runs of ``runs/power.rst``). The flops' clock pins are the
+Liberty's clock-pin energy for a clock edge that leaves the output
+unchanged, times each flop's clock toggle rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Compact derivative (mW)
+     - 175 MHz grade (mW)
+   * - clock tree buffers, clock gates and clock nets
+     - 8.12
+     - 9.90
+   * - flops' clock pins (3,985 flops)
+     - 11.09
+     - 13.84
+   * - flops' other internal power
+     - 14.30
+     - 17.84
+   * - combinational internal power
+     - 1.19
+     - 1.08
+   * - signal net switching (wire 3.09 and 3.72)
+     - 4.57
+     - 5.56
+   * - bank clock pins (writes and idle clocks)
+     - 12.06
+     - 15.07
+   * - bank data and other pins
+     - 3.14
+     - 3.93
+   * - leakage
+     - 0.01
+     - 0.01
+   * - total, the signed-off figure
+     - 54.46
+     - 67.21
+
+By unit, each of the four rings with its two banks draws about 6.1 mW
+(7.5 mW in the grade), the clock tree 8.1 mW, the state update 5.7 mW,
+the beat aligner 4.6 mW and the output port 4.1 mW.
+
+The clock network with the flops' clock pins costs 19.2 mW (23.7 mW in
+the grade), a third of the block, and it runs between bursts as well, so
+it sets most of the 30.3 mW there. The candidates below are estimates on
+the window. They overlap, so they do not add, and none is carried out in
+this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 10 10 22 20
+
+   * - Candidate
+     - Line it acts on
+     - Compact (mW)
+     - Grade (mW)
+     - Estimate
+     - Cost
+   * - clock gates on the registers that only the drain and the register
+       ring use (the eight ``bank*_read`` registers, the drain's data and
+       selects, the register file and ring)
+     - flops' clock pins, leaf buffers
+     - 2.79
+     - 3.44
+     - clock pins of 872 flops, the leaf buffers that drive only them
+       and the leaf nets' share, less one clock gate per 32 flops
+     - RTL change with an enable from the drain's read request, about
+       30 clock gates on the tree, so a new layout of the stepping
+   * - clock gates on registers with load enables that this workload
+       leaves idle (held fields, bases, timestamps, beat slots)
+     - flops' clock pins, leaf buffers
+     - 4.71
+     - 5.90
+     - as above over 1,240 flops, which other traffic loads more often,
+       so the saving is the workload's
+     - gates inferred by synthesis on the enables, whose timing joins the
+       one-cycle state update (revision B's worst path, +0.34 ns)
+   * - the ring's write register loaded only in a cycle that stores into
+       that ring
+     - bank data pins, flops' other internal, signal nets
+     - 3.92
+     - 4.91
+     - A_DIN energy and the register's data toggles and output nets, times
+       the 68% to 70% of cycles in which the ring stores nothing
+     - one enable per ring from its store request, on a path with slack
+   * - one clock gate per bank, so that a bank's clock rises only when it
+       is enabled
+     - bank clock pins (idle clocks)
+     - 0.07
+     - 0.09
+     - 3,395 idle edges at 0.53 pJ and half the ring's SRAM clock net,
+       less one more gate per ring
+     - four more gates on the SRAM clock branch, whose lead is set for
+       one gate a ring
+   * - data path wires 20% shorter (the output port's bus, the aligner's
+       beats, the decoded fields)
+     - signal net switching
+     - 0.62
+     - 0.75
+     - switching scaled with each net's wire capacitance from the
+       extracted parasitics
+     - a floorplan that puts the output port beside the rings' record
+       bus, so a new layout
+   * - cells above drive 1 off the clock replaced by drive 1
+     - flops' other internal, combinational
+     - 0.09
+     - 0.05
+     - the Liberty's energy ratio of drive 1 to the cell's own drive,
+       and its input capacitance on the driving net
+     - slack, of which the compact derivative keeps +1.19 ns at slow, but
+       synthesis already uses drive 1 for nearly every cell
+   * - the grade's five root buffers, which make room for the SRAM clock
+       lead
+     - clock tree
+     - none
+     - 0.14
+     - their own power
+     - the SRAM lead must come from elsewhere, which the clock plan of
+       the grade does not offer
+   * - fewer leaf buffers
+     - clock tree
+     - none
+     - none
+     - the leaves already take eight sinks, the fanout limit
+     - not available within the limit
+
+The gating candidates act on the flops' clock pins, 11.09 mW, and on the
+5.80 mW of leaf buffers with their nets. Together with the write
+register's load enable they would recover about 11 mW of the 54.5 mW on
+this workload, and most of the first candidate's 2.8 mW between bursts as
+well.

@@ -201,6 +201,154 @@ fed at every strap. Fed at fewer points, the drop along each strap grows,
 so the top level must cross every strap with TopMetal2 at a pitch that
 keeps the block within its 1%.
 
+Supply current
+--------------
+
+The block has one supply, so VDD and VSS carry the same current. The
+signed-off power is the mean over the bench's streaming window, two
+messages a cycle with the output port always ready, with the SRAM banks
+at their counted energy (``doc/plan.rst``, Power). Between bursts the
+core clock keeps running and the banks' clocks stop, and the block draws
+the register-read figure. Currents are at the typical corner's 1.20 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Streaming (mW)
+     - Current (mA)
+     - Banks (mA)
+     - Clock network (mA)
+     - Rest (mA)
+     - Between bursts (mW, mA)
+   * - revision A
+     - 54.75
+     - 45.6
+     - 12.7
+     - 7.0
+     - 25.9
+     - 30.5, 25.4
+   * - ECO B stepping
+     - 54.80
+     - 45.7
+     - 12.7
+     - 7.0
+     - 26.0
+     - 30.6, 25.5
+   * - revision B
+     - 55.06
+     - 45.9
+     - 12.7
+     - 7.1
+     - 26.1
+     - 30.7, 25.6
+   * - compact derivative
+     - 54.46
+     - 45.4
+     - 12.7
+     - 6.8
+     - 26.0
+     - 30.3, 25.3
+   * - 175 MHz grade
+     - 67.21
+     - 56.0
+     - 15.8
+     - 8.3
+     - 31.9
+     - 37.6, 31.3
+   * - deep-ring derivative
+     - 57.84
+     - 48.2
+     - 15.3
+     - 6.9
+     - 26.0
+     - 30.6, 25.5
+
+The streaming figures are the recorded ``power_mw`` of each
+configuration (``runs/signoff.csv``, recorded run of c335a3e). The clock
+network is the engine's clock class (tree buffers, clock gates and the
+clock nets), and the flops' own clock pins are in the rest. The figures
+between bursts come from an unrecorded run over the register reads that
+follow the window (``runs/power.rst``).
+
+The workload stores 1.35 records a cycle, since four of its six sources
+are tracked cores. We budget the supply for two more cases, both
+estimates.
+
+* Densest traffic. Both lanes carry tracked cores, so two records are
+  stored every cycle. The banks are scaled from the Liberty's write
+  energy and the rest is the workload's.
+* Fast corner. At 1.32 V the banks come from the count with the kit's
+  fast SRAM Liberty (at -55 C) and the rest from an unrecorded run of the
+  engine at the fast corner (1.32 V, -40 C), which puts the logic 1.21
+  times above typical, the supply ratio squared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Densest, typical (mW, mA)
+     - Streaming, fast corner (mW, mA)
+   * - revision A
+     - 60.5, 50.4
+     - 68.5, 51.9
+   * - ECO B stepping
+     - 60.6, 50.5
+     - 68.6, 52.0
+   * - revision B
+     - 60.9, 50.7
+     - 68.9, 52.2
+   * - compact derivative
+     - 60.3, 50.2
+     - 68.3, 51.7
+   * - 175 MHz grade
+     - 74.5, 62.0
+     - 84.3, 63.8
+   * - deep-ring derivative
+     - 65.1, 54.3
+     - 73.8, 55.9
+
+We ask the top level to plan for the larger of the two, and for both
+together where the densest traffic can meet the fast corner: about
+76 mW (57 mA) at 140 MHz with the 256x64 banks, 83 mW (63 mA) for the
+deep-ring derivative and 93 mW (71 mA) for the grade, by the same
+scaling.
+
+To scale to other traffic, each bank access costs the energies below,
+from the kit's Liberty (A_CLK energy per state). A drain read happens
+only after a trigger, an idle clock is a bank's clock edge while the
+other bank of its ring writes, and a data pin toggle is booked on every
+bit of ``A_DIN`` that changes, whether or not the bank writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - 256x64, typical
+     - 256x64, fast
+     - 512x64, typical
+     - 512x64, fast
+   * - write (pJ)
+     - 63.4
+     - 78.4
+     - 80.0
+     - 104.6
+   * - drain read (pJ)
+     - 49.6
+     - 65.4
+     - 68.9
+     - 87.0
+   * - idle clock (pJ)
+     - 0.53
+     - 0.75
+     - 0.55
+     - 0.68
+   * - data pin rise and fall (pJ)
+     - 0.23 and 0.10
+     - 0.36 and 0.31
+     - 0.23 and 0.10
+     - 0.29 and 0.27
+
 What integration must do
 ------------------------
 
@@ -391,8 +539,8 @@ setup arcs shrink by about as much (``msg_valid`` -1.34 to -0.43 ns at
 slow, against -0.58 to +0.35 ns), while the input hold arcs grow (0.80 to
 1.71 ns, against -0.06 to 0.87 ns). The top level's tree must deliver
 ``clk`` to the grade that much earlier than to the compact derivative, or
-balance against these figures. The power on the workload is 40.2 mW at
-175 MHz, typical, against 33.0 mW at 140 MHz.
+balance against these figures. Its supply current is in the table of
+Supply current above.
 
 Deep-ring derivative
 --------------------
@@ -481,7 +629,8 @@ on every output:
 The lowest ``clk`` latency is that of the banks' early branch. The
 latest ``clk`` output is ``scan_out[6]`` and the earliest ``rec_data[76]``.
 The static IR drop is 0.031% on VDD and 0.022% on VSS, fed at every
-TopMetal1 pin, and the power on the bench workload is 33.3 mW at typical.
+TopMetal1 pin. The supply current is in the table of Supply current
+above.
 The rest of "What integration must do" holds unchanged.
 
 Checks

@@ -323,3 +323,13 @@ rows' area column counts the cells the stage added.
      - as release 1.3.1; 1,343 tracks deep, detailed route clean
      - router 0, KLayout 0
      - as release 1.3.1; 410,998 deep
+   * - `power <power.rst>`_
+     - c335a3e
+     - power over the workload's throughput window with the SRAM banks counted, recorded with --only power,ir
+       for all six configurations on release 1.4's layouts; 54.7 mW for revision A against 33.2 mW before
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -10,7 +10,8 @@ reading of what release 1.0 handed off added the G rows, and a reading
 of the compact derivative's work order the C rows, and a reading of the
 175 MHz grade's work order the F rows, and a reading of the work order
 that signs the grade off with its own cases the K rows, and a reading of
-the deep-ring derivative's work order the D rows. The F reading also
+the deep-ring derivative's work order the D rows, and a reading of the
+work order that reconciles the block's power the P rows. The F reading also
 corrected two
 closure records, which now give the cause of the worst hold paths at the
 banks from the SRAM's hold tables and say why the compact derivative's
@@ -443,3 +444,52 @@ step that covers it.
        depth patch one record short, which must fail in the derivative's
        copy alone.
      - ``make check-cases``, ``make check-cases-selftest``
+   * - P1
+     - The power was the mean over the whole ``workload`` run, 100.3 us, of
+       which 21.4 us stream and the rest reads 23 registers over the ring.
+       A bank figure derived from streaming counts would have been added to
+       that diluted mean. The workload stores 1.35 records a cycle, not two.
+     - high
+     - Each sign-off file sets ``from_ns`` and ``to_ns`` to the bench's
+       throughput window, derived from its case and period by a committed
+       script and held to the bench's printed counts. The banks are
+       counted and compared over that window, and integration gets the
+       streaming, between-bursts and densest (two stores a cycle) figures.
+     - ``scripts/workload_window.py`` in CI and ``make signoff``, and its
+       self-test; the dump's window flag (``make bank-energy``);
+       ``runs/power.rst``
+   * - P2
+     - In a simulation without delay the bank enables change in the time
+       step of the gated clock's edge, so reading the state at the edge
+       books a lone write as an idle clock.
+     - high
+     - An edge takes the values held before its time step. The count's
+       self-test has a dump whose enables change in the edge's own time
+       step, and one with a count off by one, which must fail.
+     - ``scripts/sram_energy_selftest.sh`` in CI
+   * - P3
+     - A typical-only supply budget is low by the fast SRAM Liberty's 24%
+       to 32% and the logic's supply ratio squared.
+     - medium
+     - The integration notes give the fast corner beside the typical, the
+       banks counted with the fast SRAM Liberty and the logic from an
+       unrecorded fast-corner run, marked as estimates.
+     - ``doc/integration.rst``, Supply current; ``runs/power.rst``
+   * - P4
+     - Adding the banks' excess only when the engine alone is at fault
+       would keep the figure low, since the gated clocks give 90% of the
+       shortfall.
+     - medium
+     - ``macro_mw`` is the counted excess, whatever its cause, and the
+       cause is recorded apart.
+     - ``make bank-energy`` after every ``make signoff`` run;
+       ``runs/power.rst``
+   * - P5
+     - A run without ``--record`` after the change fails the record check
+       on ``power_mw``, which reads as a fault of the lock and would lead to
+       a pending row that covers nothing.
+     - medium
+     - The record check's miss is expected and is cleared by the recorded
+       run, whose diff of ``runs/signoff.csv`` changes only the six
+       ``power_mw`` rows. No pending row is written.
+     - recorded run of c335a3e; release run (``runs/release_1_4_1.rst``)

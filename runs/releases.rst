@@ -1,0 +1,101 @@
+Release history
+===============
+
+Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
+release was declared, newest first, so their figures and file names are those of that time.
+
+Release 1.4 is commit 178d32a. It adds the deep-ring derivative,
+revision B's function with 1,024 records per core in eight 512x64 SRAMs,
+synthesized from the depth patch (``deep/deep.patch``) on revision B's
+sources and laid out anew in 1970.40 x 1077.30 um (2,122,712 um2,
+1.83:1), within its outline goals. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_DEEP_FLAGS=--record`` on a clean clone of commit 3f0f50a, placed
+beside the locked folder, gave ``SIGNOFF PASS`` for the five released
+configurations under the release bars and recorded the derivative's
+figures alone with ``SIGNOFF PASS``; commit 178d32a adds those rows and
+changes no other, and ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of it gave ``SIGNOFF PASS`` for all six with the project's own
+checks passing, in 52 minutes with the machine's used memory at
+most 32.5 GB (``runs/release_1_4.rst``). The five released
+configurations keep release 1.3.1's sources, cases, figures and records,
+and their floorplans, routed DEFs and GDS rebuild with the SHA-256 digests
+taken from 50b2884 before any shared script changed (``make
+check-layouts``, ``runs/released_layouts.rst``). The derivative's function,
+floorplans and closure are in ``runs/deep_function.rst``,
+``runs/deep_floorplan.rst`` and ``runs/deep_closure.rst``. No item is
+pending.
+
+Release 1.3.1 is commit 50b2884. It signs off the 175 MHz grade on release
+1.3's layout. The case generator now derives the leads with which the
+bench races ring writes against the message stream from the core clock
+period, and the grade runs cases of its own written at 5.714 ns, while the
+released cases stay byte for byte as they were (``make check-cases``).
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FAST_FLAGS=--release`` on a
+clean clone of commit 50b2884, placed beside the locked folder, gave
+``SIGNOFF PASS`` for all five configurations with the project's own checks
+passing (``runs/release_1_3_1.rst``). The grade's floorplan and routed
+layout rebuild identical to release 1.3's, and revision A's and the
+compact derivative's to release 1.2's. Which outcomes each of the bench's
+ring-write races reaches at 7.14 and 5.714 ns was measured in simulation
+(``make race-counts``, ``runs/fast_closure.rst``).
+
+Release 1.3 is commit 9cf0dfc. It adds the 175 MHz grade, revision B's
+function synthesized at 5.714 ns and laid out in the compact derivative's
+die, pins and straps, so that the chip's top level can take either
+database in the same place, at 11.2 Gb/s. In release 1.3 the grade was
+not signed off: its sign-off gave ``SIGNOFF OPEN``, with only its rows in
+``signoff/pending`` open, all from one cause. The case generator then
+aimed the ``directed`` run's arm-against-trigger race at a 7.14 ns core
+clock, so at 5.714 ns the arm landed after the drain had begun and the
+expected register reads no longer applied; the coverage and mutant runs
+and two gate-level replays stopped on the same run. Every other check of
+the grade passed: timing in both modes at every corner, DRC, LVS, IR, power
+at 175 MHz, crossings, equivalence and the frozen pins and outline. ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_FAST_FLAGS=--record`` on a clean
+clone of commit 3a5ca25, placed beside the locked folder, gave
+``SIGNOFF PASS`` under the release bars for the four released
+configurations and recorded the grade's figures alone; commit
+9cf0dfc adds those rows and changes no other, and ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_FAST_FLAGS=`` on a clean clone of it gave
+``SIGNOFF PASS`` for the four and ``SIGNOFF OPEN`` for the grade
+(``runs/release_1_3.rst``). The grade's attempts and closure are in
+``runs/fast_closure.rst``. Revision A's and the compact derivative's
+floorplans and routed layouts rebuild identical to release 1.2's.
+
+Release 1.2 is commit 67ac7c3. It adds the compact derivative, revision
+B's function synthesized and laid out anew in 1333.92 x 1103.76 um
+(1,472,328 um2 of die, 10.4% less than revision A), for the ASIC's next
+full-mask stepping. All four databases are signed off: ``make signoff
+SIGNOFF_COMPACT_FLAGS=--record`` on a clean clone of commit 9b14d7d,
+placed beside the locked folder, gave ``SIGNOFF PASS`` for
+``trace_decoder``, ``trace_decoder-ecob``, ``trace_decoder-revb`` and
+``trace_decoder_compact`` with the project's own checks passing, and
+recorded the derivative's figures alone; commit 67ac7c3 adds those rows
+and changes no other, and ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of it passed for all four (``runs/release_1_2.rst``). The
+derivative's floorplans and closure are in ``runs/compact_floorplan.rst``
+and ``runs/compact_closure.rst``. Revision A's floorplan and routed
+layout rebuild identical to release 1.1's.
+
+Release 1.1 is commit 247087b. Its three revisions are signed off:
+``make signoff SIGNOFF_ECOB_FLAGS=--record`` on a clean clone of commit
+988576f, placed beside the locked folder, gave ``SIGNOFF PASS`` for
+``trace_decoder`` (revision A), ``trace_decoder-ecob`` (the ECO B
+stepping) and ``trace_decoder-revb`` (revision B) with the project's own
+checks passing, and recorded the stepping's figures alone; commit 247087b
+adds those rows and changes no other, and ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it passed for all three
+(``runs/release_1_1.rst``). The ECO B stepping is the ECO B stage's
+layout as written, the database from which revision B's ECO A stage
+starts, so it can tape out alone if the MCU vendor's confirmation of
+ECO A is late (``doc/integration.rst``). The whole supply grid of both
+ECO revisions is now compared with revision A.
+
+Release 1.0 is commit 2073f66. Both of its revisions were signed off:
+``make signoff`` on a clean clone of commit d6626fb, placed beside the
+locked folder, gave ``SIGNOFF PASS`` for ``trace_decoder`` (revision A)
+and ``trace_decoder-revb`` (revision B) with the project's own checks
+passing, and recorded the figures; commit 2073f66 adds that record, and
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it passed
+for both (``runs/release.rst``). Release 1.1 keeps those layouts, figures
+and records.

@@ -95,6 +95,116 @@ far less than the ratio of the times, because the register reads draw two thirds
 register-read figure starts 100 cycles after the window and runs to the end, and the banks' clocks do not rise
 in it (the last edge is at 22,851.6 ns at 140 MHz, the figure starts at 23,138.2 ns).
 
+Each configuration's figures from the release run of 178d32a, over the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``workload_ns``
+     - ``workload_energy_nj``
+     - ``power_mw``
+     - internal, switching, leakage (mW)
+     - clock, sequential, combinational, macro (mW)
+     - each bank, ``power/instances.tsv`` (mW)
+   * - revision A
+     - 100,342.99
+     - 3,331.0
+     - 33.20
+     - 27.49, 5.70, 0.0064
+     - 8.35, 23.01, 0.96, 0.88
+     - 0.108 to 0.111
+   * - ECO B stepping
+     - 100,342.99
+     - 3,334.6
+     - 33.23
+     - 27.51, 5.71, 0.0064
+     - 8.36, 23.03, 0.97, 0.88
+     - 0.108 to 0.111
+   * - revision B
+     - 100,342.99
+     - 3,351.1
+     - 33.40
+     - 27.59, 5.80, 0.0064
+     - 8.43, 23.10, 0.99, 0.88
+     - 0.108 to 0.111
+   * - compact derivative
+     - 100,342.99
+     - 3,307.2
+     - 32.96
+     - 27.54, 5.41, 0.0066
+     - 8.02, 23.15, 0.91, 0.88
+     - 0.108 to 0.111
+   * - 175 MHz grade
+     - 95,799.07
+     - 3,852.9
+     - 40.22
+     - 33.65, 6.56, 0.0065
+     - 9.78, 28.69, 0.86, 0.89
+     - 0.110 to 0.113
+   * - deep-ring derivative
+     - 100,342.99
+     - 3,339.8
+     - 33.28
+     - 27.60, 5.68, 0.0081
+     - 8.25, 23.22, 0.88, 0.93
+     - 0.114 to 0.118
+
+The same over the window, from the window runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``workload_ns``
+     - ``workload_energy_nj``
+     - ``power_mw``
+     - internal, switching, leakage (mW)
+     - clock, sequential, combinational, macro (mW)
+     - each bank, ``power/instances.tsv`` (mW)
+   * - revision A
+     - 21,420.00
+     - 975.0
+     - 45.52
+     - 35.98, 9.53, 0.0065
+     - 8.43, 26.85, 4.27, 5.97
+     - 0.714 to 0.761
+   * - ECO B stepping
+     - 21,420.00
+     - 976.0
+     - 45.57
+     - 36.00, 9.56, 0.0065
+     - 8.44, 26.87, 4.29, 5.97
+     - 0.714 to 0.761
+   * - revision B
+     - 21,420.00
+     - 981.6
+     - 45.83
+     - 36.10, 9.72, 0.0065
+     - 8.51, 26.96, 4.39, 5.97
+     - 0.714 to 0.761
+   * - compact derivative
+     - 21,420.00
+     - 968.8
+     - 45.23
+     - 36.23, 8.99, 0.0066
+     - 8.12, 27.11, 4.03, 5.97
+     - 0.714 to 0.761
+   * - 175 MHz grade
+     - 17,142.00
+     - 954.3
+     - 55.67
+     - 44.54, 11.13, 0.0065
+     - 9.90, 33.78, 4.53, 7.46
+     - 0.892 to 0.951
+   * - deep-ring derivative
+     - 21,420.00
+     - 993.0
+     - 46.36
+     - 36.93, 9.42, 0.0081
+     - 8.32, 27.31, 3.87, 6.85
+     - 0.815 to 0.876
+
 Revision A's window run, from its report:
 
 ::

@@ -78,6 +78,16 @@ whole sign-off of the deep ring (KLayout DRC among it) and other sign-off functi
      - 9 min 23 s (563 s)
      - 27 passed, 0 failed
      - 0.3 at start, not sampled during the run
+   * - release 1.4.1, with the window check and two self-tests, nothing else running
+     - 8f86d6f
+     - 8 min 52 s (532 s)
+     - 30 passed, 0 failed
+     - not sampled
+
+Release 1.4.1 adds three steps at the end of the function group: the power windows of the six sign-off files
+against their cases and the bench logs of the group's own runs (1 s), the window self-test (2 s) and the bank
+energy self-test (6 s). The run of 8f86d6f, on a clean clone after the release run with nothing else on the
+machine, ended its function group after 472 s and its flow group after 365 s.
 
 The run of ee5575a is the old script with the seconds of each step added to its lines, and nothing else changed.
 The run of e5a2751 was made after the release run, on a clean clone of the commit that declares release 1.4, with

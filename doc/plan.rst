@@ -1522,6 +1522,13 @@ the banks' energy from the workload run of the final netlist, with
   ring's write register, which loads the record bus on every cycle.
 * The output pins are not counted, and the engine keeps the leakage.
 
+The dump comes from the project's own simulation of the final netlist
+with the same bench, case and period, since the sign-off keeps no dump of
+its run (``tools/README.rst`` names the simulator). Its flop outputs
+change 0.1 ns after the clock, as in the scan and reset simulations. The
+sign-off's own activity gives the same bank clock edges and enable duties
+(``runs/power.rst``).
+
 The sign-off file then adds to each bank
 
     ``macro_mw = (E_counted - E_engine) / (N_banks * (to_ns - from_ns))``
@@ -1640,7 +1647,8 @@ this release.
      - clock pins of 872 flops, the leaf buffers that drive only them
        and the leaf nets' share, less one clock gate per 32 flops
      - RTL change with an enable from the drain's read request, about
-       30 clock gates on the tree, so a new layout of the stepping
+       28 clock gates (860 um2) on the tree, so a new layout of the
+       stepping
    * - clock gates on registers with load enables that this workload
        leaves idle (held fields, bases, timestamps, beat slots)
      - flops' clock pins, leaf buffers
@@ -1648,8 +1656,9 @@ this release.
      - 5.90
      - as above over 1,240 flops, which other traffic loads more often,
        so the saving is the workload's
-     - gates inferred by synthesis on the enables, whose timing joins the
-       one-cycle state update (revision B's worst path, +0.34 ns)
+     - about 40 gates (1,200 um2) inferred by synthesis on the enables,
+       whose timing joins the one-cycle state update (revision B's worst
+       path, +0.34 ns)
    * - the ring's write register loaded only in a cycle that stores into
        that ring
      - bank data pins, flops' other internal, signal nets
@@ -1657,7 +1666,8 @@ this release.
      - 4.91
      - A_DIN energy and the register's data toggles and output nets, times
        the 68% to 70% of cycles in which the ring stores nothing
-     - one enable per ring from its store request, on a path with slack
+     - one clock gate per ring (4 in all, 120 um2) enabled by its store
+       request, on a path with slack
    * - one clock gate per bank, so that a bank's clock rises only when it
        is enabled
      - bank clock pins (idle clocks)
@@ -1665,8 +1675,8 @@ this release.
      - 0.09
      - 3,395 idle edges at 0.53 pJ and half the ring's SRAM clock net,
        less one more gate per ring
-     - four more gates on the SRAM clock branch, whose lead is set for
-       one gate a ring
+     - four more gates (120 um2) on the SRAM clock branch, whose lead is
+       set for one gate a ring
    * - data path wires 20% shorter (the output port's bus, the aligner's
        beats, the decoded fields)
      - signal net switching

@@ -28,7 +28,8 @@ Runs
      - the engine's window figures and its figure per bank
    * - bank count
      - ``tools/power_sim.sh`` and ``scripts/sram_energy.py`` on the same final netlists, as
-       ``make bank-energy`` runs them, at the typical and the fast SRAM Liberty
+       ``make bank-energy`` runs them, at the typical and the fast SRAM Liberty; the project's own simulation of
+       the workload run, since the sign-off keeps no dump
      - the banks' counted energy
    * - idle and fast-corner runs
      - the window runs' configuration with ``from_ns`` 100 cycles after the window's end and no ``to_ns``,

@@ -370,3 +370,69 @@ positions (*Trace decoder integration*, Low-power stepping), and shows revision 
 ``ring_out``, records and register reads in every cycle. It differs in one place. While ``rec_valid`` is low,
 ``rec_data`` holds the last word that the port offered, or zero after a core-domain reset, where revision B
 showed the word in its output stage. The word offered with ``rec_valid`` high is the same in both.
+
+ECO C
+-----
+
+ECO C is a metal-only change of the low-power stepping. It keeps the stepping's ports, pins, frames, records,
+timing and ports between records, and changes two registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5452_4402
+   * - 0x01
+     - ``STATUS``
+     - RO, W1C [27:16]
+     - as in revision B, and [27:24] overrun flag of core 0 to ``CORES``-1 (all 0); writing 1 to one of these bits
+       clears that flag
+
+The overrun flag of core *c* is set by every Error message (TCODE 8) whose SRC is *c*, whatever ``FILTER`` holds. It
+is set at the end of the Error's state update cycle, the cycle in which the Error clears the core's validity flags
+(*Trace decoder specification*, Revision B), so a ``STATUS`` read executed in the next cycle or later shows it. An
+Error of an untracked SRC, a message cut off as malformed and the stream discards set no flag. Decoding goes on while
+the rings are frozen or draining, and so do the flags. A core-domain reset clears every flag, and a ring reset
+leaves them.
+
+An arm that takes effect clears every flag. The flags count Errors by their state update against the register
+file's execute cycle, not by their records. An Error's record, when raw records are kept, is written two to four
+cycles after its state update, so it lands after the arm's clear when the state update is in the arm's execute
+cycle or up to three cycles before it. An Error in the arm's own cycle therefore sets its flag: the set outweighs the
+arm, because everything of that Error that the rings can keep belongs to the new capture. An Error one to three
+cycles before the arm has its flag cleared by the arm, though its raw record can still be written into the new
+capture, where it shows the Error itself. Keeping those flags as well would need a three-cycle history of each core's
+Errors, which the metal-only change has no flops for.
+
+These rows are added to the requests that meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Error of core *c* in the state update cycle that is also the execute cycle of a ``STATUS`` write with bit
+       24 + *c* set
+     - the flag stays set
+   * - ``STATUS`` write with bit 24 + *c* set, executed after the flag was set
+     - that flag clears; the other flags keep their value
+   * - Error of core *c* in the execute cycle of an ``ARM`` that takes effect
+     - the flag is set after the arm, and the other flags are clear
+   * - Error of core *c* one to three cycles before the execute cycle of an ``ARM`` that takes effect
+     - the flag is clear after the arm; with raw records kept, the Error's record can be in the new capture
+   * - Error of core *c* in the execute cycle of an ``ARM`` that is ignored (frozen and not yet drained)
+     - the flag is set, and every flag that was set stays set
+   * - Errors of core *c* in both lanes of one state update cycle
+     - the flag is set, once
+   * - Errors of two cores in the two lanes of one cycle
+     - both flags are set
+   * - Error whose header is sampled in the first ``clk`` cycle after the core reset ends
+     - it is decoded as any message in that cycle, and sets its flag at its state update

@@ -71,3 +71,24 @@ had built only the deep-ring derivative, it passed its 3 files and failed on eac
 
 The stepping changed no shared script or setting that a released layout reads: its flow settings are its own file,
 and the shared changes are the sign-off target, the power scripts and the checks.
+
+Low-power stepping of release 1.5, before the spared base
+---------------------------------------------------------
+
+The stepping's spared base replaces the layout that release 1.5 signed off, so before any shared script, setting or
+RTL changed for it we built that layout from a clean clone of 38cbfd4 (release 1.5) with ``make gds-lp`` and took the
+full digests of its floorplan, routed DEF and GDS, the GDS with its write times set to zero. The three equal those of
+the same files in the build of release 1.5's release run, made on another clean clone of 38cbfd4. They are kept here
+as the released layout that the spared base replaces, and ``make check-layouts`` does not hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under the build folder
+     - SHA-256
+   * - lp/layout/floorplan.def
+     - c4b97878db8485d23e193f23b255eb9eb474f26bcd009bd17e0b4c44fe2f3c53
+   * - lp/layout/trace_decoder.def
+     - 9c8b04e2148109f40fec9e476a9fdfc9fa6dc18adae631b4c4d2c2840b71be6a
+   * - lp/gds/trace_decoder.gds
+     - a5f5ab81cff7c506d211117dbdea811c212f94ae763fdd1173dcb4423bc128c2

@@ -397,19 +397,21 @@ timing and ports between records, and changes two registers:
 
 The overrun flag of core *c* is set by every Error message (TCODE 8) whose SRC is *c*, whatever ``FILTER`` holds. It
 is set at the end of the Error's state update cycle, the cycle in which the Error clears the core's validity flags
-(*Trace decoder specification*, Revision B), so a ``STATUS`` read executed in the next cycle or later shows it. An
-Error of an untracked SRC, a message cut off as malformed and the stream discards set no flag. Decoding goes on while
-the rings are frozen or draining, and so do the flags. A core-domain reset clears every flag, and a ring reset
-leaves them.
+(*Trace decoder specification*, Revision B). That is the fifth ``clk`` cycle after the cycle in which the Error's last
+beat is at ``msg_*``, so a ``STATUS`` read executed in the state update cycle still shows the flag clear and one
+executed in the next cycle shows it set. An Error of an untracked SRC, a message cut off as malformed and the stream
+discards set no flag. Decoding goes on while the rings are frozen or draining, and so do the flags. A core-domain
+reset clears every flag, and a ring reset leaves them. Writes to ``STATUS`` [31:28] are ignored.
 
 An arm that takes effect clears every flag. The flags count Errors by their state update against the register
-file's execute cycle, not by their records. An Error's record, when raw records are kept, is written two to four
-cycles after its state update, so it lands after the arm's clear when the state update is in the arm's execute
-cycle or up to three cycles before it. An Error in the arm's own cycle therefore sets its flag: the set outweighs the
-arm, because everything of that Error that the rings can keep belongs to the new capture. An Error one to three
-cycles before the arm has its flag cleared by the arm, though its raw record can still be written into the new
-capture, where it shows the Error itself. Keeping those flags as well would need a three-cycle history of each core's
-Errors, which the metal-only change has no flops for.
+file's execute cycle, not by their records. An Error's store request reaches its ring three cycles after its state
+update, and a ring drops the store requests that reach it in the arm's execute cycle and keeps later ones. While the
+rings are frozen after a drain, the freeze drops one cycle more. An Error in the arm's own cycle therefore sets its
+flag: the set outweighs the arm, because everything of that Error that the rings can keep belongs to the new
+capture. An Error one or two cycles before the arm has its flag cleared by the arm, though its raw record is still
+written into the new capture (one cycle before, when the rings were frozen after a drain), where it shows the Error
+itself. Keeping those flags as well would take a history of each core's Errors over the last two cycles, two more
+flops a core.
 
 These rows are added to the requests that meet:
 
@@ -426,12 +428,13 @@ These rows are added to the requests that meet:
      - that flag clears; the other flags keep their value
    * - Error of core *c* in the execute cycle of an ``ARM`` that takes effect
      - the flag is set after the arm, and the other flags are clear
-   * - Error of core *c* one to three cycles before the execute cycle of an ``ARM`` that takes effect
-     - the flag is clear after the arm; with raw records kept, the Error's record can be in the new capture
+   * - Error of core *c* one to four cycles before the execute cycle of an ``ARM`` that takes effect
+     - the flag is clear after the arm; with raw records kept, the Error's record is in the new capture when the
+       Error came one or two cycles before the arm (one cycle while the rings were frozen after a drain)
    * - Error of core *c* in the execute cycle of an ``ARM`` that is ignored (frozen and not yet drained)
      - the flag is set, and every flag that was set stays set
    * - Errors of core *c* in both lanes of one state update cycle
-     - the flag is set, once
+     - the flag is set, and one clear takes it
    * - Errors of two cores in the two lanes of one cycle
      - both flags are set
    * - Error whose header is sampled in the first ``clk`` cycle after the core reset ends

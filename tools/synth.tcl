@@ -33,6 +33,10 @@ read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FUNC)
 # Clock gates that are always on are kept too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Tie cells that the RTL instantiates are kept with an open output as well, since a metal-only change can move a load
+# onto them.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 synthesize -stages $out/stages
 
 # REPORTS

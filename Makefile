@@ -246,5 +246,5 @@ clean:
 
 FORCE:
 
-include eco.mk revb.mk compact.mk fast.mk deep.mk lp.mk
+include eco.mk revb.mk compact.mk fast.mk deep.mk lp.mk ecoc.mk
 include model.mk power.mk

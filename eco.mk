@@ -78,3 +78,41 @@ $(eval $(call eco_views,$(REVB_DIR),$(REVB_GDS_DIR),$(REVB_VIEWS_DIR)))
 $(eval $(call eco_views,$(ECO_B_DIR),$(ECOB_GDS_DIR),$(ECOB_VIEWS_DIR)))
 views-revb: $(REVB_VIEWS_DIR)/views.stamp
 views-ecob: $(ECOB_VIEWS_DIR)/views.stamp
+
+# METAL-ONLY ECO
+# A connection list applied to a routed layout, whose touched nets alone are routed again below the held layers.
+# METAL_ECO_START names the start's .odb, with its .def beside it, and METAL_ECO_LIST the connection list. The GDS of
+# the start and of the result are streamed alike and compared layer by layer, and only METAL_ECO_LAYERS may differ.
+METAL_ECO_DIR ?= $(BUILD)/eco_metal
+METAL_ECO_LIST ?= eco/metal_trial.eco
+METAL_ECO_NAME ?= eco_metal
+METAL_ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+METAL_ECO_FLOW := flow/eco_metal.tcl scripts/def_wiring.py scripts/hold_nets.py scripts/splice_nets.py scripts/compare_def.py \
+  $(FLOW_COMMON)
+METAL_ECO_GDS_DIR := $(METAL_ECO_DIR)/gds
+METAL_ECO_VIEWS := --lef $(TECH_LEF) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(SRAM_GDS)
+
+.PHONY: eco-metal gds-eco-metal eco-metal-selftest
+
+$(METAL_ECO_DIR)/eco.stamp: FORCE
+	@test -n "$(METAL_ECO_START)" || { echo "eco-metal: give METAL_ECO_START, the start layout's .odb"; exit 2; }
+	@$(STAMP) $@ $(METAL_ECO_FLOW) $(METAL_ECO_LIST) $(METAL_ECO_START) $(basename $(METAL_ECO_START)).def -- \
+	  sh -c 'mkdir -p $(METAL_ECO_DIR) && ECO_START=$(abspath $(METAL_ECO_START)) ECO_CONNECTIONS=$(abspath $(METAL_ECO_LIST)) \
+	    ECO_NAME=$(METAL_ECO_NAME) FLOW_BUILD=$(abspath $(METAL_ECO_DIR)) $(PNR_RUN) flow/eco_metal.tcl \
+	    > $(METAL_ECO_DIR)/eco.log 2>&1 || { tail -30 $(METAL_ECO_DIR)/eco.log; exit 1; }'
+
+$(METAL_ECO_GDS_DIR)/gds.stamp: $(METAL_ECO_DIR)/eco.stamp FORCE
+	@$(STAMP) $@ scripts/stream_gds.py scripts/compare_gds.py $(METAL_ECO_DIR)/eco.stamp -- \
+	  sh -c 'mkdir -p $(METAL_ECO_GDS_DIR) && for side in start $(DESIGN); do \
+	    if [ $$side = start ]; then def=$(basename $(METAL_ECO_START)).def; else def=$(METAL_ECO_DIR)/$(DESIGN).def; fi; \
+	    $(PYTHON_EXE) scripts/stream_gds.py --def $$def --top $(DESIGN) $(METAL_ECO_VIEWS) --out $(METAL_ECO_GDS_DIR)/$$side.gds \
+	      > $(METAL_ECO_GDS_DIR)/stream_$$side.log 2>&1 || { tail -20 $(METAL_ECO_GDS_DIR)/stream_$$side.log; exit 1; }; \
+	  done && $(PYTHON_EXE) scripts/compare_gds.py --start $(METAL_ECO_GDS_DIR)/start.gds --result $(METAL_ECO_GDS_DIR)/$(DESIGN).gds \
+	    --top $(DESIGN) --allowed $(METAL_ECO_LAYERS) --report $(METAL_ECO_GDS_DIR)/layers.rpt'
+
+eco-metal: $(METAL_ECO_DIR)/eco.stamp
+gds-eco-metal: $(METAL_ECO_GDS_DIR)/gds.stamp
+
+# The stage must stop on a touched net with Metal5 wire, and both comparisons must reject a change outside the ECO.
+eco-metal-selftest: $(METAL_ECO_GDS_DIR)/gds.stamp
+	PNR_RUN="$(PNR_RUN)" scripts/eco_metal_selftest.sh $(METAL_ECO_START) $(METAL_ECO_DIR) $(METAL_ECO_DIR)/selftest

@@ -112,3 +112,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO STAGES
 # Setup slack read 0.25 ns worse after the detailed route of an ECO than on its global routes.
 set eco_setup_margin 0.3
+
+# METAL ECO
+# A metal-only change is routed on Metal2 to Metal4, with Metal1 for pin access, and the masks from Via4 up are
+# reused unchanged. The stage runs beside other layout runs, so it takes four threads.
+set metal_eco_layers Metal2-Metal4
+set metal_eco_held_layers {Via4 Metal5 TopVia1 TopMetal1}
+set metal_eco_threads 4

@@ -362,3 +362,13 @@ rows' area column counts the cells the stage added.
      - as release 1.4.1; 954 tracks stepping, detailed route clean
      - router 0, KLayout 0
      - as release 1.4.1; 410,504 stepping
+   * - `metal_eco_trial <metal_eco_trial.rst>`_
+     - release 1.5, low-power stepping
+     - metal-only ECO stage on the stepping's routed layout, five pin moves that keep the function; frozen check
+       passing against the base
+     - +0.856 (stage)
+     - 0.00
+     - +0.072 (stage)
+     - touched nets alone, 6 routed
+     - router 0
+     - 0 cells added

@@ -3,11 +3,11 @@
 # folder runs even after one has failed. Python 3.11's unittest passes a discovery that finds no test, so a folder
 # that reports no test run fails too. The Makefile includes this file after revb.mk and deep.mk, which name the
 # copies.
-MODEL_TEST_DIRS = model $(ECO_B_SRC)/model $(REVB_SRC)/model $(DEEP_SRC)/model
+MODEL_TEST_DIRS = model $(ECO_B_SRC)/model $(REVB_SRC)/model $(DEEP_SRC)/model $(ECOC_SRC)/model
 
 .PHONY: model-tests
 
-model-tests: ecob-source revb-source deep-source
+model-tests: ecob-source revb-source deep-source ecoc-source
 	@status=0; \
 	for folder in $(MODEL_TEST_DIRS); do \
 	  log=$$(cd $$folder && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest 2>&1); result=$$?; \

@@ -125,25 +125,36 @@ check-layout-selftest: place
 # Every check runs even when one before it fails. Between layouts the quick run times the design and checks its
 # electrical limits alone. SIGNOFF_FLAGS, such as --record or --release, go to the runs of the three revisions,
 # SIGNOFF_ECOB_FLAGS to the ECO B stepping's alone, and SIGNOFF_COMPACT_FLAGS, SIGNOFF_FAST_FLAGS,
-# SIGNOFF_DEEP_FLAGS and SIGNOFF_LP_FLAGS (SIGNOFF_FLAGS unless given) to the compact derivative's, the 175 MHz
-# grade's, the deep-ring derivative's and the low-power stepping's. The seven runs go side by side, six at two
-# threads each and the deep-ring derivative's at three, which keeps them to the 15 cores. A run that records waits
-# for the others and then runs alone, since it writes the record file that they read. The low-power stepping's
-# between-burst run follows on the same layout and netlist with its power, IR, goals and lock, and fails the target
-# when any of those fails. The layout extractor of the LVS check crashes at start when HOME is unset, so the runs
-# get a home of their own then.
+# SIGNOFF_DEEP_FLAGS, SIGNOFF_LP_FLAGS and SIGNOFF_LP_ECOC_FLAGS (SIGNOFF_FLAGS unless given) to the compact
+# derivative's, the 175 MHz grade's, the deep-ring derivative's, the low-power stepping's and ECO C's. The eight runs
+# go side by side on the 15 cores, seven at two threads and the ECO B stepping's, the shortest, at one. A run that
+# records waits for the others and then runs alone, since it writes the record file that they read. The between-burst
+# runs of the low-power stepping and of ECO C follow on their layouts and netlists with their power, IR, goals and
+# lock, and fail the target when any of those fails. The layout extractor of the LVS check crashes at start when HOME
+# is unset, so the runs get a home of their own then.
 SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact fast:$(DESIGN)_fast \
-  deep:$(DESIGN)_deep lp:$(DESIGN)_lp
+  deep:$(DESIGN)_deep lp:$(DESIGN)_lp lp_ecoc:$(DESIGN)_lp_ecoc
+SIGNOFF_IDLE_CONFIGS := lp_idle:$(DESIGN)_lp_idle lp_idle_ecoc:$(DESIGN)_lp_idle_ecoc
 SIGNOFF_JOBS := 2
-SIGNOFF_DEEP_JOBS := 3
+SIGNOFF_ECOB_JOBS := 1
 SIGNOFF_JOBS_ALONE := 14
 SIGNOFF_COMPACT_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_DEEP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LP_ECOC_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LP_IDLE_FLAGS ?= --only power,ir,goals,lock
 
-signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-design gds-lp
+# The flags of one configuration's run.
+signoff_flags = flags="$(SIGNOFF_FLAGS)"; \
+  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
+  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
+  if [ "$$out" = fast ]; then flags="$(SIGNOFF_FAST_FLAGS)"; fi; \
+  if [ "$$out" = deep ]; then flags="$(SIGNOFF_DEEP_FLAGS)"; fi; \
+  if [ "$$out" = lp ]; then flags="$(SIGNOFF_LP_FLAGS)"; fi; \
+  if [ "$$out" = lp_ecoc ]; then flags="$(SIGNOFF_LP_ECOC_FLAGS)"; fi
+
+signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-design gds-lp gds-lp-ecoc
 	status=0; \
 	export HOME="$${HOME:-$(abspath $(BUILD))/home}"; mkdir -p "$$HOME"; \
 	$(MAKE) check-layouts || status=1; \
@@ -158,34 +169,29 @@ signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-de
 	$(MAKE) check-fast || status=1; \
 	$(MAKE) check-deep || status=1; \
 	$(MAKE) check-lp || status=1; \
+	$(MAKE) check-lp-ecoc || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	later=""; running=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; jobs=$(SIGNOFF_JOBS); \
-	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
-	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
-	  if [ "$$out" = fast ]; then flags="$(SIGNOFF_FAST_FLAGS)"; fi; \
-	  if [ "$$out" = deep ]; then flags="$(SIGNOFF_DEEP_FLAGS)"; jobs=$(SIGNOFF_DEEP_JOBS); fi; \
-	  if [ "$$out" = lp ]; then flags="$(SIGNOFF_LP_FLAGS)"; fi; \
+	  out=$${config%%:*}; $(signoff_flags); jobs=$(SIGNOFF_JOBS); \
+	  if [ "$$out" = ecob ]; then jobs=$(SIGNOFF_ECOB_JOBS); fi; \
 	  case "$$flags" in *--record*) later="$$later $$config"; continue;; esac; \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $$jobs $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 & running="$$running $$!"; \
 	done; \
 	for pid in $$running; do wait $$pid || status=1; done; \
 	for config in $$later; do \
-	  out=$${config%%:*}; flags="$(SIGNOFF_FLAGS)"; \
-	  if [ "$$out" = ecob ]; then flags="$$flags $(SIGNOFF_ECOB_FLAGS)"; fi; \
-	  if [ "$$out" = compact ]; then flags="$(SIGNOFF_COMPACT_FLAGS)"; fi; \
-	  if [ "$$out" = fast ]; then flags="$(SIGNOFF_FAST_FLAGS)"; fi; \
-	  if [ "$$out" = deep ]; then flags="$(SIGNOFF_DEEP_FLAGS)"; fi; \
-	  if [ "$$out" = lp ]; then flags="$(SIGNOFF_LP_FLAGS)"; fi; \
+	  out=$${config%%:*}; $(signoff_flags); \
 	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) $$flags \
 	    > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN)_lp_idle.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/lp_idle -j $(SIGNOFF_JOBS_ALONE) \
-	  $(SIGNOFF_LP_IDLE_FLAGS) > $(SIGNOFF_DIR)/lp_idle.log 2>&1 || status=1; \
+	for config in $(SIGNOFF_IDLE_CONFIGS); do \
+	  out=$${config%%:*}; \
+	  signoff run signoff/$${config#*:}.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$out -j $(SIGNOFF_JOBS_ALONE) \
+	    $(SIGNOFF_LP_IDLE_FLAGS) > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
+	done; \
 	$(MAKE) bank-energy > $(SIGNOFF_DIR)/bank_energy.log 2>&1 || status=1; \
-	for config in $(SIGNOFF_CONFIGS) lp_idle:$(DESIGN)_lp_idle; do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
+	for config in $(SIGNOFF_CONFIGS) $(SIGNOFF_IDLE_CONFIGS); do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
 	cat $(SIGNOFF_DIR)/bank_energy.log; \
 	exit $$status
 

@@ -1,8 +1,8 @@
 # MODEL UNIT TESTS
 # The model's unit tests run in the released tree and in each source copy, each from its own folder, and every
 # folder runs even after one has failed. Python 3.11's unittest passes a discovery that finds no test, so a folder
-# that reports no test run fails too. The Makefile includes this file after revb.mk and deep.mk, which name the
-# copies.
+# that reports no test run fails too. The Makefile includes this file after revb.mk, deep.mk and ecoc.mk, which
+# name the copies.
 MODEL_TEST_DIRS = model $(ECO_B_SRC)/model $(REVB_SRC)/model $(DEEP_SRC)/model $(ECOC_SRC)/model
 
 .PHONY: model-tests

@@ -15,12 +15,14 @@ POWER_CONFIGS = \
   fast:$(DESIGN)_fast:fast:$(BUILD)/fast/layout/$(DESIGN).v:$(BUILD)/fast/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:fast:streaming \
   deep:$(DESIGN)_deep:deep:$(BUILD)/deep/layout/$(DESIGN).v:$(BUILD)/deep/design.json:RM_IHPSG13_1P_512x64_c2_bm_bist:deep:streaming \
   lp:$(DESIGN)_lp:lp:$(BUILD)/lp/layout/$(DESIGN).v:$(BUILD)/lp/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:lp:streaming \
-  lp_idle:$(DESIGN)_lp_idle:lp_idle:$(BUILD)/lp/layout/$(DESIGN).v:$(BUILD)/lp/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:lp:between
+  lp_idle:$(DESIGN)_lp_idle:lp_idle:$(BUILD)/lp/layout/$(DESIGN).v:$(BUILD)/lp/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:lp:between \
+  lp_ecoc:$(DESIGN)_lp_ecoc:lp_ecoc:$(BUILD)/lp_ecoc/layout/$(DESIGN).v:$(BUILD)/lp_ecoc/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:lp_ecoc:streaming \
+  lp_idle_ecoc:$(DESIGN)_lp_idle_ecoc:lp_idle_ecoc:$(BUILD)/lp_ecoc/layout/$(DESIGN).v:$(BUILD)/lp_ecoc/src/design.json:RM_IHPSG13_1P_256x64_c2_bm_bist:lp_ecoc:between
 
 .PHONY: power-window power-window-lp power-window-selftest bank-energy bank-energy-selftest
 
 # The sign-off files' windows against the case files and the core periods.
-power-window: lp-source
+power-window: lp-source ecoc-source
 	python3 scripts/workload_window.py $(foreach config,$(POWER_CONFIGS),signoff/$(word 2,$(subst :, ,$(config))).toml)
 
 # The low-power stepping's two files, whose windows stand in their limits: the throughput window and the

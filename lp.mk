@@ -1,8 +1,9 @@
 # LOW-POWER STEPPING
 # Revision B's function in the compact derivative's outline and pins, with clock gates and load enables. Its sources
 # are revision B's copy with the low-power patch applied, synthesized anew and laid out by the project's stage
-# scripts with the compact derivative's settings and then its own. Everything it builds lies under its own folder.
-# The Makefile includes this file after compact.mk.
+# scripts with the compact derivative's settings and then its own. A stage of its own adds the spare cells after
+# global placement, and the chains are stitched with them. Everything it builds lies under its own folder. The
+# Makefile includes this file after compact.mk.
 LP_DIR := $(BUILD)/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCH := lp/lp.patch
@@ -12,7 +13,8 @@ LP_LAYOUT_DIR := $(LP_DIR)/layout
 LP_GDS_DIR := $(LP_DIR)/gds
 LP_VIEWS_DIR := $(LP_DIR)/views
 LP_SETTINGS := flow/settings_lp.tcl
-LP_SETTINGS_ALL := $(COMPACT_SETTINGS) $(LP_SETTINGS)
+LP_SPARE_SETTINGS := flow/settings_lp_spares.tcl
+LP_SETTINGS_ALL := $(COMPACT_SETTINGS) $(LP_SETTINGS) $(LP_SPARE_SETTINGS)
 LP_PINS := $(COMPACT_PINS)
 LP_NETLIST := $(LP_SYNTH_DIR)/$(DESIGN).v
 LP_COMMON := $(FLOW_COMMON) $(LP_SETTINGS_ALL) lp.mk
@@ -54,7 +56,8 @@ $(eval $(call lp_stage,floorplan,$(LP_SYNTH_DIR)/synth.stamp,$(LP_PINS)))
 $(eval $(call lp_stage,scan_swap,$(LP_LAYOUT_DIR)/floorplan.stamp))
 $(eval $(call lp_stage,pdn,$(LP_LAYOUT_DIR)/scan_swap.stamp))
 $(eval $(call lp_stage,global_place,$(LP_LAYOUT_DIR)/pdn.stamp))
-$(eval $(call lp_stage,scan_stitch,$(LP_LAYOUT_DIR)/global_place.stamp))
+$(eval $(call lp_stage,spares,$(LP_LAYOUT_DIR)/global_place.stamp))
+$(eval $(call lp_stage,scan_stitch,$(LP_LAYOUT_DIR)/spares.stamp))
 $(eval $(call lp_stage,detail_place,$(LP_LAYOUT_DIR)/scan_stitch.stamp))
 $(eval $(call lp_stage,cts,$(LP_LAYOUT_DIR)/detail_place.stamp))
 $(eval $(call lp_stage,global_route,$(LP_LAYOUT_DIR)/cts.stamp))

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage global_place
+open_stage [expr {$scan_stitch_start eq "" ? "global_place" : $scan_stitch_start}]
 
 set db_block [block]
 set scan_masters [dict values $scan_twins]

@@ -36,6 +36,8 @@ set tie_count 0
 foreach inst [$db_block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} { continue }
+  # The ID bits' tie cells have one output open and each serves its bit alone, so they are left as synthesized.
+  if {$id_tie_wrapper ne "" && [string match $id_tie_wrapper.* [string map {\\ {}} [$inst getName]]]} { continue }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { set output $iterm }
   }

@@ -27,6 +27,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_i
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set tie_fanout 8
+set id_tie_wrapper {}                 ;# instance holding a tie-high and tie-low pair for each ID bit, kept as drawn
 
 # FLOORPLAN
 set utilization 0.46
@@ -76,6 +77,7 @@ set reset_tree_leaf sg13g2_buf_4
 set reset_tree_buffer sg13g2_buf_8
 set reset_tree_fanout {8 8 4 4 2}     ;# loads of each level's buffers, leaves first, the last for every level above
 set reset_tree_fixed 0                 ;# keep later repair off the tree
+set scan_stitch_start {}               ;# stage whose layout the chains are stitched on (empty: global placement)
 
 # GLOBAL PLACEMENT
 set place_density 0.60

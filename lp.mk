@@ -25,7 +25,7 @@ LP_FLOORPLAN_ARGS := --floorplan $(LP_LAYOUT_DIR)/scan_swap.def $(foreach file,$
 
 .PHONY: lp-source lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-route gds-lp views-lp check-lp \
   check-lp-floorplan check-lp-floorplan-selftest early-lp equiv-lp equiv-lp-placed lp-congestion lp-picture \
-  lp-unit-picture check-views-lp-selftest check-lp-gate-tree
+  lp-unit-picture check-views-lp-selftest check-lp-gate-tree check-lp-spares check-lp-spares-selftest lp-spare-picture
 
 # SOURCES
 # The low-power patch goes onto revision B's copy, after ECO A. The copy keeps revision B's cases and its own design
@@ -97,6 +97,12 @@ lp-unit-picture: $(LP_LAYOUT_DIR)/final.stamp
 	  || { tail -20 $(LP_LAYOUT_DIR)/unit_picture.log; exit 1; }
 	convert $(LP_LAYOUT_DIR)/placement_units.png -dither None -colors 64 PNG8:doc/placement_units_lp.png
 
+lp-spare-picture: $(LP_LAYOUT_DIR)/final.stamp
+	QT_QPA_PLATFORM=offscreen DEF=$(LP_LAYOUT_DIR)/$(DESIGN).def PNG=$(LP_LAYOUT_DIR)/spares.png WIDTH=1200 \
+	  openroad -gui -no_init -exit scripts/spare_picture.tcl > $(LP_LAYOUT_DIR)/spare_picture.log 2>&1 \
+	  || { tail -20 $(LP_LAYOUT_DIR)/spare_picture.log; exit 1; }
+	convert $(LP_LAYOUT_DIR)/spares.png -colors 16 PNG8:doc/spares_lp.png
+
 # CHECKS
 early-lp: lp-ci-flow lp-source
 	signoff run signoff/$(DESIGN)_lp.toml -D build=$(BUILD) --early $(LP_LAYOUT_DIR)/scan_stitch.def \
@@ -119,8 +125,8 @@ equiv-lp: $(LP_LAYOUT_DIR)/final.stamp $(LP_SYNTH_DIR)/synth.stamp
 	  $(EQUIV_RUN) $(abspath $(LP_DIR)/equiv) $(abspath $(LP_LAYOUT_DIR)/$(DESIGN).v)
 
 # The floorplan and scan targets on the routed layout, with the macros and the TopMetal1 straps held to the compact
-# derivative's layout, the SRAM clock offsets and spare leaf slots, scan shift and the reset X check on the final
-# netlist, and the proof.
+# derivative's layout, the SRAM clock offsets and spare leaf slots, the gated tree, the spare cells, scan shift and
+# the reset X check on the final netlist, and the proof.
 check-lp: $(LP_LAYOUT_DIR)/final.stamp $(COMPACT_LAYOUT_DIR)/final.stamp
 	status=0; \
 	python3 scripts/check_floorplan.py $(LP_FLOORPLAN_ARGS) --placed $(LP_LAYOUT_DIR)/$(DESIGN).def \
@@ -132,6 +138,7 @@ check-lp: $(LP_LAYOUT_DIR)/final.stamp $(COMPACT_LAYOUT_DIR)/final.stamp
 	  grep -E "^(PASS|FAIL)|rror" $(LP_LAYOUT_DIR)/check_$$check.log; \
 	done; \
 	$(MAKE) check-lp-gate-tree || status=1; \
+	$(MAKE) check-lp-spares check-lp-spares-selftest || status=1; \
 	$(MAKE) scan-sim xcheck NETLIST=$(LP_LAYOUT_DIR)/$(DESIGN).v NETSIM_DIR=$(BUILD)/netsim/lp || status=1; \
 	$(MAKE) equiv-lp || status=1; \
 	exit $$status
@@ -147,6 +154,19 @@ check-lp-gate-tree: $(LP_LAYOUT_DIR)/final.stamp $(COMPACT_LAYOUT_DIR)/final.sta
 	CHECK_DB=$(LP_LAYOUT_DIR)/$(DESIGN).odb FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" SPREAD_LIMIT=$$limit \
 	  $(PNR_RUN) scripts/gate_tree.tcl > $(LP_LAYOUT_DIR)/check_gate_tree.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|registers|free-running)|rror" $(LP_LAYOUT_DIR)/check_gate_tree.log; exit $$status
+
+# Every spare of the settings by type and cluster on the routed layout, tied, clocked, reset and stitched as the
+# spares stage left it, each register group's distance to its nearest full cluster, and the ID tie pairs. The
+# self-test removes one spare, moves one spare's input off its tie cell and, where the layout has ID tie pairs,
+# moves one tie-low cell a site away.
+check-lp-spares: $(LP_LAYOUT_DIR)/final.stamp
+	CHECK_DB=$(LP_LAYOUT_DIR)/$(DESIGN).odb FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \
+	  $(PNR_RUN) scripts/spare_cells.tcl > $(LP_LAYOUT_DIR)/check_spare_cells.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|cluster|group|spares by|cells|ID)|rror" $(LP_LAYOUT_DIR)/check_spare_cells.log; exit $$status
+
+check-lp-spares-selftest: $(LP_LAYOUT_DIR)/final.stamp
+	PNR_RUN="$(PNR_RUN)" FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \
+	  scripts/spare_cells_selftest.sh $(LP_LAYOUT_DIR)/$(DESIGN).odb $(LP_LAYOUT_DIR)/spare_selftest
 
 # HAND-OFF VIEWS
 # The same views as the compact derivative's. The abstract's pins must repeat the compact derivative's, and stand on

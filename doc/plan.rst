@@ -2151,6 +2151,169 @@ handshake flags of the register file (10 flops). The stepping's settings
 name these as the spare slot groups, and the clock tree stage and the
 spare slot check count their free-running leaves unchanged.
 
+Spare cells
+~~~~~~~~~~~
+
+The stepping carries a fabric of spare cells, so that ECO C and later
+changes can be made in the metal layers alone. A stage of the stepping's
+own (``flow/spares.tcl``, with ``flow/settings_lp_spares.tcl``) adds them
+after global placement, and they go through scan stitching, the tree and
+routing with the rest of the design.
+
+ECO A is the largest change so far. The 107 cells of its stage's change
+report come to 144 in the fabric's types, where a ``nor2b`` or an
+``or2`` is a nor2 and an inverter, a ``mux4`` three mux2, an ``a21o`` an
+a21oi and an inverter, a ``nand3b`` a nand3 and an inverter, an ``and2`` a
+nand2 and an inverter, and the hold buffer a delay cell. The fabric holds
+at least twice that of every type, so that half is left after a change of
+that size, and every cluster holds every type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (``sg13g2_``)
+     - ECO A
+     - Band cluster
+     - Channel cluster
+     - Fabric
+   * - ``inv_1``
+     - 27
+     - 5
+     - 1
+     - 58
+   * - ``nor2_1``
+     - 22
+     - 4
+     - 1
+     - 48
+   * - ``mux2_1``
+     - 21
+     - 4
+     - 1
+     - 48
+   * - ``a21oi_1``
+     - 13
+     - 2
+     - 1
+     - 28
+   * - ``a22oi_1``
+     - 10
+     - 2
+     - 1
+     - 28
+   * - ``nand3_1``
+     - 7
+     - 1
+     - 1
+     - 18
+   * - ``nand2_1``, ``o21ai_1``
+     - 4 each
+     - 1 each
+     - 1 each
+     - 18 each
+   * - ``nor3_1``, ``nor4_1``, ``and4_1``, ``xnor2_1``
+     - 3, 2, 2, 2
+     - 1 each
+     - 1 each
+     - 18 each
+   * - ``buf_4`` and ``buf_8``
+     - 14
+     - 1 each
+     - 1 each
+     - 36
+   * - ``dlygate4sd3_1``
+     - 1
+     - 1
+     - 1
+     - 18
+   * - ``sdfrbpq_1``
+     - 12
+     - 2
+     - 1
+     - 28
+   * - cells, with tie cells
+     - 144
+     - 29, 38
+     - 16, 21
+     - 418, 548
+
+Ten band clusters and eight channel clusters make 18, which sets the
+count of the rarer types. A band cluster takes 490 um2 with its nine tie
+cells and a channel cluster 279 um2, 7,134 um2 in all, about one point of
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Mix
+     - Beside
+   * - ``west_0``, ``west_1``
+     - band
+     - the register file and the register ring
+   * - ``state_0`` to ``state_3``
+     - band
+     - the per-core state registers and their flags
+   * - ``decoder0_0``, ``decoder0_1``, ``decoder1_0``, ``decoder1_1``
+     - band
+     - each lane's field decoder, where ECO A's TSTAMP-present and type
+       decode flops sit
+   * - ``channel0_0`` to ``channel3_1``
+     - channel
+     - each ring's registers in its channel, two clusters along it; the
+       drain shares the channels of cores 2 and 3
+
+The registers of each group are split by place into as many parts as the
+group has clusters, and each cluster aims at its part's mean point. It
+goes to the nearest window within 120 um of that point whose rows it
+fills to at most a quarter, and where the placed cells and the cluster
+fill at most 85% of the rows. On a grid of 4 um bins that gives a 48 um
+square for a band cluster and a 36 um one in a channel. The cells are
+spread over the window's rows, each tie cell next to its pins, and
+detailed placement legalizes them with the rest.
+
+* Every input of a logic spare is tied low, at most 8 inputs to a
+  ``sg13g2_tielo``, and its output is left open. The logic spares, their
+  tie cells and the tie nets are ``dont_touch``.
+* A spare flop has D tied low, CLK on the ``clk`` port's net, so that the
+  tree builder makes it a sink of a free-running leaf, RESET_B on the core
+  reset, which the reset tree of scan stitching then counts among its
+  sinks, and SCE on the scan enable's tree. Scan stitching takes it into
+  the eight ``clk`` chains by place. It must not be ``dont_touch``,
+  because the tree builder stops on a sink that is, so the spare check
+  confirms instead that no later stage removed, resized or rewired it.
+
+ECO C changes the register file's ID. Each ID bit is a tie-high and a
+tie-low cell (``u_register_file.u_id``, ``g_bit[i].u_high`` and
+``g_bit[i].u_low``) of which one drives the bit. Scan swapping leaves
+these cells as synthesized, and the spares stage locks each pair in
+adjacent sites of the nearest free row and marks both ``dont_touch``, so
+that a change in Metal1 or Metal2 can move the bit from one cell to the
+other. The stage stops when the netlist has the wrapper and a bit lacks a
+cell, drives from both or from neither, or cannot be placed so.
+
+``make check-lp-spares`` holds the routed layout to these rules:
+
+* every spare of the settings is present, by cluster and type, with its
+  master;
+* every input of a logic spare is on a tie-low cell whose net carries
+  spares alone and at most 8 of them, and its output drives nothing;
+* every spare flop has D tied, CLK on a free-running ``clk`` leaf,
+  RESET_B on a leaf of the core reset's tree, SCE on ``scan_en`` and a
+  place on a scan chain, and is not ``dont_touch``;
+* every cell lies within 100 um (Manhattan) of its cluster's centre;
+* the registers of each group lie on average within 150 um (Manhattan)
+  of the nearest full cluster. ECO A's first attempt placed a decode
+  300 um from its inputs and missed setup by 0.72 ns, so the bound is
+  half that;
+* each ID pair stands in adjacent sites of one row, one output used and
+  the other open.
+
+Its self-test (``make check-lp-spares-selftest``) must see it fail on the
+layout with one spare removed, with one spare's input moved off its tie
+cell and, where the layout has ID pairs, with one tie-low cell moved a
+site away.
+
 Hazards
 ~~~~~~~
 
@@ -2171,6 +2334,10 @@ Hazards
      - sign-off timing at slow and fast in both modes
    * - the gated design changes a record or its timing
      - the bench with revision B's cases, coverage and mutants on the patched RTL, and equivalence of the final netlist with the patched RTL
+   * - repair removes, resizes or buffers a spare, or a spare flop leaves its free-running leaf or its chain
+     - the spare check on the routed layout
+   * - legalization parts an ID tie pair, or scan swapping splits an ID bit's loads over other tie cells
+     - the pairs are locked by the spares stage, which stops on a broken pair; scan swapping leaves the ID cells alone; the spare check
 
 Ports between records
 ~~~~~~~~~~~~~~~~~~~~~

@@ -362,3 +362,13 @@ rows' area column counts the cells the stage added.
      - as release 1.4.1; 954 tracks stepping, detailed route clean
      - router 0, KLayout 0
      - as release 1.4.1; 410,504 stepping
+   * - `lp_spares <lp_spares.rst>`_
+     - 9594b56
+     - low-power stepping with 418 spare cells in 18 clusters and their 130 tie cells, detailed route, the
+       stepping's own checks
+     - +0.98 (stage)
+     - 0.00
+     - +0.08 (stage)
+     - 999 tracks, detailed route clean
+     - router 0
+     - 414,454 and 7,134 of spares

@@ -2151,8 +2151,119 @@ handshake flags of the register file (10 flops). The stepping's settings
 name these as the spare slot groups, and the clock tree stage and the
 spare slot check count their free-running leaves unchanged.
 
-Spare cells
-~~~~~~~~~~~
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Covered by
+   * - a register loaded only with its valid starts unknown after reset, and an unknown reaches an output, a bank pin or a gate's enable
+     - every gated register with a reset keeps it and every enable takes the reset; the four-state reset check on the final netlist; the gate-level bench from random starts and from all ones
+   * - a gate closed in scan shift, or a gated flop off its chain
+     - test enable on ``scan_en``; scan shift through all nine chains on the final netlist; the floorplan check's chain count
+   * - the banks' clock lead moves when the tree grows under the gates
+     - the SRAM clock check holds each bank 0.3 to 0.8 ns ahead of the mean register arrival, as in the compact derivative
+   * - an enable that changes while the clock is high glitches the gated clock
+     - the gate's latch holds the enable while the clock is high; sign-off times each gate's enable for setup and hold against its clock
+   * - an enable misses its budget because the gate is clocked early
+     - sign-off timing at slow and fast in both modes
+   * - the gated design changes a record or its timing
+     - the bench with revision B's cases, coverage and mutants on the patched RTL, and equivalence of the final netlist with the patched RTL
+   * - repair removes, resizes or buffers a spare, or a spare flop leaves its free-running leaf or its chain
+     - the spare check on the routed layout
+   * - legalization parts an ID tie pair, or scan swapping splits an ID bit's loads over other tie cells
+     - the pairs are locked by the spares stage, which stops on a broken pair; scan swapping leaves the ID cells alone; the spare check
+
+Ports between records
+~~~~~~~~~~~~~~~~~~~~~
+
+The stepping shows the same ``rec_valid``, ``rec_keep``, ``ring_out`` and
+records as revision B in every cycle. Between records ``rec_data`` holds
+the last word sent (zero after reset), where revision B showed the word
+in its output stage. At the banks, ``A_DIN`` holds the last records
+written and ``A_ADDR`` and the write flag hold their last store or drain
+values while the bank is not enabled.
+
+Spare-cell fabric and ECO C
+---------------------------
+
+The low-power stepping's routed database goes to the mask shop, so it
+carries a spare-cell fabric and a metal-programmable ``ID``, and its first
+late change, ECO C, is made in metal alone. The spared base is the
+stepping laid out again from its own settings with a settings addition for
+the fabric (``flow/settings_lp_spares.tcl``) and a stage that places the
+spares after global placement. Its function, pins, die, straps, limits and
+checks are the stepping's. ECO C is a scripted stage on the spared base's
+routed database that changes connections and wires only.
+
+ECO C
+~~~~~
+
+Probe software cannot see that a core overran. ECO A clears the core's
+validity flags on an Error message (TCODE 8), but those flags are not
+readable, and the Error's raw record is neither streamed nor stored when
+``FILTER`` drops raw records. ECO C adds an overrun flag per core, read
+in ``STATUS`` [24 + c], and a new ``ID`` (0x5452_4402), so that software
+can also tell the stepping with the flags from those without. The
+interface gives the register and every outcome where a set meets a
+clear, an arm or a reset (*Trace decoder interface*, ECO C).
+
+The flag of core c is set at the end of the S5 cycle in which an Error of
+SRC c clears that core's validity flags, from the same two decodes that
+ECO A uses, ``error_core0[c] | error_core1[c]``, so ``FILTER`` has no say.
+Its next state is::
+
+   overrun = set | (overrun & !clear & !arm)
+
+where ``clear`` is an executed ``STATUS`` write with bit 24 + c set and
+``arm`` is an ``ARM`` that takes effect. The set outweighs both.
+
+For the clear this keeps every Error that software has not yet seen, as
+ECO B does for its overwrites. For the arm the rule comes from the
+pipeline. An Error's state update is the fifth cycle after its last beat
+is at the pins. Its store request reaches the ring three cycles later
+(S6, S7, W1), a ring drops the requests that reach it in the arm's
+execute cycle and keeps the later ones, and a ring frozen after a drain
+drops one cycle more. An Error in the arm's own cycle therefore has
+everything that the rings can keep of it in the new capture, and it sets
+its flag there. An Error one or two cycles earlier can also land its raw
+record in the new capture (one cycle after a drain), yet its flag is
+cleared by the arm. To keep those, each core would need a history of its
+Errors over the last two cycles, two more flops a core and their logic,
+which is not worth a metal-only change: with raw records kept, the
+capture then holds the Error record itself, and with raw records dropped
+nothing of that Error is in it. The first bench run of the patched copy
+found this window one cycle shorter than our first reading of the
+pipeline, and the interface gives the measured one.
+
+The flags are free-running flops with the core reset, in
+``register_file`` beside ECO B's overflow flags, so they use the same
+status write decode, arm and read path. The set pulses come from the
+reconstruction in the centre of the band. Nothing of ECO C touches the
+input register's clock gate, whose enable from ``msg_mark`` is the
+stepping's worst setup path.
+
+Metal-programmable ID
+~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` is read from the wrapper ``metal_id`` in ``register_file``. Each
+of its 32 bits has a tie-high and a tie-low cell, and the bit is taken
+from the one that its value selects. The kit's tie cells have one output
+each, so a bit on a single tie cell could only change with a new cell.
+Both cells of a bit are kept by synthesis and layout and placed side by
+side, the unused output open, so a metal-only change flips a bit by
+moving one connection on Metal1 or Metal2. The base reads revision B's
+value, 0x5452_4401.
+
+Spare-cell fabric
+~~~~~~~~~~~~~~~~~
+
+The requirements ask that every cell serve the function. The spares
+serve the database's change path after tapeout: without them any later
+change needs a new set of base layers. Every record counts them apart
+from the placed cells.
 
 The stepping carries a fabric of spare cells, so that ECO C and later
 changes can be made in the metal layers alone. A stage of the stepping's
@@ -2180,66 +2291,69 @@ that size, and every cluster holds every type:
      - 27
      - 5
      - 1
-     - 58
+     - 68
    * - ``nor2_1``
      - 22
      - 4
      - 1
-     - 48
+     - 56
    * - ``mux2_1``
      - 21
      - 4
      - 1
-     - 48
+     - 56
    * - ``a21oi_1``
      - 13
      - 2
      - 1
-     - 28
+     - 32
    * - ``a22oi_1``
      - 10
      - 2
      - 1
-     - 28
+     - 32
    * - ``nand3_1``
      - 7
      - 1
      - 1
-     - 18
+     - 20
    * - ``nand2_1``, ``o21ai_1``
      - 4 each
      - 1 each
      - 1 each
-     - 18 each
+     - 20 each
    * - ``nor3_1``, ``nor4_1``, ``and4_1``, ``xnor2_1``
      - 3, 2, 2, 2
      - 1 each
      - 1 each
-     - 18 each
+     - 20 each
    * - ``buf_4`` and ``buf_8``
      - 14
      - 1 each
      - 1 each
-     - 36
+     - 40
    * - ``dlygate4sd3_1``
      - 1
      - 1
      - 1
-     - 18
+     - 20
    * - ``sdfrbpq_1``
      - 12
      - 2
      - 1
-     - 28
+     - 32
    * - cells, with tie cells
      - 144
      - 29, 38
      - 16, 21
-     - 418, 548
+     - 476, 624
 
-Ten band clusters and eight channel clusters make 18, which sets the
-count of the rarer types. A band cluster takes 490 um2 with its nine tie
-cells and a channel cluster 279 um2, 7,134 um2 in all, about one point of
+Twelve band clusters and eight channel clusters make 20, which sets the
+count of the rarer types. ECO B and ECO C both land in the register file,
+and ECO C alone takes 4 flops, 8 mux2, 8 inverters, 4 nor2 and 4 a21oi
+there, so the west gets four band clusters, which leave half of those
+types after ECO C. A band cluster takes 490 um2 with its nine tie cells
+and a channel cluster 279 um2, 8,112 um2 in all, about one point of
 utilization.
 
 .. list-table::
@@ -2248,7 +2362,7 @@ utilization.
    * - Clusters
      - Mix
      - Beside
-   * - ``west_0``, ``west_1``
+   * - ``west_0`` to ``west_3``
      - band
      - the register file and the register ring
    * - ``state_0`` to ``state_3``
@@ -2314,37 +2428,46 @@ layout with one spare removed, with one spare's input moved off its tie
 cell and, where the layout has ID pairs, with one tie-low cell moved a
 site away.
 
-Hazards
-~~~~~~~
+Metal-only method
+~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+A metal-only change may change Metal1 to Metal4 and Via1 to Via3. Cont
+and every layer below it, Via4, Metal5, TopVia1 and TopMetal1 stay as in
+the base, so the change needs seven new masks. No cell is added, moved,
+resized or removed, and fill stays, which sign-off's frozen check holds
+with ``base_layers``, ``clock_tree``, pins, pin order, outline and the
+held layers.
 
-   * - Hazard
-     - Covered by
-   * - a register loaded only with its valid starts unknown after reset, and an unknown reaches an output, a bank pin or a gate's enable
-     - every gated register with a reset keeps it and every enable takes the reset; the four-state reset check on the final netlist; the gate-level bench from random starts and from all ones
-   * - a gate closed in scan shift, or a gated flop off its chain
-     - test enable on ``scan_en``; scan shift through all nine chains on the final netlist; the floorplan check's chain count
-   * - the banks' clock lead moves when the tree grows under the gates
-     - the SRAM clock check holds each bank 0.3 to 0.8 ns ahead of the mean register arrival, as in the compact derivative
-   * - an enable that changes while the clock is high glitches the gated clock
-     - the gate's latch holds the enable while the clock is high; sign-off times each gate's enable for setup and hold against its clock
-   * - an enable misses its budget because the gate is clocked early
-     - sign-off timing at slow and fast in both modes
-   * - the gated design changes a record or its timing
-     - the bench with revision B's cases, coverage and mutants on the patched RTL, and equivalence of the final netlist with the patched RTL
-   * - repair removes, resizes or buffers a spare, or a spare flop leaves its free-running leaf or its chain
-     - the spare check on the routed layout
-   * - legalization parts an ID tie pair, or scan swapping splits an ID bit's loads over other tie cells
-     - the pairs are locked by the spares stage, which stops on a broken pair; scan swapping leaves the ID cells alone; the spare check
+* The changed logic is derived, not guessed. The patched RTL is
+  synthesized, its netlist is compared with the base's, and the
+  difference is written by hand as a list of spare connections (a spare
+  input moves from its tie net to a functional net, a functional pin
+  moves to a spare's output), which the stage reads. The ECO's final
+  netlist is then proved equal to the patched RTL.
+* Untouched nets keep their wires. The router in a loaded database moves
+  neighbours and clock trunks whatever their wire type, and capped at
+  Metal4 it routes every Metal5 net again, so the stage routes in a
+  scratch design where every other net is special wiring, and splices
+  the touched nets' new wiring into the patched layout. Every other DEF
+  line must then equal the base's.
+* A touched net loses its whole wire and is routed again on Metal2 to
+  Metal4 (Metal1 for pin access), so it must have no Via4 or Metal5 shape
+  in the base. Metal5 took about 40% of the routing demand in the compact
+  derivative's last global route, mostly on long nets. The stage lists
+  every touched net with its Via4 and Metal5 shape counts before routing
+  and stops on any count above zero. Such a tap is taken from another net
+  that carries the signal, a copy in its repeater tree or a spare buffer
+  on a short net, and the fabric is placed so that every tap has a short
+  net within reach.
+* Timing and hold are met with the spares alone: the logic is mapped
+  onto spares near its inputs, a long net is driven by a spare buffer,
+  and a hold miss takes a spare delay cell.
+* A new wire that breaks an antenna rule is cured by the router with
+  metal jumpers on Metal2 to Metal4. Any cell that the router would add
+  stops the stage, and such a net is split with a spare buffer in the
+  list instead.
 
-Ports between records
-~~~~~~~~~~~~~~~~~~~~~
-
-The stepping shows the same ``rec_valid``, ``rec_keep``, ``ring_out`` and
-records as revision B in every cycle. Between records ``rec_data`` holds
-the last word sent (zero after reset), where revision B showed the word
-in its output stage. At the banks, ``A_DIN`` holds the last records
-written and ``A_ADDR`` and the write flag hold their last store or drain
-values while the bank is not enabled.
+The stage was tried first on release 1.5's routed layout with pin moves
+that keep the function (``runs/metal_eco_trial.rst``): no other wire
+moved, only Metal2, Via1, Via2 and Metal3 changed in the GDS, and the
+frozen check passed.

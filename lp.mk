@@ -25,7 +25,8 @@ LP_FLOORPLAN_ARGS := --floorplan $(LP_LAYOUT_DIR)/scan_swap.def $(foreach file,$
 
 .PHONY: lp-source lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-route gds-lp views-lp check-lp \
   check-lp-floorplan check-lp-floorplan-selftest early-lp equiv-lp equiv-lp-placed lp-congestion lp-picture \
-  lp-unit-picture check-views-lp-selftest check-lp-gate-tree check-lp-spares check-lp-spares-selftest lp-spare-picture
+  lp-unit-picture check-views-lp-selftest check-lp-gate-tree check-lp-spares check-lp-spares-selftest \
+  check-lp-spares-placed lp-spare-picture
 
 # SOURCES
 # The low-power patch goes onto revision B's copy, after ECO A. The copy keeps revision B's cases and its own design
@@ -163,6 +164,12 @@ check-lp-spares: $(LP_LAYOUT_DIR)/final.stamp
 	CHECK_DB=$(LP_LAYOUT_DIR)/$(DESIGN).odb FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \
 	  $(PNR_RUN) scripts/spare_cells.tcl > $(LP_LAYOUT_DIR)/check_spare_cells.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|cluster|group|spares by|cells|ID)|rror" $(LP_LAYOUT_DIR)/check_spare_cells.log; exit $$status
+
+# The same on the stitched layout of the CI flow, before the tree: the spare flops then hang on the clk port's net.
+check-lp-spares-placed: lp-ci-flow
+	CHECK_DB=$(LP_LAYOUT_DIR)/scan_stitch.odb SPARE_BEFORE_TREE=1 FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \
+	  $(PNR_RUN) scripts/spare_cells.tcl > $(LP_LAYOUT_DIR)/check_spare_cells_placed.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|cluster|group|spares by|cells|ID)|rror" $(LP_LAYOUT_DIR)/check_spare_cells_placed.log; exit $$status
 
 check-lp-spares-selftest: $(LP_LAYOUT_DIR)/final.stamp
 	PNR_RUN="$(PNR_RUN)" FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \

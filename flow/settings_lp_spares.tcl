@@ -47,7 +47,7 @@ set spare_flop sg13g2_sdfrbpq_1
 
 # Name, mix, the registers beside which the clusters stand, and how many clusters share them by place.
 set spare_clusters {
-  west     band    {u_register_file.* u_register_ring.*} 2
+  west     band    {u_register_file.* u_register_ring.*} 4
   state    band    {u_reconstruction.program_base* u_reconstruction.data_base* u_reconstruction.timestamp* u_reconstruction.ownership* u_reconstruction.synchronized* u_reconstruction.address_valid*} 4
   decoder0 band    {u_field_decoder0.*} 2
   decoder1 band    {u_field_decoder1.*} 2
@@ -89,3 +89,4 @@ set spare_reach 150.0
 # sites, so that a change in Metal1 or Metal2 can move the bit from one to the other. Scan swapping leaves them as
 # synthesized.
 set id_tie_wrapper u_register_file.u_id
+set id_tie_reach 30.0                ;# um from the pair to the gate that reads its bit

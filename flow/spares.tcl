@@ -341,8 +341,9 @@ close $report
 puts "SPARES $cell_total spare cells and $tie_total tie cells in [expr {[llength $spare_clusters] / 4}] cluster groups"
 
 # ID TIE PAIRS
-# Each pair is locked in adjacent sites of the row nearest its cells, clear of keep-outs, macros and the pairs
-# before it, so that detailed placement cannot part them.
+# Each pair is locked in adjacent sites of the row nearest the gate that reads its bit, clear of keep-outs, macros and
+# the pairs before it, so that detailed placement cannot part them. The bit's net then stays a short wire below the
+# upper layers, which a metal-only change can move from one cell of the pair to the other.
 set taken {}
 foreach blockage [$db_block getBlockages] {
   if {![$blockage isSoft]} { lappend taken [box_of [$blockage getBBox]] }
@@ -359,11 +360,7 @@ proc taken_overlap {x0 y0 x1 y1} {
   return 0
 }
 
-proc place_pair {high low} {
-  lassign [$high getLocation] high_x high_y
-  lassign [$low getLocation] low_x low_y
-  set x [expr {($high_x + $low_x) / 2}]
-  set y [expr {($high_y + $low_y) / 2}]
+proc place_pair {high low x y} {
   set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
   set rows [lsort -integer -index 0 [lmap db_row [[block] getRows] {
     list [expr {abs([[$db_row getBBox] yMin] - $y)}] $db_row
@@ -426,8 +423,29 @@ foreach bit [lsort -integer [dict keys $pairs]] {
     set net [output_net $inst]
     if {$net ne "NULL" && [load_count $net]} { incr used }
   }
-  if {$used != 1} { lappend findings "ID bit $bit drives loads from $used of its two tie cells" }
-  place_pair $high $low
+  if {$used != 1} {
+    lappend findings "ID bit $bit drives loads from $used of its two tie cells"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach inst [list $high $low] {
+    set net [output_net $inst]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+  }
+  set aim_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set aim_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  place_pair $high $low $aim_x $aim_y
+  lassign [$high getLocation] pair_x pair_y
+  if {abs($pair_x - $aim_x) + abs($pair_y - $aim_y) > [dbu $id_tie_reach]} {
+    lappend findings "ID bit $bit: its tie cells stand more than $id_tie_reach um from the gate that reads it"
+  }
   foreach inst [list $high $low] {
     $inst setDoNotTouch 1
     set net [output_net $inst]

@@ -27,6 +27,7 @@ step() {
 step ecob-source make ecob-source
 step revb-source make revb-source
 step lp-source make lp-source
+step ecoc-source make ecoc-source
 step designs make -j2 --output-sync=target fast-design deep-design
 
 # FUNCTION
@@ -51,6 +52,10 @@ function_group() {
     --out build/signoff/ci-lp-function -j $function_jobs
   step lp-idle-lock signoff run signoff/trace_decoder_lp_idle.toml --only lock --out build/signoff/ci-lp-idle-lock \
     -j $function_jobs
+  step ecoc-function signoff run signoff/trace_decoder_lp_ecoc.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-ecoc-function -j $function_jobs
+  step ecoc-idle-lock signoff run signoff/trace_decoder_lp_idle_ecoc.toml --only lock \
+    --out build/signoff/ci-ecoc-idle-lock -j $function_jobs
   step power-window python3 scripts/workload_window.py \
     signoff/trace_decoder.toml:build/signoff/ci-function/bench/run.test=workload.log \
     signoff/trace_decoder_ecob.toml:build/signoff/ci-ecob-function/bench/run.test=workload,cases=cases.log \
@@ -59,7 +64,9 @@ function_group() {
     signoff/trace_decoder_fast.toml:build/signoff/ci-fast-function/bench/run.test=workload,cases=cases.log \
     signoff/trace_decoder_deep.toml:build/signoff/ci-deep-function/bench/run.test=workload,cases=cases.log \
     signoff/trace_decoder_lp.toml:build/signoff/ci-lp-function/bench/run.test=workload,cases=cases.log \
-    signoff/trace_decoder_lp_idle.toml:build/signoff/ci-lp-function/bench/run.test=workload,cases=cases.log
+    signoff/trace_decoder_lp_idle.toml:build/signoff/ci-lp-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_lp_ecoc.toml:build/signoff/ci-ecoc-function/bench/run.test=workload,cases=cases.log \
+    signoff/trace_decoder_lp_idle_ecoc.toml:build/signoff/ci-ecoc-function/bench/run.test=workload,cases=cases.log
   step power-window-selftest make power-window-selftest
   step bank-energy-selftest make bank-energy-selftest
   step gate-activity-selftest make gate-activity-selftest
@@ -90,6 +97,7 @@ flow_group() {
   step lp-floorplan make check-lp-floorplan
   step lp-floorplan-selftest make check-lp-floorplan-selftest
   step lp-early make early-lp
+  step lp-spares make check-lp-spares-placed
   step lp-equivalence make equiv-lp-placed EQUIV_THREADS=6
 }
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 read_libraries
 read_db $::env(CHECK_DB)
+set before_tree [expr {[info exists ::env(SPARE_BEFORE_TREE)] && $::env(SPARE_BEFORE_TREE)}]
 
 set db_block [block]
 set scan_masters [dict values $scan_twins]
@@ -199,8 +200,13 @@ dict for {name inst} $spares {
   } else {
     dict set tie_nets [[$data getNet] getName] [$data getNet]
   }
+  # Before the tree is built a spare flop hangs on the clk port's own net.
   set clock [[$inst findITerm CLK] getNet]
-  if {$clock eq "NULL" || [clock_root $clock] ne "clk" || [$clock getBTerms] ne ""} { lappend bad "$name CLK not on a free-running clk leaf" }
+  if {$before_tree} {
+    if {$clock eq "NULL" || [lmap bterm [$clock getBTerms] { $bterm getName }] ne "clk"} { lappend bad "$name CLK not on the clk port's net" }
+  } elseif {$clock eq "NULL" || [clock_root $clock] ne "clk" || [$clock getBTerms] ne ""} {
+    lappend bad "$name CLK not on a free-running clk leaf"
+  }
   set reset [[$inst findITerm RESET_B] getNet]
   if {$reset eq "NULL" || [signal_root $reset] ne [list [$db_block findNet $core_reset] 0]} {
     lappend bad "$name RESET_B not on the core reset $core_reset"

@@ -23,6 +23,11 @@ proc pin_count {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [concat $pins [lmap bterm [$net getBTerms] { list PIN [$bterm getName] }]]
+}
+
 # A missing report counts as a failed check.
 proc count_violations {path} {
   if {![file exists $path]} { error "$::eco_name: no report $path" }
@@ -64,7 +69,7 @@ foreach name $metal_eco_held_layers {
 set touched {}
 set moves {}
 proc touch {net} {
-  if {$net ne "NULL" && ![dict exists $::touched [$net getName]]} { dict set ::touched [$net getName] [pin_count $net] }
+  if {$net ne "NULL" && ![dict exists $::touched [$net getName]]} { dict set ::touched [$net getName] [net_pins $net] }
 }
 
 set channel [open $connections]
@@ -131,12 +136,12 @@ dict for {name base_pins} $touched {
   set drivers [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]]
   incr drivers [llength [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]} }]]
   set loads [expr {[pin_count $net] - $drivers}]
-  set line [format "%-48s %5d %5d %7d %5d" $name $base_pins [pin_count $net] $drivers $loads]
+  set line [format "%-48s %5d %5d %7d %5d" $name [llength $base_pins] [pin_count $net] $drivers $loads]
   puts $report $line
   puts "ECO touched $line"
   if {$drivers > 1} { lappend findings "net $name has $drivers drivers" }
   if {$loads && !$drivers} { lappend findings "net $name has loads and no driver" }
-  if {$loads > $max_fanout && [pin_count $net] > $base_pins} { lappend findings "net $name has $loads loads" }
+  if {$loads > $max_fanout && [pin_count $net] > [llength $base_pins]} { lappend findings "net $name has $loads loads" }
   if {$drivers && !$loads} { puts "ECO net $name is left without loads" }
 }
 close $report
@@ -145,32 +150,82 @@ if {[llength $findings]} {
   error "$eco_name: [llength $findings] findings in the connections, see [report_file ${eco_name}_nets.rpt]"
 }
 
+# BRANCHES
+# A routed net that only gains loads keeps its base wiring, and a branch net of the scratch design joins its new pins
+# to that wiring.
+set branches {}
+set branch_count 0
+dict for {name base_pins} $touched {
+  set net [$db_block findNet $name]
+  set pins [net_pins $net]
+  set lost [lmap pin $base_pins { expr {$pin in $pins ? [continue] : $pin} }]
+  set gained [lmap pin $pins { expr {$pin in $base_pins ? [continue] : $pin} }]
+  if {[$net getWire] eq "NULL" || [llength $lost] || ![llength $gained]} { continue }
+
+  set sum_x 0
+  set sum_y 0
+  foreach pin $gained {
+    if {[lindex $pin 0] eq "PIN"} { error "$eco_name: net $name gains the port [lindex $pin 1]" }
+    lassign [[[$db_block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  while {[$db_block findNet eco_branch_[incr branch_count]] ne "NULL"} {}
+  lappend branches [concat [list $name eco_branch_$branch_count [expr {$sum_x / [llength $gained]}] \
+    [expr {$sum_y / [llength $gained]}]] {*}$gained]
+  puts "ECO branch $name to [join [lmap pin $gained { join $pin / }] {, }]"
+}
+set branched [lsort -unique [lmap branch $branches { lindex $branch 0 }]]
+
 set cleared 0
 dict for {name base_pins} $touched {
   set wire [[$db_block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && $name ni $branched} {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-puts "ECO wires removed: $cleared"
+puts "ECO wires removed: $cleared, kept with a branch: [llength $branched]"
 set channel [open $work_dir/nets.txt w]
 puts $channel [join [dict keys $touched] "\n"]
+close $channel
+set channel [open $work_dir/branches.txt w]
+foreach branch $branches { puts $channel [join $branch " "] }
 close $channel
 write_def $work_dir/patched.def
 ord::clear
 
 # HELD WIRING
-# A touched net loses its whole wire, which must have no shape on a held layer. Every other routed net becomes a
-# special net, with its shapes as special wiring, which the router neither moves nor routes again.
-run_script hold_nets.py --start $start_def --patched $work_dir/patched.def --nets $work_dir/nets.txt --lef $tech_lef \
-  --held {*}$metal_eco_held_layers --report [report_file ${eco_name}_held.rpt] --out $work_dir/scratch.def
+# A touched net without a branch loses its whole wire, which must have no shape on a held layer. Every other routed
+# net, branched nets included, becomes a special net with its shapes as special wiring, which the router neither
+# moves nor routes again.
+run_script hold_nets.py --start $start_def --patched $work_dir/patched.def --nets $work_dir/nets.txt \
+  --branches $work_dir/branches.txt --lef $tech_lef --held {*}$metal_eco_held_layers \
+  --route {*}[lrange $metal_eco_mask_layers 2 end] --report [report_file ${eco_name}_held.rpt] --out $work_dir/scratch.def \
+  --branch-pins $work_dir/branch_pins.txt
 
 # SCRATCH SESSION
 read_views
 read_def $work_dir/scratch.def
 set db_block [block]
 set cell_count [llength [$db_block getInsts]]
+
+# Each branch net ends on a segment of its net's base wiring, which is made the branch's pin here. The router finds
+# no access to a cell pin that held wiring covers, even wiring of the same net, and routes a net whose pins that
+# wiring joins as if they were apart.
+set tech [[ord::get_db] getTech]
+set channel [open $work_dir/branch_pins.txt]
+foreach line [split [read $channel] "\n"] {
+  if {![llength $line]} { continue }
+  lassign $line name layer x1 y1 x2 y2
+  set bterm [odb::dbBTerm_create [$db_block findNet $name] $name]
+  $bterm setIoType INPUT
+  $bterm setSigType SIGNAL
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+}
+close $channel
 
 set_routing_layers -signal $metal_eco_layers -clock $metal_eco_layers
 global_route
@@ -190,9 +245,10 @@ if {[llength $findings]} {
   error "$eco_name: [llength $findings] findings after routing"
 }
 
-# Only the touched nets' wiring is taken from this DEF, so the held nets go back to plain nets without wire first.
+# Only the touched nets' and branches' wiring is taken from this DEF, so the held nets go back to plain nets without
+# wire first.
 foreach net [$db_block getNets] {
-  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+  if {([$net isSpecial] || [llength [$net getSWires]]) && [$net getSigType] ni {POWER GROUND}} {
     $net destroySWires
     $net clearSpecial
   }
@@ -203,8 +259,8 @@ ord::clear
 # SPLICE
 # The touched nets' wiring goes into the patched DEF, every other line of which is the base's.
 run_script splice_nets.py --start $start_def --patched $work_dir/patched.def --routed $work_dir/routed.def \
-  --nets $work_dir/nets.txt --lef $tech_lef --held {*}$metal_eco_held_layers --report [report_file ${eco_name}_nets.rpt] \
-  --out $work_dir/spliced.def
+  --nets $work_dir/nets.txt --branches $work_dir/branches.txt --branch-pins $work_dir/branch_pins.txt --lef $tech_lef \
+  --held {*}$metal_eco_held_layers --report [report_file ${eco_name}_nets.rpt] --out $work_dir/spliced.def
 
 # RESULT
 read_views
@@ -242,7 +298,8 @@ write_def $build_dir/$design_top.def
 write_verilog -remove_cells $fill_cells $build_dir/$design_top.v
 
 # Every line outside the touched nets must be the base's: cells, pins, supply wiring and every other net's wire.
-run_script compare_def.py --start $start_def --result $build_dir/$design_top.def --nets $work_dir/nets.txt
+run_script compare_def.py --start $start_def --result $build_dir/$design_top.def --nets $work_dir/nets.txt \
+  --branches $work_dir/branches.txt --lef $tech_lef --allowed {*}$metal_eco_mask_layers
 puts "CHECKS $eco_name: no cell changed, no other wire moved, no antenna or routing violation"
 
 # TIMING ON EXTRACTED WIRES

@@ -120,4 +120,5 @@ set eco_setup_margin 0.3
 # reused unchanged. The stage runs beside other layout runs, so it takes four threads.
 set metal_eco_layers Metal2-Metal4
 set metal_eco_held_layers {Via4 Metal5 TopVia1 TopMetal1}
+set metal_eco_mask_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 set metal_eco_threads 4

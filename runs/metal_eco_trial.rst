@@ -16,9 +16,10 @@ The stage runs as one session of the layout tool, which clears its design twice:
 * The base ``.odb`` is read and the list applied. Ties and the reset tree are ``dont_touch``, so the mark is lifted
   for each move and set again after it. Every touched net must keep exactly one driver, and a net that gains a load
   may have no more than the fanout limit of 8.
-* Each touched net loses its whole wire. ``scripts/hold_nets.py`` counts that wire by layer in the base DEF and
-  stops the stage if any shape lies on a held layer, because the new route on Metal2 to Metal4 could not put it
-  back. Such a tap must come from another net carrying the signal, or from a buffered copy.
+* A touched net that only gains loads keeps its base wiring, and only a branch to its new pins is routed (see
+  *Branches* below). Every other touched net loses its whole wire. ``scripts/hold_nets.py`` counts that wire by
+  layer in the base DEF and stops the stage if any shape lies on a held layer, because the new route on Metal2 to
+  Metal4 could not put it back. Such a net must keep its pins, or the tap must come from a buffered copy.
 * The same script writes a scratch DEF in which every other routed net is a special net, with its segments,
   patches and vias as special wiring. The router treats special wiring as fixed, so it routes the touched nets
   alone and moves no other wire.
@@ -38,6 +39,26 @@ The stage runs as one session of the layout tool, which clears its design twice:
 layer by layer with ``scripts/compare_gds.py``. Only ``METAL_ECO_LAYERS`` (Metal1 to Metal4 and Via1 to Via3) may
 change. The comparison reads the cells below the top once and compares the flat layers only inside the boxes where
 top-level wires or placements differ.
+
+Branches
+~~~~~~~~
+
+A net is branched when no base pin leaves it and it gains at least one, so its driver stays. In the scratch DEF
+the net keeps its base pins and is held like any other net, but for one segment on Metal2 to Metal4 near the new
+pins. The middle of that segment, at least 1 um long and 0.3 um clear of the net's other shapes on its layer,
+becomes a pin of a branch net (``eco_branch_N``) that also takes the new pins. The router then routes the branch
+net alone. The segment's two ends stay held, each 1 um long at least, so that the via pads they join keep their
+area. The gaps of 0.3 um beside the pin are too narrow for another net's wire.
+
+``scripts/splice_nets.py`` adds the branch's wiring to the net's base wiring as further ``NEW`` statements. It
+checks that the branch reaches its pin and has no shape on a held layer. ``scripts/compare_def.py`` then requires
+every base shape of a branched net to be present in the result, and new shapes on Metal1 to Metal4 and Via1 to
+Via3 alone. The held-layer stop therefore applies only to nets that lose a pin, and a net with Via4 and Metal5
+wire can take a new load.
+
+The stage's ``_held.rpt`` lists, before routing, the nets whose wire is removed (with their shapes by layer) and
+the branched nets (with the branch pin and the new pins). ``_nets.rpt`` gives each branch's length after
+routing.
 
 Connection list
 ~~~~~~~~~~~~~~~
@@ -252,11 +273,11 @@ at the slow corner with a 1.25 ns slew, and the x1 cells' limit of 0.3 pF is rea
 What the real ECO needs
 -----------------------
 
-* Every net the list touches must be free of Via4 and Metal5. That is the tap net of each spare input, each net
-  whose load moves to a spare output, and the tie net a spare input leaves. In the stepping 2,918 of 21,697 nets
-  (13.4%) have such wire. Their median wire is 264 um against 21 um for the others, and of the 17,746 nets with
-  less than 100 um of wire only 257 (1.4%) have any. Where the wanted signal's net has some, the tap must come
-  from a copy in its repeater tree or from a buffer on a free net.
+* Every net that loses a pin must be free of Via4 and Metal5. That is each net whose load moves to a spare
+  output, and the tie net a spare input leaves. A tap net that only gains spare inputs is branched and may have
+  such wire (``runs/metal_eco_branch_trial.rst``). In the stepping 2,918 of 21,697 nets (13.4%) have such wire.
+  Their median wire is 264 um against 21 um for the others, and of the 17,746 nets with less than 100 um of wire
+  only 257 (1.4%) have any.
 * Routing reach is not the limit on Metal2 to Metal4. Timing and load are. By the 1.37 mm figure above, a tap
   300 um from an x1 spare adds some 0.2 to 0.3 ns, and 2 mm reaches the load limit. Spares within 300 um of their
   taps, or x2 and x4 spares for longer taps, leave margin.

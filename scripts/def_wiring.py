@@ -1,4 +1,5 @@
 import sys
+from collections import Counter
 
 WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -53,6 +54,46 @@ def split_entry(lines):
 def read_net_list(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip()]
+
+
+def read_branches(path):
+    """Branches of nets that keep their base wiring, as (net, branch net, (x, y), new pins), the point being the
+    middle of the new pins and a pin an (instance, pin) pair."""
+    branches = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) < 6 or len(words) % 2:
+                sys.exit("%s: expected NET BRANCH X Y INSTANCE PIN ..., found: %s" % (path, line.strip()))
+            pins = [tuple(words[index:index + 2]) for index in range(4, len(words), 2)]
+            branches.append((words[0], words[1], (int(words[2]), int(words[3])), pins))
+    return branches
+
+
+def without_pins(connections, pins):
+    """A net's connections and options with the given (instance, pin) pairs left out."""
+    kept = []
+    index = 0
+    while index < len(connections):
+        if connections[index] == "(":
+            end = connections.index(")", index)
+            if tuple(connections[index + 1:index + 3]) in pins:
+                index = end + 1
+                continue
+            kept += connections[index:end + 1]
+            index = end + 1
+        else:
+            kept.append(connections[index])
+            index += 1
+    return kept
+
+
+def shape_counts(technology, entry):
+    """How often each wire shape of a net occurs, a shape taken without its length."""
+    connections, wiring = split_entry(entry)
+    return Counter(shape[:3] for shape in wiring_shapes(technology, connections, wiring))
 
 
 class Technology:

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: PNR_RUN=COMMAND eco_metal_selftest.sh START_ODB RESULT_DIR WORK_DIR
-# The metal-only stage must stop on a touched net that has Metal5 wire, and the DEF and GDS comparisons must reject a
-# moved wire of an untouched net and a new Metal5 shape.
+# The metal-only stage must stop on a touched net that loses a pin and has Metal5 wire, and the DEF and GDS
+# comparisons must reject a moved wire of an untouched net, a branched net without one of its base shapes or with a
+# Metal5 shape, and a new Metal5 shape.
 start=$1
 result=$2
 work=$3
@@ -72,6 +73,51 @@ elif grep -q "changed but is not touched" "$work/moved.log"; then
 else
   cat "$work/moved.log"
   report fail "the DEF comparison failed, but not on the moved wire"
+fi
+
+# BRANCHED NET
+# The first branched net loses one base shape, and then gains one on Metal5.
+branches="$result/work/branches.txt"
+compare_branches() {
+  python3 scripts/compare_def.py --start "${start%.odb}.def" --result "$1" --nets "$result/work/nets.txt" \
+    --branches "$branches" --lef "$TECH_LEF" --allowed Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+}
+if [ ! -s "$branches" ]; then
+  report fail "the result in $result has no branched net"
+else
+  python3 - "${start%.odb}.def" "$result/$design.def" "$branches" "$work/lost.def" "$work/metal5_branch.def" <<'PY' || exit 2
+import sys
+sys.path.insert(0, "scripts")
+from def_wiring import read_nets
+name = open(sys.argv[3]).read().split()[0]
+_, start, _ = read_nets(sys.argv[1])
+base = [line.strip() for line in start[name] if line.lstrip().startswith("NEW ")]
+lines = open(sys.argv[2]).readlines()
+first = next(index for index, line in enumerate(lines) if line.startswith("    - %s " % name))
+lost = next(index for index in range(first, len(lines)) if lines[index].strip() in base)
+open(sys.argv[4], "w").writelines(lines[:lost] + lines[lost + 1:])
+x, y = lines[lost].split("(")[1].split()[:2]
+added = "      NEW Metal5 ( %s %s ) ( %d * )\n" % (x, y, int(x) + 960)
+open(sys.argv[5], "w").writelines(lines[:lost] + [added] + lines[lost:])
+PY
+  if compare_branches "$work/lost.def" > "$work/lost.log" 2>&1; then
+    report fail "the DEF comparison passed a branched net without one of its base shapes"
+  elif grep -q "^ERROR branched net .* lost 1 base shapes" "$work/lost.log"; then
+    grep -m 1 "^ERROR" "$work/lost.log"
+    report pass "the DEF comparison rejects a branched net that lost a base shape"
+  else
+    cat "$work/lost.log"
+    report fail "the DEF comparison failed, but not on the lost base shape"
+  fi
+  if compare_branches "$work/metal5_branch.def" > "$work/metal5_branch.log" 2>&1; then
+    report fail "the DEF comparison passed a branched net with a new Metal5 shape"
+  elif grep -q "^ERROR branched net .* has new shapes on Metal5" "$work/metal5_branch.log"; then
+    grep -m 1 "^ERROR" "$work/metal5_branch.log"
+    report pass "the DEF comparison rejects a branch on Metal5"
+  else
+    cat "$work/metal5_branch.log"
+    report fail "the DEF comparison failed, but not on the Metal5 shape"
+  fi
 fi
 
 # NEW METAL5 SHAPE

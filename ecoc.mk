@@ -36,11 +36,11 @@ ECOC_VIEWS_DIR := $(ECOC_DIR)/views
 ECOC_HELD_LAYERS := Via4 Metal5 TopVia1 TopMetal1
 ECOC_CHANGED_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 ECOC_LIST_ARGS := --netlist $(LP_LAYOUT_DIR)/$(DESIGN).v --def $(LP_LAYOUT_DIR)/$(DESIGN).def --liberty $(STDCELL_SLOW_LIB) \
-  --lef $(TECH_LEF)
+  --lef $(TECH_LEF) --avoid eco/eco_c_avoid.txt
 
 .PHONY: ecoc-list lp-ecoc-route gds-lp-ecoc check-lp-ecoc equiv-lp-ecoc views-lp-ecoc
 
-$(ECOC_DIR)/eco_c.eco: $(LP_LAYOUT_DIR)/final.stamp scripts/eco_c.py scripts/eco_edits.py scripts/eco_netlist.py \
+$(ECOC_DIR)/eco_c.eco: $(LP_LAYOUT_DIR)/final.stamp scripts/eco_c.py scripts/eco_edits.py scripts/eco_netlist.py eco/eco_c_avoid.txt \
   scripts/def_wiring.py
 	mkdir -p $(ECOC_DIR)
 	python3 scripts/eco_c.py $(ECOC_LIST_ARGS) --out $@

@@ -21,6 +21,7 @@ parser.add_argument("--netlist", required=True, help="final netlist of the spare
 parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the spared base")
 parser.add_argument("--liberty", required=True)
 parser.add_argument("--lef", required=True, help="technology LEF")
+parser.add_argument("--avoid", help="spares that the router found no access to, one a line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -86,6 +87,16 @@ for name, (master, pins) in netlist.instances.items():
 for members in spares.values():
     members.sort()
 taken = set()
+if args.avoid:
+    # Held wiring of other nets shuts in the output pin of some spares, so they are passed over.
+    with open(args.avoid) as avoid:
+        for line in avoid:
+            name = line.split("#")[0].strip()
+            if name:
+                if name not in netlist.instances:
+                    raise LookupError(f"{args.avoid} names {name}, which is no instance")
+                taken.add(name)
+avoid_names = set(taken)
 cluster_places = {}
 for cluster, members in spares.items():
     points = [place(name) for _, name, _ in members]
@@ -131,9 +142,8 @@ def output_pin(master):
 
 
 def use_net(net):
-    """A net that takes one more load: below the fanout limit and with no shape on a held layer."""
-    if held_shapes(net):
-        raise LookupError(f"{net} has {held_shapes(net)} shapes on held layers")
+    """A net that takes one more load, below the fanout limit. A net that only gains loads keeps its base wiring and
+    gets a branch, so it may have shapes on held layers."""
     count = len(netlist.loads.get(net, [])) + loads_added.get(net, 0) + 1
     if count > MAX_FANOUT:
         raise LookupError(f"{net} would drive {count} loads")
@@ -159,11 +169,12 @@ def capacity(net):
 
 
 def pick(hits, what, loads=1):
-    """Of the nets that carry a signal in the wanted polarity, the one with room and no held shape."""
-    usable = [net for net in hits if not held_shapes(net) and capacity(net) >= loads]
+    """Of the nets that carry a signal in the wanted polarity, the one with room, preferring nets below the held
+    layers, which take a new route rather than a branch."""
+    usable = [net for net in hits if capacity(net) >= loads]
     if not usable:
         raise LookupError(f"no net with room carries {what}: {hits}")
-    return max(usable, key=capacity)
+    return min(usable, key=lambda net: (held_shapes(net) > 0, -capacity(net)))
 
 
 def find(support, target, what, levels=8, polarity=True, loads=1, clusters=None, near=None):
@@ -203,26 +214,24 @@ def arm(values, mask):
             & logic(values, mask, command_data[0]) & (mask ^ held))
 
 
-def status_address(values, mask):
-    return equals(values, mask, address, STATUS)
+def status_write(values, mask):
+    return execute(values, mask) & logic(values, mask, write) & equals(values, mask, address, STATUS)
 
 
-# The STATUS write and read decodes of the base drive long nets with wire on held layers, so ECO C builds its own
-# from the execute pulse, the STATUS address decode and the write flag of the held command. A spare mux keeps A0 on
-# its tie-low net, so it gives S & A1.
+def status_read(values, mask):
+    return (mask ^ logic(values, mask, write)) & equals(values, mask, address, STATUS)
+
+
+# Each decode is taken from the base where a net carries it. A net with no room for the four loads gives one load to a
+# spare buffer beside the register file, which drives them.
 west = clusters_of("west")
 register_file_point = place([name for name in netlist.instances if name.startswith("\\u_register_file.trigger_armed$")][0])
-execute_net = find(access, execute, "the execute pulse")
-address_net = find(address, status_address, "the STATUS address", loads=2)
+write_net = find(access + [write] + address, status_write, "the STATUS write", loads=CORES, clusters=west,
+                 near=register_file_point)
 arm_net = find(access + [write] + address + [command_data[0], frozen, drained], arm, "the arm", levels=10, loads=CORES,
                clusters=west, near=register_file_point)
-write_flag = write[0]
-if write[1]:
-    raise LookupError("the command's write flag holds its complement")
-executed_write = gate("sg13g2_mux2_1", west, register_file_point, "executed_write", A1=write_flag, S=execute_net)
-write_net = gate("sg13g2_mux2_1", west, register_file_point, "status_write", A1=executed_write, S=address_net)
-read_flag = gate("sg13g2_inv_1", west, register_file_point, "read_command", A=write_flag)
-read_net = gate("sg13g2_mux2_1", west, register_file_point, "status_read", A1=read_flag, S=address_net)
+read_net = find([write] + address, status_read, "the STATUS read select", loads=CORES, clusters=west,
+                near=register_file_point)
 
 # ERROR DECODE
 # Each lane's Error of core c is valid & TCODE 8 & SRC c, from the lane's S5 input registers, beside its decoder:
@@ -244,10 +253,14 @@ for lane in range(2):
     low_zero = gate("sg13g2_nor3_1", clusters, near, f"lane{lane}_low_zero", A=tcode[0], B=source[3], C=source[2])
     error = gate("sg13g2_and4_1", clusters, near, f"lane{lane}_error", A=high_zero, B=low_zero, C=tcode[3],
                  D=decoded(VALID))
+    # SRC bits 1 and 0 already drive up to six loads, so each takes one inverter and the core decodes read that
+    # and its complement.
     source_low = [gate("sg13g2_inv_1", clusters, near, f"lane{lane}_src{bit}_low", A=source[bit]) for bit in range(2)]
+    source_high = [gate("sg13g2_inv_1", clusters, near, f"lane{lane}_src{bit}_high", A=source_low[bit])
+                   for bit in range(2)]
     lane_errors = []
     for core in range(CORES):
-        bits = [source_low[bit] if (core >> bit) & 1 else source[bit] for bit in range(2)]
+        bits = [source_low[bit] if (core >> bit) & 1 else source_high[bit] for bit in range(2)]
         match = gate("sg13g2_nor2_1", clusters, near, f"lane{lane}_src_is_{core}", A=bits[1], B=bits[0])
         # The spare mux keeps A0 on its tie-low net, so it gives S & A1.
         lane_errors.append(gate("sg13g2_mux2_1", clusters, near, f"lane{lane}_error_core{core}", A1=match, S=error))
@@ -283,11 +296,26 @@ for core in range(CORES):
     statement(f"# overrun flag of core {core}")
     statement(f"connect {def_name(flop)} D {next_state}")
 
+    # The read mux of each bit ends in a NAND whose output runs to the west on held layers, so the read is not
+    # moved off it. One input X of that NAND takes X & !(STATUS read & flag) instead, which forces the bit to 1 on a
+    # STATUS read with the flag set and leaves every other read as it was (the bit reads 0 on STATUS before ECO C).
     old = netlist.instances[response[0]][1]["D"]
+    final = netlist.driver[old][0]
+    final_master, final_pins = netlist.instances[final]
+    if not re.fullmatch(r"sg13g2_nand\d_\d", final_master):
+        raise LookupError(f"the read of STATUS bit {24 + core} ends in {final_master} {final}, not a NAND")
+    inputs = [(pin, net) for pin, net in final_pins.items() if pin in netlist.cells[final_master][1]
+              and not held_shapes(net) and len(netlist.loads.get(net, [])) == 1]
+    if not inputs:
+        raise LookupError(f"no input of {final} can take the read of STATUS bit {24 + core}")
+    final_point = place(final)
+    pin, term = min(inputs, key=lambda item: distance(place(netlist.driver[item[1]][0]), final_point))
     shown = gate("sg13g2_mux2_1", west, response_point, f"read_core{core}", A1=flag, S=read_net)
-    not_read = gate("sg13g2_nor2_1", west, response_point, f"not_read_core{core}", A=old, B=shown)
-    read = gate("sg13g2_inv_1", west, response_point, f"read_bit{24 + core}", A=not_read)
-    statement(f"connect {def_name(response[0])} D {read}")
+    hidden = gate("sg13g2_inv_1", west, response_point, f"not_read_core{core}", A=shown)
+    term_net = term
+    loads_added[term_net] = loads_added.get(term_net, 0) - 1
+    kept = gate("sg13g2_mux2_1", sorted(spares), final_point, f"read_term_bit{24 + core}", A1=hidden, S=term_net)
+    statement(f"connect {def_name(final)} {pin} {kept}")
 
 # ID
 # Each bit that changes moves from one tie cell of its pair to the other.
@@ -298,7 +326,7 @@ for bit in range(32):
         continue
     cells = {}
     for kind, pin in (("high", "L_HI"), ("low", "L_LO")):
-        name = f"\\u_register_file.u_id.g_bit[{bit}].u_{kind} "
+        name = f"\\u_register_file.u_id.g_bit[{bit}].u_{kind}"
         if name not in netlist.instances:
             raise LookupError(f"no tie cell {name.strip()}")
         cells[kind] = (name, pin)
@@ -311,7 +339,7 @@ for bit in range(32):
     statement(f"connect {def_name(unused[0])} {unused[1]} {def_name(bit_net)}")
 
 counts = {}
-for name in taken:
+for name in sorted(taken - avoid_names):
     master = netlist.instances[name][0]
     counts[master] = counts.get(master, 0) + 1
 with open(args.out, "w") as out:
@@ -319,5 +347,5 @@ with open(args.out, "w") as out:
     out.write(f"# written by scripts/eco_c.py from {args.netlist}\n")
     out.write("# spares taken: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())) + "\n\n")
     out.write("\n".join(lines) + "\n")
-print(f"ECO C: {len(taken)} spares taken ({', '.join(f'{master} {count}' for master, count in sorted(counts.items()))}),"
+print(f"ECO C: {sum(counts.values())} spares taken ({', '.join(f'{master} {count}' for master, count in sorted(counts.items()))}),"
       f" {len(lines)} lines written to {args.out}")

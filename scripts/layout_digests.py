@@ -7,8 +7,8 @@ import os
 import struct
 import sys
 
-# Floorplans and routed DEFs of the four laid-out configurations, the routed DEFs of the two ECO stages, and the
-# GDS of all six, by their place under the build folder.
+# Floorplans and routed DEFs of the five laid-out configurations, the routed DEFs of the three ECO stages, and the
+# GDS of all eight, by their place under the build folder.
 FILES = (
     "layout/floorplan.def",
     "layout/trace_decoder.def",
@@ -20,12 +20,17 @@ FILES = (
     "fast/layout/trace_decoder.def",
     "deep/layout/floorplan.def",
     "deep/layout/trace_decoder.def",
+    "lp/layout/floorplan.def",
+    "lp/layout/trace_decoder.def",
+    "lp_ecoc/layout/trace_decoder.def",
     "gds/trace_decoder.gds",
     "ecob_gds/trace_decoder.gds",
     "revb_gds/trace_decoder.gds",
     "compact/gds/trace_decoder.gds",
     "fast/gds/trace_decoder.gds",
     "deep/gds/trace_decoder.gds",
+    "lp/gds/trace_decoder.gds",
+    "lp_ecoc/gds/trace_decoder.gds",
 )
 BGNLIB = 0x0102
 BGNSTR = 0x0502

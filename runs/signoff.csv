@@ -100,16 +100,16 @@ trace_decoder_fast,wire_length_um,1.58563e+06
 trace_decoder_lp,bench_latency_max_cycles,9
 trace_decoder_lp,bench_message_bits_per_cycle,64
 trace_decoder_lp,bench_messages_per_cycle,2
-trace_decoder_lp,cell_area_um2,410504
+trace_decoder_lp,cell_area_um2,421699
 trace_decoder_lp,core_area_um2,1.42028e+06
 trace_decoder_lp,die_area_um2,1.47233e+06
-trace_decoder_lp,excepted_endpoints,8890
+trace_decoder_lp,excepted_endpoints,8954
 trace_decoder_lp,exceptions,14
-trace_decoder_lp,hold_slack_ns,0.067295
+trace_decoder_lp,hold_slack_ns,0.077424
 trace_decoder_lp,max_delays_ns,7.14
 trace_decoder_lp,period_ns,7.14
-trace_decoder_lp,power_mw,36.4424
-trace_decoder_lp,setup_slack_ns,0.638636
-trace_decoder_lp,synth_cells,16678
-trace_decoder_lp,timed_endpoints,25169
-trace_decoder_lp,wire_length_um,1.60616e+06
+trace_decoder_lp,power_mw,36.1874
+trace_decoder_lp,setup_slack_ns,1.06211
+trace_decoder_lp,synth_cells,16618
+trace_decoder_lp,timed_endpoints,25297
+trace_decoder_lp,wire_length_um,1.59053e+06

@@ -92,3 +92,30 @@ as the released layout that the spared base replaces, and ``make check-layouts``
      - 9c8b04e2148109f40fec9e476a9fdfc9fa6dc18adae631b4c4d2c2840b71be6a
    * - lp/gds/trace_decoder.gds
      - a5f5ab81cff7c506d211117dbdea811c212f94ae763fdd1173dcb4423bc128c2
+
+Spared base and ECO C
+---------------------
+
+The spared base and ECO C were built on a clean clone of ea9efa7, the last commit that changed anything they are
+built from, with ``make -j2 gds gds-ecob gds-revb gds-compact gds-fast gds-deep gds-lp gds-lp-ecoc``.
+``scripts/layout_digests.py --write`` took the digests of all 21 files from that build: the 16 of the six released
+configurations equal their record, so the shared changes of release 1.6 (the guarded settings of scan stitching,
+scan swapping and the tree stage, and the synthesis script's kept tie cells) leave their layouts as they were, and
+the five new ones equal those of the working build in which the two were signed off. ``make check-layouts`` holds
+all 21 from this record on; it passed 21 of 21 on the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under the build folder
+     - SHA-256
+   * - lp/layout/floorplan.def
+     - b850893e1b274e42c00e583c598348267a778f4517015524bd4faf96cda1c493
+   * - lp/layout/trace_decoder.def
+     - bc772a51dded2411861b423ba6f550f722aebe2a39a18eb3947bbc8c0a5dd3d5
+   * - lp/gds/trace_decoder.gds
+     - 6be2aaeff4795730a472822c0df3ea9034541a7d2eaede9ee220c6dd9bb6bc06
+   * - lp_ecoc/layout/trace_decoder.def
+     - bdf9be470041f3da43295c06c1746d44f1ce1a73f87d3e8fa55446430e04d1a4
+   * - lp_ecoc/gds/trace_decoder.gds
+     - c080d1e6a955fbb1ae60ffe56b2dc7b2517c8f409b87b41c32e53be0b2efb26a

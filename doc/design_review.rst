@@ -11,7 +11,10 @@ of the compact derivative's work order the C rows, and a reading of the
 175 MHz grade's work order the F rows, and a reading of the work order
 that signs the grade off with its own cases the K rows, and a reading of
 the deep-ring derivative's work order the D rows, and a reading of the
-work order that reconciles the block's power the P rows. The F reading also
+work order that reconciles the block's power the P rows. A reading of the
+low-power stepping's work order added the S rows, and a reading of the
+work order for the spare-cell fabric and ECO C in metal the T rows. The F
+reading also
 corrected two
 closure records, which now give the cause of the worst hold paths at the
 banks from the SRAM's hold tables and say why the compact derivative's
@@ -584,3 +587,49 @@ step that covers it.
        clock-to-output. The top level must balance against them, not the
        compact derivative's.
      - ``make views-lp``; ``doc/integration.rst``
+   * - T1
+     - Routing a touched net again on Metal1 to Metal4 strips its Metal5
+       and Via4 shapes, and ECO C adds loads to long nets such as the
+       lanes' TCODE and SRC registers, which run on Metal5.
+     - high
+     - A net that only gains loads keeps its base wiring and gets a
+       branch on Metal2 to Metal4; a net that loses a pin is routed again
+       and must have no Via4 or Metal5 shape. The stage lists both kinds
+       before routing and stops on a removed net with a held shape.
+     - ``make lp-ecoc-route`` (held report); ``make gds-lp-ecoc`` (layers
+       compared); sign-off's frozen check of ECO C; ``runs/eco_c.rst``
+   * - T2
+     - The core reset's tree has no free leaf for a new flop, so an ECO
+       flop's reset would need a ninth pin on a leaf or a new buffer.
+     - medium
+     - The spare flops' resets join the core reset's tree in the base as
+       counted sinks, so recovery and removal in both modes are signed off
+       on the base and ECO C moves no reset pin.
+     - spare check (RESET_B on a reset tree leaf); sign-off of the
+       spared base and of ECO C
+   * - T3
+     - A single tie cell per ID bit cannot be flipped in metal.
+     - medium
+     - Each ID bit has a tie-high and a tie-low cell side by side, both
+       kept, placed within 30 um of the gate that reads the bit so that
+       its net stays below the held layers.
+     - spare check (pairs adjacent, one output open); ECO C's ID move;
+       the bench's ID reads
+   * - T4
+     - The fabric's groups left out the field decoders, where ECO A put
+       its type decodes and TSTAMP-present flops.
+     - medium
+     - Clusters stand beside both decoders, the state registers, the
+       register file and ring, and each ring; the distance of each group
+       to a full cluster is checked against half of ECO A's 300 um miss.
+     - spare check (groups within 150 um on average); ECO C's decodes
+       beside each decoder
+   * - T5
+     - A third attempt that opens Via4 and Metal5 would pass only against
+       a target of its own.
+     - medium
+     - Every attempt stays within Metal1 to Metal4; a layout that opens
+       the held masks would be recorded apart and not called the
+       held-mask ECO.
+     - ECO C's first passing attempt held Via4 and above
+       (``runs/eco_c.rst``)

@@ -704,6 +704,74 @@ latest ``clk`` output is ``scan_out[6]`` and the earliest
 figures, not the compact derivative's. The rest of "What integration
 must do" holds unchanged.
 
+From release 1.6 the stepping's database is the spared base: the same
+function, die, pins, straps and budgets, with 476 spare cells and their
+148 tie cells placed in 20 clusters and an ``ID`` whose 32 bits each sit
+on a pair of tie cells (*Trace decoder specification*, Spare-cell fabric
+and ECO C). The spares are counted apart from the 21,085 placed cells.
+The figures above are those of release 1.5's layout; ``make views-lp``
+writes the spared base's views, whose abstract pins equal the compact
+derivative's.
+
+ECO C
+-----
+
+ECO C is the stepping's first change after tapeout: per-core overrun
+flags in ``STATUS`` [27:24] and ``ID`` 0x5452_4402 (*Trace decoder
+interface*, ECO C). Its database is the spared base's routed layout with
+connections and wires changed by the metal-only stage, so it needs new
+masks for Metal2, Metal3, Metal4, Via1, Via2 and Via3 only. Metal1, Cont
+and every layer below it, Via4, Metal5, TopVia1 and TopMetal1 are the
+base's, which sign-off's frozen check and the project's GDS comparison
+hold (``runs/eco_c.rst``). Pins, pin order, outline, supply straps, the
+clock tree and every cell's place are unchanged, so the ECO drops into
+the stepping's place with the same abstract and supply. ``make
+views-lp-ecoc`` writes its views into ``build/lp_ecoc/views/`` and holds
+the abstract's pins to the compact derivative's.
+
+The ECO takes 75 of the 476 spares. What is left for the next change, by
+region, with the nine spares whose outputs the router could not reach in
+ECO C's scratch design counted as left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Region (clusters)
+     - Left
+     - By type
+   * - register file and ring (``west_0`` to ``west_3``)
+     - 84 of 116
+     - inv 12, nor2 12, mux2 5, a21oi 4, a22oi 8, nand3 4, nand2 4,
+       o21ai 4, nor3 4, nor4 4, and4 4, xnor2 4, buf_4 3, buf_8 4, delay 4,
+       scan flops 4
+   * - state registers (``state_0`` to ``state_3``)
+     - 103 of 116
+     - inv 16, nor2 12, mux2 15, a21oi 8, a22oi 8, nand3 4, nand2 4,
+       o21ai 4, nor3 4, nor4 4, and4 4, xnor2 4, buf_4 4, buf_8 0, delay 4,
+       scan flops 8
+   * - field decoder 0 (``decoder0_0``, ``decoder0_1``)
+     - 43 of 58
+     - inv 6, nor2 4, mux2 4, a21oi 4, a22oi 4, nand3 2, nand2 2, o21ai 2,
+       nor3 1, nor4 1, and4 1, xnor2 2, buf_4 2, buf_8 2, delay 2, scan
+       flops 4
+   * - field decoder 1 (``decoder1_0``, ``decoder1_1``)
+     - 43 of 58
+     - as field decoder 0
+   * - each ring's channel (``channelN_0``, ``channelN_1``)
+     - 32 of 32 each
+     - two of every type
+   * - all
+     - 401 of 476
+     - inv 48, nor2 40, mux2 36, a21oi 28, a22oi 32, nand3 20, nand2 20,
+       o21ai 20, nor3 18, nor4 18, and4 18, xnor2 20, buf_4 19, buf_8 16,
+       delay 20, scan flops 28
+
+That is still more than ECO A, the largest change so far, needs of every
+type. The spare flops left sit on free-running leaves, on the core
+reset's tree and on the scan chains, so a later ECO's flops need no new
+clock, reset or scan connection.
+
 Checks
 ------
 

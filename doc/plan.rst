@@ -2377,6 +2377,15 @@ utilization.
      - each ring's registers in its channel, two clusters along it; the
        drain shares the channels of cores 2 and 3
 
+The fabric costs about one point of utilization, 8,114 um2 of spares and
+tie cells beside 413,585 um2 of placed cells. The logic spares and ties
+draw only leakage (0.1 uW in all), since their inputs are tied. The 32
+spare flops stand on free-running leaves, so their clock pins draw
+0.2 mW at 140 MHz in both windows, about 6 uW each. In the spared base's
+sign-off this was more than made up by a tree of fewer buffers, and the
+last global route overflowed 814 tracks against release 1.5's 954
+(``runs/lp_spares.rst``).
+
 The registers of each group are split by place into as many parts as the
 group has clusters, and each cluster aims at its part's mean point. It
 goes to the nearest window within 120 um of that point whose rows it

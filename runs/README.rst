@@ -382,3 +382,33 @@ rows' area column counts the cells the stage added.
      - 999 tracks, detailed route clean
      - router 0
      - 414,454 and 7,134 of spares
+   * - `lp_spares attempt 4 <lp_spares.rst#attempt-4-the-spared-base>`_
+     - ea9efa7
+     - the spared base: 476 spare cells in 20 clusters and 148 tie cells, ID tie pairs beside their readers;
+       SIGNOFF PASS recorded alone
+     - +1.06
+     - 0.00
+     - +0.08
+     - 814 tracks, detailed route clean
+     - router 0, KLayout 0
+     - 413,585 and 8,114 of spares
+   * - `metal_eco_branch_trial <metal_eco_branch_trial.rst>`_
+     - first spared base
+     - metal-only ECO stage with branches: three loads on nets with Metal5 wire, kept and branched on Metal2 to
+       Metal4; frozen check passing against the base
+     - +1.182 (stage)
+     - 0.00
+     - +0.067 (stage)
+     - touched nets alone, 6 routed
+     - router 0
+     - 0 cells added
+   * - `eco_c <eco_c.rst>`_
+     - ea9efa7
+     - ECO C on the spared base in metal alone: 75 spares used, 214 pins moved, 120 nets routed again and 33
+       branched; only Metal2 to Metal4 and Via1 to Via3 changed; SIGNOFF PASS recorded alone
+     - +0.96
+     - 0.00
+     - +0.08
+     - touched nets alone
+     - router 0, KLayout 0
+     - 0 cells added

@@ -1,17 +1,18 @@
 Low-power stepping with spare cells
 ===================================
 
-The low-power stepping was laid out again with the spare-cell fabric of the specification (Low-power stepping,
-Spare cells), so that ECO C and later changes can be made in metal alone. The spares stage runs between global
-placement and scan stitching (``make lp-route``), and ``make check-lp-spares`` holds the routed layout to the
-fabric's rules. Three attempts were laid out, and the third passes every check of ``make check-lp``. The figures
-come from the stage logs, ``scripts/congestion_map.py``, ``scripts/gate_tree.tcl`` and the spare check. No
-sign-off run was made.
+The low-power stepping was laid out again with the spare-cell fabric of the specification (Spare-cell fabric and
+ECO C), so that ECO C and later changes can be made in metal alone. The spares stage runs between global placement
+and scan stitching (``make lp-route``), and ``make check-lp-spares`` holds the routed layout to the fabric's rules.
+Four attempts were laid out. The first three ran on the stepping's netlist of release 1.5, before the ID wrapper
+existed; the fourth runs on the netlist with the wrapper, with four west clusters and each ID pair beside the gate
+that reads its bit, and is the spared base that release 1.6 signs off. The figures come from the stage logs,
+``scripts/congestion_map.py``, ``scripts/gate_tree.tcl``, the spare check and the sign-off runs named below.
 
 .. image:: ../doc/spares_lp.png
    :width: 600
 
-The picture is ``make lp-spare-picture``, with the spare cells and their tie cells highlighted.
+The picture is ``make lp-spare-picture``, with the spare cells and their tie cells highlighted (taken on attempt 3).
 
 Attempts
 --------
@@ -237,11 +238,121 @@ tied high were moved to the tie-high cells of 32 wrapper pairs, whose tie-low ou
    ID bit 5 has high alone
    broken ID tie pairs: 1
 
+Attempt 4, the spared base
+--------------------------
+
+The wrapper's netlist puts 64 tie cells under ``u_register_file.u_id``. Two changes came with it:
+
+* ECO B and ECO C both land in the register file, and ECO C alone takes 4 flops, 8 mux2, 8 inverters, 4 nor2 and
+  4 a21oi there, so the west gets four band clusters instead of two, 476 spares and 148 tie cells in all.
+* The first layout with the wrapper locked each pair next to where placement had left its two cells, 450 to
+  550 um from the gate that reads the bit, and every bit's net ran on Metal5 (5 to 39 shapes). ECO C's move of
+  bits 0 and 1 would then have had to route a net with Via4 and Metal5 wire again. The stage now locks each pair
+  in the free sites nearest that gate and stops on a pair more than 30 um from it (``id_tie_reach``). In the
+  spared base the two bits' nets have no shape on a held layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 4 (spared base)
+     - Release 1.5
+   * - spare cells and tie cells, their area
+     - 476 and 148, 8,114 um2
+     - 
+   * - placed cells without the spares, their area
+     - 21,085, 413,585 um2
+     - 21,096, 410,504 um2
+   * - utilization of the routed layout, without and with the spares
+     - 65.3%, 66.6%
+     - 64.8%
+   * - overflow at the last global route
+     - 814 tracks on 734 edges
+     - 954 tracks on 637 edges
+   * - setup at slow after global route, hold
+     - +1.147 ns, +0.101 ns
+     - +0.994 ns, +0.097 ns
+   * - extracted timing of the last stage, setup and hold
+     - +1.115 ns, +0.082 ns
+     - +0.856 ns, +0.072 ns
+   * - detailed route
+     - 0 violations, 0 antennas
+     - 0 violations
+   * - register clock spread at slow (limit 0.221 ns)
+     - 0.139 ns
+     - 0.175 ns
+   * - spare slots beside the reconstruction's and the register file's flags
+     - 13, 24
+     - 11, 16
+   * - farthest group from a full cluster, on average
+     - rings 1 and 3, 127 um
+     - 
+
+::
+
+   spares by type: a21oi_1=32, a22oi_1=32, and4_1=20, buf_4=20, buf_8=20, dlygate4sd3_1=20, inv_1=68,
+     mux2_1=56, nand2_1=20, nand3_1=20, nor2_1=56, nor3_1=20, nor4_1=20, o21ai_1=20, sdfrbpq_1=32, xnor2_1=20
+   group register_file  115 registers, nearest full cluster 74 um on average, 171 um at 90%, 248 um at most
+   group core_state     524 registers, nearest full cluster 100 um on average, 166 um at 90%, 231 um at most
+   group decoder0       321 registers, nearest full cluster 108 um on average, 166 um at 90%, 247 um at most
+   group decoder1       229 registers, nearest full cluster 83 um on average, 127 um at 90%, 222 um at most
+   group drain          156 registers, nearest full cluster 128 um on average, 210 um at 90%, 255 um at most
+   PASS ID tie pairs: 32 adjacent with one output open
+
+``make check-lp`` passed on this layout: the floorplan check and its self-test, the SRAM clocks (0.572 to
+0.665 ns early), the spare slots, the gate tree (0.139 ns), the spare check and its self-test, which rejected the
+layout with one spare removed, with one spare input moved off its tie and with one tie-low cell moved a site away,
+scan shift through nine chains of 484 and 485 flops on ``clk`` and 142 on ``ring_clk``, the reset X check and the
+proof (``Verdict: EQUIVALENT (exit 0)``). The floorplan, routed DEF and GDS of this attempt were built again from a
+clean clone of ea9efa7 with the same digests, which ``make check-layouts`` holds.
+
+The spared base was signed off and recorded alone on a clean clone of ea9efa7 (``--record``, 8 threads):
+
+::
+
+   SIGNOFF PASS trace_decoder_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Spared base
+     - Release 1.5
+   * - power on streaming traffic, typical
+     - 36.187 mW
+     - 36.442 mW
+   * - of which the clock network
+     - 4.888 mW
+     - 5.400 mW
+   * - of which the spares: the 32 spare flops' clock pins, the logic spares and ties (leakage)
+     - 0.197 mW, 0.0001 mW
+     - 
+   * - leakage, whole block
+     - 6.78 uW
+     - 6.59 uW
+   * - setup at slow, func and shift
+     - +1.062 ns, +2.051 ns
+     - +0.639 ns, +1.855 ns
+   * - hold at fast, func and shift
+     - +0.077 ns, +0.077 ns
+     - +0.067 ns, +0.067 ns
+   * - static IR drop
+     - 0.027%
+     - 0.027%
+   * - wire length
+     - 1,590,530 um
+     - 1,606,160 um
+
+The spares cost 0.2 mW of clock power through the spare flops, which stand on free-running leaves so that an ECO
+can use them, and almost nothing else, since their inputs are tied. The clock network drew 0.5 mW less than in
+release 1.5, because this placement gave a tree of fewer buffers, so the block draws less in all. Between bursts
+the spare flops' clocks run as well; that window's figure is in the release record (``runs/release_1_6.rst``).
+The worst setup slack at slow rose from +0.64 ns, ``msg_mark`` into the input register's gate in release 1.5, to
++1.06 ns on this placement.
+
 Not done
 --------
 
-- No sign-off run was made of the spared layout.
-- The ID pairs were tried only on the modified netlist above, not on the wrapper's RTL.
 - The gate tree check passes on this placement alone, as shown above. Evening out the tree after the tree builder
   took attempt 2's spread from 0.337 to 0.190 ns in a trial, but the tree stage does not do it (``tools/README.rst``).
 - The east end of the band (the aligner and the output port) has no cluster of its own; its registers reach

@@ -709,9 +709,13 @@ function, die, pins, straps and budgets, with 476 spare cells and their
 148 tie cells placed in 20 clusters and an ``ID`` whose 32 bits each sit
 on a pair of tie cells (*Trace decoder specification*, Spare-cell fabric
 and ECO C). The spares are counted apart from the 21,085 placed cells.
-The figures above are those of release 1.5's layout; ``make views-lp``
-writes the spared base's views, whose abstract pins equal the compact
-derivative's.
+The latencies above are those of release 1.5's views and were not taken
+again. The spared base's views (``make views-lp`` on a clean clone of
+ea9efa7), whose abstract pins equal the compact derivative's, give
+``clk`` to output 1.99 to 2.59 ns at slow, 1.21 to 1.57 ns at typical and
+0.77 to 0.99 ns at fast, and ``ring_clk`` to output 1.33 to 2.58, 0.82 to
+1.54 and 0.53 to 0.95 ns. The top level must balance against the spared
+base's views, not release 1.5's.
 
 ECO C
 -----
@@ -727,7 +731,9 @@ hold (``runs/eco_c.rst``). Pins, pin order, outline, supply straps, the
 clock tree and every cell's place are unchanged, so the ECO drops into
 the stepping's place with the same abstract and supply. ``make
 views-lp-ecoc`` writes its views into ``build/lp_ecoc/views/`` and holds
-the abstract's pins to the compact derivative's.
+the abstract's pins to the compact derivative's (234 of 234 match). Its
+clock to output is within 0.07 ns of the spared base's at every corner
+(``clk`` 2.01 to 2.59 ns at slow).
 
 The ECO takes 75 of the 476 spares. What is left for the next change, by
 region, with the nine spares whose outputs the router could not reach in

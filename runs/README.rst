@@ -412,3 +412,14 @@ rows' area column counts the cells the stage added.
      - touched nets alone
      - router 0, KLayout 0
      - 0 cells added
+   * - `release_1_6 <release_1_6.rst>`_
+     - ea9efa7, 41a85f8
+     - GDS of all eight databases, the six released layouts unchanged and 21 digests held; SIGNOFF PASS for all
+       eight under the release bars and both between-burst runs passing, the spared base and ECO C recorded alone
+       before
+     - as release 1.5; +1.06 spared base, +0.96 ECO C
+     - 0.00
+     - as release 1.5; +0.08 spared base and ECO C
+     - as release 1.5; 814 tracks spared base, detailed route clean
+     - router 0, KLayout 0
+     - as release 1.5; 413,585 spared base, with 8,114 of spares

@@ -93,6 +93,33 @@ whole sign-off of the deep ring (KLayout DRC among it) and other sign-off functi
      - 10 min 55 s (655 s)
      - 38 passed, 0 failed
      - 2.1 at start, not sampled during the run
+   * - with ECO C and the spared base, the release run's ECO B sign-off (one thread) beside it
+     - 79d3c61
+     - 17 min 25 s (1,045 s)
+     - 42 passed, 0 failed
+     - not sampled
+
+Release 1.6 adds four steps: ECO C's source copy, its lock, design, bench, coverage and mutants at ``-j 9`` and the
+lock of its between-burst file in the function group, and the spare check on the stepping's stitched layout in the
+flow group, whose flow now runs the spares stage. The run of 79d3c61 on a clean clone, with ``HOME`` unset, shared
+the machine with the last sign-off run of release 1.6's target, the ECO B stepping's at one thread, and ended its
+function group after 954 s and its flow group after 560 s. The two function runs of the stepping and of ECO C, with
+their mutants, set the time:
+
+::
+
+   === group flow ended after 560 s
+   === group function ended after 954 s
+   slowest steps:
+     lp-function                    174 s  passed
+     ecoc-function                  169 s  passed
+     revb-function                  129 s  passed
+     ecob-function                  126 s  passed
+     function                       120 s  passed
+   failed steps: none
+   42 passed, 0 failed
+
+It is under the 20 minutes with 2 min 35 s to spare. It was not measured with the machine idle.
 
 Release 1.4.1 adds three steps at the end of the function group: the power windows of the six sign-off files
 against their cases and the bench logs of the group's own runs (1 s), the window self-test (2 s) and the bank

@@ -12,7 +12,8 @@ that reads its bit, and is the spared base that release 1.6 signs off. The figur
 .. image:: ../doc/spares_lp.png
    :width: 600
 
-The picture is ``make lp-spare-picture``, with the spare cells and their tie cells highlighted (taken on attempt 3).
+The picture is ``make lp-spare-picture`` on the spared base (attempt 4) built from a clean clone of 41a85f8, with
+the spare cells and their tie cells highlighted.
 
 Attempts
 --------
@@ -346,7 +347,8 @@ The spared base was signed off and recorded alone on a clean clone of ea9efa7 (`
 The spares cost 0.2 mW of clock power through the spare flops, which stand on free-running leaves so that an ECO
 can use them, and almost nothing else, since their inputs are tied. The clock network drew 0.5 mW less than in
 release 1.5, because this placement gave a tree of fewer buffers, so the block draws less in all. Between bursts
-the spare flops' clocks run as well; that window's figure is in the release record (``runs/release_1_6.rst``).
+the spare flops' clocks run as well: the release run gave 2.156 mW there against release 1.5's 2.116 mW
+(``runs/release_1_6.rst``).
 The worst setup slack at slow rose from +0.64 ns, ``msg_mark`` into the input register's gate in release 1.5, to
 +1.06 ns on this placement.
 

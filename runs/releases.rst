@@ -4,6 +4,21 @@ Release history
 Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
 release was declared, newest first, so their figures and file names are those of that time.
 
+Release 1.6 is commit 41a85f8. It lays the low-power stepping out again
+as the chip's tapeout database, the spared base, with 476 spare cells in
+20 clusters and an ``ID`` on a pair of tie cells per bit, and adds ECO C,
+per-core overrun flags in ``STATUS`` [27:24] and ``ID`` 0x5452_4402, made
+on that database in Metal1 to Metal4 and Via1 to Via3 alone (six masks
+changed). The spared base draws 36.19 mW on streaming traffic and 2.16 mW
+between bursts, ECO C 36.24 and 2.16 mW. Both were recorded alone on clean
+clones of ea9efa7, and ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of 41a85f8, placed beside the locked folder, gave ``SIGNOFF PASS``
+for all eight configurations, both between-burst runs passing their lock,
+power, IR and goals, and the project's own checks passing, in 90 minutes
+with the machine's used memory at most 41.8 GB (``runs/release_1_6.rst``).
+The six other configurations keep release 1.5's sources, figures and
+records, and rebuild to their 16 digests.
+
 Release 1.5 is commit 38cbfd4. It adds the low-power stepping, revision
 B's function with 64 clock gates and load enables, synthesized from the
 low-power patch (``lp/lp.patch``) on revision B's sources and laid out

@@ -98,6 +98,11 @@ whole sign-off of the deep ring (KLayout DRC among it) and other sign-off functi
      - 17 min 25 s (1,045 s)
      - 42 passed, 0 failed
      - not sampled
+   * - release 1.6 as landed, after the release run, nothing else running
+     - 510b180
+     - 17 min 30 s (1,050 s)
+     - 42 passed, 0 failed
+     - 0.4 at start, not sampled during the run
 
 Release 1.6 adds four steps: ECO C's source copy, its lock, design, bench, coverage and mutants at ``-j 9`` and the
 lock of its between-burst file in the function group, and the spare check on the stepping's stitched layout in the
@@ -119,7 +124,8 @@ their mutants, set the time:
    failed steps: none
    42 passed, 0 failed
 
-It is under the 20 minutes with 2 min 35 s to spare. It was not measured with the machine idle.
+It is under the 20 minutes with 2 min 35 s to spare. On a clean clone of 510b180 with nothing else running it took
+1,050 s, with the same slowest steps, so the function group's sign-off runs, not the load, set it.
 
 Release 1.4.1 adds three steps at the end of the function group: the power windows of the six sign-off files
 against their cases and the bench logs of the group's own runs (1 s), the window self-test (2 s) and the bank

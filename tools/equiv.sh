@@ -38,5 +38,16 @@ fi
 sed -e "s|TOP|$DESIGN_TOP|g" -e "s|STDCELL_LIB|$STDCELL_SLOW_LIB|" -e "s|SRAM_LIB|$SRAM_SLOW_LIB|" \
     -e "s|THREADS|$EQUIV_THREADS|" -e "s|WALL|$EQUIV_WALL_S|" -e "s|\['in/stages'\]|[$hints]|" \
     tools/equiv.yaml > "$work/job.yaml"
+
+# A unit below the top names its own clocks and resets.
+if [ -n "${EQUIV_CLOCKS:-}" ]; then
+  clocks=$(printf "'%s', " $EQUIV_CLOCKS)
+  sed -i "s|^clock: .*|clock: [${clocks%, }]|" "$work/job.yaml"
+fi
+if [ -n "${EQUIV_RESETS:-}" ]; then
+  resets=$(printf "%s: 0, " $EQUIV_RESETS)
+  sed -i "s|^reset: .*|reset: {${resets%, }}|" "$work/job.yaml"
+fi
+
 cd "$work"
 eqcheck --config job.yaml

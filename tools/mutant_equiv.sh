@@ -1,22 +1,27 @@
 #!/bin/sh
-# Usage: tools/mutant_equiv.sh [--relation FILE] RTL_LIST FILE:LINE ORIGINAL MUTATED WORK_DIR
-# Proves the netlist of a mutant equal to the unmutated RTL; ORIGINAL must occur exactly once on LINE of FILE.
+# Usage: tools/mutant_equiv.sh [--relation FILE] [--top NAME --clocks "NAMES" --resets "NAMES"]
+#          RTL_LIST FILE:LINE ORIGINAL MUTATED [FILE:LINE ORIGINAL MUTATED]... WORK_DIR
+# Proves the netlist of a mutant equal to the unmutated RTL; each ORIGINAL must occur exactly once on its LINE.
 # Run from the repository root with the environment that the Makefile exports for synthesis and equivalence.
 set -e
 relation=
-if [ "$1" = "--relation" ]; then
-  relation=$(realpath "$2")
-  shift 2
-fi
-if [ $# -ne 5 ]; then
-  echo "usage: tools/mutant_equiv.sh [--relation FILE] RTL_LIST FILE:LINE ORIGINAL MUTATED WORK_DIR" >&2
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --relation) relation=$(realpath "$2"); shift 2 ;;
+    --top) export DESIGN_TOP=$2; shift 2 ;;
+    --clocks) export EQUIV_CLOCKS=$2; shift 2 ;;
+    --resets) export EQUIV_RESETS=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+if [ $# -lt 5 ] || [ $(( ($# - 2) % 3 )) -ne 0 ]; then
+  echo "usage: tools/mutant_equiv.sh [--relation FILE] [--top NAME --clocks \"NAMES\" --resets \"NAMES\"]" \
+    "RTL_LIST FILE:LINE ORIGINAL MUTATED [FILE:LINE ORIGINAL MUTATED]... WORK_DIR" >&2
   exit 2
 fi
 rtl_list=$1
-target_file=${2%:*}
-target_line=${2##*:}
-original=$3
-mutated=$4
+shift
+eval "work_arg=\${$#}"
 
 for name in DESIGN_TOP SDC_FUNC STDCELL_SLOW_LIB SRAM_SLOW_LIB TECH_LEF STDCELL_LEF SRAM_LEF SIGNOFF_SDC_DIR; do
   eval "value=\${$name:-}"
@@ -33,22 +38,28 @@ export EQUIV_THREADS=${EQUIV_THREADS:-4}
 export EQUIV_WALL_S=${EQUIV_WALL_S:-1800}
 export SDC_FUNC=$(realpath "$SDC_FUNC")
 
-mkdir -p "$5"
-work=$(realpath "$5")
+mkdir -p "$work_arg"
+work=$(realpath "$work_arg")
 rm -rf "$work/reference" "$work/rtl" "$work/synth" "$work/middles" "$work/hints" "$work/equiv"
 mkdir -p "$work/reference" "$work/rtl" "$work/synth"
 
 # SOURCES
 # Both sides are copied under their own names, so two listed files of one name are refused.
-python3 - "$rtl_list" "$target_file" "$target_line" "$original" "$mutated" "$work" <<'PY'
-import os, sys
-rtl_list, target, line, original, mutated, work = sys.argv[1:]
+# Every argument but the last is an edit.
+edits=$(python3 -c 'import json, sys; print(json.dumps(sys.argv[1:-1]))' "$@")
+python3 - "$rtl_list" "$work" "$edits" <<'PY'
+import json, os, sys
+rtl_list, work, edits = sys.argv[1], sys.argv[2], json.loads(sys.argv[3])
 files = open(rtl_list).read().split()
 names = [os.path.basename(f) for f in files]
 if len(set(names)) != len(names):
     sys.exit('FAIL: two listed files share a name')
-if os.path.realpath(target) not in [os.path.realpath(f) for f in files]:
-    sys.exit(f'FAIL: {target} is not in {rtl_list}')
+changes = {}
+for place, original, mutated in zip(edits[0::3], edits[1::3], edits[2::3]):
+    target, line = place.rsplit(':', 1)
+    if os.path.realpath(target) not in [os.path.realpath(f) for f in files]:
+        sys.exit(f'FAIL: {target} is not in {rtl_list}')
+    changes.setdefault(os.path.realpath(target), []).append((target, int(line), original, mutated))
 for side in ('reference', 'rtl'):
     with open(os.path.join(work, f'{side}_files.txt'), 'w') as out:
         out.write(' '.join(os.path.join(work, side, n) for n in names) + '\n')
@@ -56,15 +67,14 @@ for path, name in zip(files, names):
     text = open(path).read()
     open(os.path.join(work, 'reference', name), 'w').write(text)
     lines = text.split('\n')
-    if os.path.realpath(path) == os.path.realpath(target):
-        index = int(line) - 1
-        found = lines[index].count(original)
+    for target, line, original, mutated in changes.get(os.path.realpath(path), []):
+        found = lines[line - 1].count(original)
         if found != 1:
             sys.exit(f'FAIL: {target}:{line} holds the original text {found} times, not once')
         print(f'mutant {target}:{line}')
-        print(f'  - {lines[index].strip()}')
-        lines[index] = lines[index].replace(original, mutated)
-        print(f'  + {lines[index].strip()}')
+        print(f'  - {lines[line - 1].strip()}')
+        lines[line - 1] = lines[line - 1].replace(original, mutated)
+        print(f'  + {lines[line - 1].strip()}')
     open(os.path.join(work, 'rtl', name), 'w').write('\n'.join(lines))
 PY
 

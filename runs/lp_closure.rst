@@ -160,6 +160,97 @@ where those registers agree (wherever they are read), and the checker proves the
 (``8'hAB``, at ``rec_data[39]``) and for the enable held low (at ``rec_data[1]``). The mutant changes no output,
 so no test can catch it; it stays a survivor of the sign-off's count.
 
+Control survivor in the register ring
+-------------------------------------
+
+The release 1.6 sign-off runs of the stepping and of ECO C caught 19 of 20 control mutants. Both leave the same one:
+
+::
+
+   101,control,survived,,build/lp/src/rtl/register_ring.sv:107: u_register_ring.frame_ignored is never reset
+
+In that mutant the flop of ``frame_ignored`` keeps its ``shift_clk`` and its enable but has no clear. The flag is read
+only by ``command_taken``, and only while ``frame_length`` is 41. ``frame_length`` leaves 0 only at a ``ring_clk``
+edge with ``frame_sample`` high, which is a frame start. The shift gate's enable (``!ring_rst_n || frame_sample``) is
+high for that edge, so ``shift_clk`` has an edge as well and both flops load ``state != IDLE``. Neither loads again
+until ``frame_length`` is back at 0, and a ring reset clears ``frame_length``. Wherever ``command_taken`` can be true
+the two flags are therefore equal. Sign-off's own proof cuts instances out and sets clock gates aside, so
+``shift_clk`` is free there and a frame can start with no edge on it. That proof reported a difference in frame 45.
+The block cannot produce such a run, because ``shift_clk`` comes only from ``u_shift_gate``.
+
+We proved the mutant on the smallest unit that holds it. ``lp/register_ring_unit.sv`` wires ``register_ring`` to its
+three ``ring_clk`` gates as the stepping's top does, and the ring's outputs are the only way the flag reaches a pin.
+ECO C's ``register_ring.sv`` and its gate wiring are the stepping's, and the target runs on both copies. The mutant is
+the one sign-off draws: ``frame_ignored`` moves to a flop of its own on ``shift_clk`` with no reset. The proof holds
+``ring_rst_n`` and ``core_rst_n`` low for four ``ring_clk`` ticks and then leaves them free, so a ring reset can
+assert in the middle of a frame or a response, and ``scan_en`` is held at 0. Every power-up of the mutant's netlist
+must act as one of the unmutated RTL. The checker found the invariant by itself, with no relation file.
+
+::
+
+   make mutant-proof-lp-ring EQUIV_THREADS=4 SYNTH_THREADS=4
+   make mutant-proof-lp-ring-selftest EQUIV_THREADS=4 SYNTH_THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mutant
+     - Verdict
+     - Time
+   * - ``mutant-proof-lp-ring``, stepping
+     - ``frame_ignored`` never reset
+     - EQUIVALENT (exit 0)
+     - 30 s
+   * - ``mutant-proof-lp-ring``, ECO C
+     - ``frame_ignored`` never reset
+     - EQUIVALENT (exit 0)
+     - 26 s
+   * - self-test
+     - ``frame_ignored`` held at 0
+     - NOT-EQUIVALENT (exit 1) at ``command_data[11]``
+     - 2 s
+   * - self-test
+     - command register cleared by the ring reset
+     - NOT-EQUIVALENT (exit 1) at ``command_address[2]``
+     - 3 s
+   * - ``mutant-proof-lp-ring`` given ``frame_ignored`` held at 0
+     - both copies
+     - NOT-EQUIVALENT (exit 1) twice, make fails
+     - 5 s
+   * - by hand, ``register_ring`` alone
+     - ``frame_ignored`` never reset, gated clocks free
+     - INCONCLUSIVE (exit 2)
+     - 79 s
+
+The whole target took 59 s at four threads, synthesis of each mutant under a second. The command register's clear is
+a difference that only a second reset shows, since the unmutated register has no reset and may power up at 0. Its
+trace asserts ``ring_rst_n`` in the fifth ``ring_clk`` cycle and again in the 47th, after a frame, which shows that
+the proof takes the ring reset as free after the first one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control mutant 101
+     - Release 1.6
+     - Now
+   * - sign-off's count, stepping and ECO C
+     - survived (19 of 20)
+     - survived (19 of 20)
+   * - proof
+     - whole block undecided after 900 s
+     - register ring unit equivalent, both copies
+
+The sign-off count does not change, because the mutant changes no output and no test can catch it.
+
+Not checked by this proof:
+
+- glitches on clocks and resets (``control_rule: off``)
+- a reset edge between two clock phases, since the checker changes inputs only at the phases
+- scan mode, since ``scan_en`` is held at 0
+- the reset synchronizers in front of the unit. The unit takes both resets from free inputs, which covers every
+  waveform that the synchronizers can give.
+
 Not done
 --------
 

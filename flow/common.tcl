@@ -69,6 +69,28 @@ proc dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
+# Repair with margins in hand leaves the SRAMs' outputs alone, since a buffer there costs the read its margin.
+proc repair_design_margins {} {
+  global repair_margins
+  if {![llength $repair_margins]} {
+    repair_design
+    return
+  }
+  set kept {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend kept [$iterm getNet]
+      }
+    }
+  }
+  lassign $repair_margins slew load
+  repair_design -slew_margin $slew -cap_margin $load
+  foreach net $kept { $net setDoNotTouch 0 }
+}
+
 # CHECKS
 # Unconstrained endpoints, missing delays, illegal macros and unconnected supplies each stop the flow.
 proc check_design {stage {grid_mode -floorplanning}} {

@@ -39,7 +39,9 @@ dict for {name gate} $sram_gates {
 }
 
 # TREE
-clock_tree_synthesis -sink_clustering_size $max_fanout -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+set tree_cells [expr {[llength $cts_cells] ? [list -buf_list $cts_cells] : {}}]
+clock_tree_synthesis -sink_clustering_size $max_fanout -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew \
+  {*}$tree_cells
 
 # A clock of a few registers can be left without a tree, which sign-off refuses.
 foreach port {clk ring_clk} {

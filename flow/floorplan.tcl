@@ -252,6 +252,10 @@ foreach core $cores {
   set channel_left [expr {$pair_left + $sram_width}]
   lappend keepouts [list $channel_left $sram_bottom [expr {$channel_left + $halo_pin_side}] $core_top]
   lappend keepouts [list [expr {$east_left - $halo_pin_side}] $sram_bottom $east_left $core_top]
+  if {$channel_mouth > 0} {
+    lappend keepouts [list [expr {$channel_left + $halo_pin_side}] $sram_bottom [expr {$east_left - $halo_pin_side}] \
+      [expr {$sram_bottom + $channel_mouth}]]
+  }
   if {$core != [lindex $cores end]} {
     set gap_left [expr {$east_left + $sram_width}]
     lappend keepouts [list $gap_left $sram_bottom [expr {$gap_left + $pair_gap}] $core_top]

@@ -16,7 +16,7 @@ check_antennas -report_file [report_file global_route_antenna.rpt]
 # TIMING ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design_margins
 
 # The crossing into the core domain lost about 0.9 ns from global route to sign-off in an earlier layout, in gates
 # that drive long wires. Repair here times it that much tighter, and the constraints are read again after.

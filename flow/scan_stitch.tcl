@@ -149,7 +149,7 @@ if {$longest > $shortest * (1 + $scan_balance)} { error "clk chains differ by mo
 
 # SCAN ENABLE TREE
 # The enable reaches every scan flop and clock gate, so it is buffered as its own tree before the rest.
-repair_design
+repair_design_margins
 set enable_net [[$db_block findBTerm scan_en] getNet]
 puts "SCAN enable drives [llength [$enable_net getITerms]] pins at the port"
 

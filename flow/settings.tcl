@@ -43,6 +43,7 @@ set bank_pin_order mirrored          ;# bank 1 turned the other way (matched: mi
 set halo_pin_side 2.5                ;# pin access, and 1.8 um of p-well from the bank's n-well (NW.b1)
 set halo_back 2.0                    ;# each side of the gap between pairs
 set halo_south 10.0
+set channel_mouth 0                  ;# height of each SRAM channel's foot kept free of cells
 set field_room_share 0.8             ;# most of the core height that the field and its south halo may take
 set row_min_width 20.0               ;# no row slivers in the gaps between pairs
 set track_pitch_x 0.48               ;# on the cells' grid, not the platform's
@@ -82,6 +83,7 @@ set scan_stitch_start {}               ;# stage whose layout the chains are stit
 # GLOBAL PLACEMENT
 set place_density 0.60
 set unit_regions {}                  ;# name, register patterns, box in um: each unit's registers kept inside its box
+set repair_margins {}                ;# percent of each slew and load limit that repair keeps in hand, or none
 
 # DETAILED PLACEMENT
 set detail_max_displacement {200 40}
@@ -91,6 +93,7 @@ set corners {slow fast}
 set max_fanout 8                     ;# the kit's limit, clocks included
 set cts_buffer_distance 150
 set cts_max_skew 0.18
+set cts_cells {}                     ;# cells that the tree is built of, or the builder's choice
 set sram_clock_early {0.3 0.8}       ;# SRAM clock pins ahead of the mean register arrival at slow
 set sram_clock_aim 0.55
 set clock_root_delay {}               ;# buffers from the clk pin to the registers' tree, ahead of the SRAM branch

@@ -16,11 +16,18 @@ set pin_file $flow_dir/trace_decoder_deep.pins
 # FLOORPLAN
 # The four pairs of upright 512x64 banks span the core's width, so the field fixes the width and the utilization
 # fixes the height of the logic band. Bank 1 mirrors bank 0 so that each bit crosses its channel at one height.
-set utilization 0.46
+# The core that 46% gave the first netlist stays, so that the die, pins, field and straps do not move, and the
+# utilization follows from the present netlist at that core.
+set core_size {1950.24 1054.62}
+set utilization 0.485
 set aspect 1.84
 set channel_track_share 0.821
 set bank_pin_order matched
 set field_room_share 0.78
+
+# The foot of each channel carries every wire between the band and its ring. Band logic that the placer pushes up
+# a channel adds its own wires there, so the lowest 100 um are kept free of cells.
+set channel_mouth 100.0
 
 # POWER GRID
 # A TopVia1 cut of 0.42 um with the kit's 0.42 um TopMetal1 enclosure each side needs 1.26 um of metal under a
@@ -36,13 +43,24 @@ set reset_tree_fixed 1
 
 # GLOBAL PLACEMENT
 set place_density 0.75
+# The drain's chain leaves the field down core 0's channel, so its collection register is held at that channel's
+# foot.
 set unit_regions {
   register_ring {u_register_ring.*} {10.08 11.34 90.0 200.0}
+  drain_collection {u_ring_drain.word_*} {200.0 150.0 360.0 270.0}
 }
 
+# Every net from a bank read register through the drain's collection to the output port is held to 70% of its
+# slew and load limits on the global routes, so repair keeps 35% in hand.
+set repair_margins {35 35}
+
 # CLOCK TREE
-# The 512x64 read meets only with the bank clocks about 0.9 ns ahead of the registers, which buffers at the root
-# of the registers' tree make room for.
-set sram_clock_early {0.75 1.25}
-set sram_clock_aim 0.95
-set clock_root_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+# The 512x64 read keeps release 1.4's margin only with the bank clocks about 1.1 ns ahead of the registers, which
+# six buffers at the root of the registers' tree make room for.
+set sram_clock_early {0.8 1.5}
+set sram_clock_aim 1.15
+set clock_root_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+
+# On some placements the builder keeps to plain buffers alone, which made the tree 2.5 ns deep and left the reset
+# of shift mode 0.95 ns short. It is given release 1.4's cells.
+set cts_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}

@@ -23,7 +23,7 @@ set classes {
   record_ready   {-from {rec_ready}}                                       {}
   aligner        {-from {u_beat_aligner.*}}                                {-to {u_beat_aligner.*}}
   decoder_recon  {-from {u_field_decoder*}}                                {-to {u_reconstruction.*}}
-  drain          {-from {u_ring_drain.* g_ring*}}                          {-to {u_ring_drain.* u_output_port.*}}
+  drain          {-from {u_ring_drain.* g_ring*}}                          {-to {u_ring_drain.* u_output_port.* g_ring*drain_half*}}
   timestamp      {}                                                        {-to {u_reconstruction.timestamp*}}
   any            {}                                                        {}
 }

@@ -12,8 +12,10 @@ of the compact derivative's work order the C rows, and a reading of the
 that signs the grade off with its own cases the K rows, and a reading of
 the deep-ring derivative's work order the D rows, and a reading of the
 work order that reconciles the block's power the P rows. A reading of the
-low-power stepping's work order added the S rows, and a reading of the
-work order for the spare-cell fabric and ECO C in metal the T rows. The F
+low-power stepping's work order added the S rows, a reading of the
+work order for the spare-cell fabric and ECO C in metal the T rows, and a
+reading of the work order that redesigns the deep-ring derivative's drain
+collection the V rows. The F
 reading also
 corrected two
 closure records, which now give the cause of the worst hold paths at the
@@ -633,3 +635,59 @@ step that covers it.
        held-mask ECO.
      - ECO C's first passing attempt held Via4 and above
        (``runs/eco_c.rst``)
+   * - V1
+     - The slew and load bar on the drain's collection was read from
+       extracted parasitics, which exist only after a detailed route, while
+       detailed routing waited for the bar, with no way out after misses.
+     - high
+     - At global route each collection net is held to 70% of its slew and
+       load limits on estimated parasitics, at sign-off to 75% on
+       extracted ones; after three recorded attempts the best goes on to
+       detailed routing with its misses listed.
+     - collection net check on each attempt's global route and on the
+       sign-off's parasitics (``runs/deep_closure.rst``)
+   * - V2
+     - A setup bar of +0.3 ns over release 1.4's +0.348 ns, read at global
+       route as the design's worst path, fails on the bank read, which the
+       redesign does not touch; read as the collection alone it is kind,
+       since that class lost 0.23 ns from global route to sign-off.
+     - medium
+     - The bar is set per path class: the collection at least +0.648 ns at
+       sign-off and +0.878 ns at global route, the bank read at least
+       release 1.4's +0.566 ns and +0.514 ns.
+     - path classes at each global route and at sign-off
+   * - V3
+     - The bench waits for the last drained word before each try of the
+       force, watchpoint and arm sweeps, so a drain of another length moves
+       the ring clock phase of every later try; with no try in one cycle,
+       ``fire_once`` goes untested and the bench still passes.
+     - high
+     - The race outcomes are counted on the patched RTL with the
+       derivative's cases; each must be reached, and the ``fire_once`` and
+       ``arm_ignored_until_drained`` changes must each fail.
+     - the derivative's race counts (``runs/deep_function.rst``)
+   * - V4
+     - A case that kills the control mutant ``frame_ignored`` never reset
+       changes the stepping's and ECO C's cases and mutant figures, which
+       the order held unchanged.
+     - medium
+     - A proof on the register ring alone comes first; a difference would
+       become a case in those two patches only.
+     - the ring proof on both copies, equivalent (``runs/lp_closure.rst``)
+   * - V5
+     - The overflow bar could be met by raising the layer adjustments, and
+       "no channel over a third" fails a layout of 40 tracks with 15 in
+       one channel.
+     - medium
+     - Overflow is counted by the derivative's congestion target at
+       revision A's adjustments, at most 325 tracks in all and 108 in any
+       channel.
+     - congestion by region of every attempt (``runs/deep_closure.rst``)
+   * - V6
+     - More credit alone loses a word when ``rec_ready`` falls, because no
+       stage before the port can stall; the port's two words are part of
+       the interface.
+     - low
+     - The drain's collection register is its buffer and counts in the
+       credit, so the port and that register take every word in flight.
+     - the bench's stall case at each stage of the drain

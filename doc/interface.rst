@@ -353,14 +353,30 @@ derivative). Each ring keeps the last 1,024 records of its core instead of
      - 512 words, 1,024 records
    * - drain of four full rings with ``rec_ready`` high
      - 1,024 words in about 3,075 cycles
-     - 2,048 words in about 6,150 cycles
+     - 2,048 words in about 4,780 cycles
+   * - words per cycle with ``rec_ready`` high
+     - one every three cycles
+     - three every seven cycles
+   * - trigger to the first drained word
+     - as specified
+     - one cycle later
 
 A ring of *n* records drains *n* / 2 words, rounded up, the last one with
-``rec_keep`` = ``2'b01`` when *n* is odd, at one word every three cycles
-while ``rec_ready`` is high, as in revision B. Because a drain takes twice
-as long, ``DROP_COUNT`` can count up to about 12,300 live records during
-one, against about 6,150, and it still saturates at 0xFFFF. No register
-field holds a record count, and ``ID`` reads revision B's value.
+``rec_keep`` = ``2'b01`` when *n* is odd, in the order that the
+specification gives. The derivative's drain passes each word through a
+collection register of its own before the output port, so a drained word
+reaches ``rec_valid`` one cycle later than in revision B, and the drain
+issues a word whenever fewer than three words are between its issue and
+the port's transfer, with a cycle between issues. While ``rec_ready`` is
+high it delivers three words every seven cycles. When ``rec_ready`` falls,
+no drained word is lost, repeated or reordered, and the output port still
+holds two words, so live records are dropped exactly as in revision B
+outside a drain. During a drain of four full rings ``DROP_COUNT`` can
+count up to about 9,600 live records, against about 6,150 in revision B,
+and it still saturates at 0xFFFF. While ``rec_valid`` is low during a
+drain, ``rec_data`` shows a word of the collection register rather than
+revision B's. No register field holds a record count, and ``ID`` reads
+revision B's value.
 
 Low-power stepping
 ------------------

@@ -1309,7 +1309,16 @@ the window's low end. The tree gives it as the grade's does: five
 ``buf_8`` between the clock pin and the registers' tree
 (``clock_root_delay``) delay every register, and the SRAM clock gates tap
 the clock ahead of them. The mean register arrival moves later by about
-0.5 ns. The port budgets count from the mean arrival, so the 2.9 ns input
+0.5 ns.
+
+Release 1.7 holds the read to release 1.4's margins, +0.566 ns at global
+route and +0.514 ns at sign-off, which by the formula above needs about
+1.1 ns of lead. The trees of its layouts left one core at 0.92 to 0.97 ns
+and its read at +0.31 to +0.51 ns, and the earliest tap, the ``clk`` pin
+itself, lay under 1.0 ns ahead in some of them. A sixth ``buf_8`` moves
+every register another 0.1 ns later, and the window becomes 0.8 to 1.5 ns,
+aimed at 1.15 ns. At 1.5 ns the input paths still keep about 3.0 ns and
+the read registers about 1.3 ns of hold at fast. The port budgets count from the mean arrival, so the 2.9 ns input
 and 3.2 ns output budgets do not move, but the clock-to-output seen from
 the ``clk`` pin grows by about the same 0.5 ns, which the integration
 notes give. Inside the block the paths that pay are those of ``rst_n`` in
@@ -1374,6 +1383,13 @@ about 300,000 um2 of logic outside the rings, so it is not short of room.
 The floorplan check holds the layout to 46% by the definition above
 (46.3% at the floorplan with the end strips kept out).
 
+Release 1.7 keeps this core, so that the die, pins, field and straps stay
+where release 1.4 put them, and gives it outright (``core_size``). Its
+netlist places 373,331 um2 at the floorplan, 815 um2 more than release
+1.4's, and the channel feet kept free take 35,520 um2 from the free area,
+so by the same definition the floorplan stands at 48.5%, the figure that
+the floorplan check holds it to.
+
 Band, channels and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1387,17 +1403,14 @@ beside the ``ring_*`` pins. Each channel holds its core's ring, about
 has about 257,000 um2 of standard cells in the band and 24,000 to
 33,000 um2 in each channel, core 2's the fullest.
 
-The drain collects the four cores' 128-bit reads into one word, and the
-placer puts that collection in the middle of its sources, which are the
-capture registers lining the bank pins up each channel. It lands in core
-2's channel, which then carries the reads of the other three cores and
-overflows at global route, where the compact derivative's floorplan stayed
-near its 104 tracks. We tried to hold the collection in the band, to
-narrow the channels for placement and to raise the band. Each attempt
-moved band logic into the channels instead and routed worse
-(``runs/deep_floorplan.rst``). The floorplan above routes in detail with
-no violation, so it stands, with its global route overflow listed as a
-weakness.
+Release 1.4 collected the four cores' 128-bit reads in one AND-OR, which
+the placer put in the middle of its sources, in core 2's channel. That
+channel then carried the reads of the other three cores and overflowed at
+global route. Release 1.7 collects them on a chain through the rings
+instead (Drain chain, below). The foot of each channel, its lowest
+100 um, is kept free of cells, because band logic that the placer pushes
+up a channel brings its own wires into the place where every wire between
+the band and the ring already passes.
 
 Pins, grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1434,6 +1447,185 @@ reaches the flops through the test-mode multiplexer by a built tree
 rather than by repair's buffering, which the compact derivative, 1.31 mm
 wide, still relied on. At sign-off the worst shift-mode recovery path from
 ``rst_n`` keeps +0.47 ns.
+
+The input delay of ``rst_n`` counts from the mean register arrival, so a
+deeper tree takes its time from the reset's bound. On some placements the
+tree builder keeps to plain buffers alone, which in release 1.7's layouts
+made the tree 2.5 ns deep instead of 1.5 ns and left the recovery of shift
+mode 0.95 ns short at global route. Release 1.7 gives the builder release
+1.4's cells, buffers and inverters of sizes 2, 4 and 8 (``cts_cells``).
+
+Drain chain
+~~~~~~~~~~~
+
+The drain reads one ring at a time, so a drained word needs one path from
+the field to the band, not one from each ring. The chain is that path.
+Each ring has a link beside its bank read registers that passes on the OR
+of its own record and the link of the ring east of it. Bit *i* of the
+chain therefore runs at the height of bit *i*'s bank pins, from core 3's
+channel to core 0's, on Metal5 over the banks between, and core 0's link
+sends it down core 0's channel into the collection register at the
+channel's foot. A ring that is not read adds zero, because its selects
+are low. Each link is a module that synthesis keeps whole, so that its
+gates stay in its own channel; flattened, the OR of four would become
+one gate in the middle of its inputs, as in release 1.4.
+
+A word crosses in two halves of 64 wires, its older record in the cycle
+after the bank read and its newer one a cycle later, because the bank
+read registers hold a word for two cycles. The collection register takes
+the older record into its low half and the newer one into its high half,
+and holds the word until the output port takes it. Each ring registers
+its own two half selects one cycle ahead, so no select with 64 loads
+crosses a channel.
+
+::
+
+    y (um)                x (um): 40        231  325       516|520       711  805       996 ...
+    1066  +-----------+----+-----------+ +-----------+----+-----------+
+          |  core 0   |    |  core 0   | |  core 1   |    |  core 1   |
+          |  bank 0   | ch |  bank 1   | |  bank 0   | ch |  bank 1   |
+     h_i  |        link <==================== link <===================== ... core 3's link
+          |           | 0  |   Metal5, 480 um a hop    | 1  |           |
+          |           | |  |           | |           |    |           |
+     381  |           | |  |           | |           |    |           |
+     281  +-----------+-|--+-----------+ +-----------+----+-----------+
+          channel feet   |   kept free of cells
+     270  [collection register, x 200 to 360]       output port at the rec_* pins, x 1180 to 1790
+
+.. list-table:: the chain's wires
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Segment
+     - Length (um)
+     - Layers
+   * - bank read register to its ring's link
+     - under 20
+     - in the channel
+   * - one link to the next, over two banks and the 4 um gap
+     - 480
+     - Metal5
+   * - core 3's link to core 0's
+     - 1,440
+     - Metal5
+   * - core 0's link down to the collection register
+     - 10 to 920
+     - Metal2 and Metal4 in core 0's channel
+   * - longest, from the top of core 3's banks
+     - about 2,400
+     -
+   * - collection register to the output port
+     - 850 to 1,600
+     - band
+
+The chain crosses the banks on Metal5 because the channels cannot carry
+four read paths. With a register of 64 bits under each channel, each
+channel took 64 read wires down beside its own ring's wires, about 570 to
+620 nets crossed the band's edge against its 815 tracks, and the global
+route overflowed by 1,524 to 2,644 tracks, 500 to 1,400 of them in one
+channel (``runs/deep_closure.rst``). The chain brings one path of 64 wires
+down core 0's channel, which the other layouts showed carrying the fewest
+nets, about 30 besides its reads.
+
+The longest path starts at a ring's half select register, whose 64 loads
+need about 1.5 ns of buffering, and passes four links of two gates each
+and about 2.4 mm of wire. At slow we estimate 0.45 ns from the clock, 1.5
+ns of select buffering, 4 x 0.6 ns in the links and 0.9 ns of wire, 5.3
+ns of the 6.93 ns that the period leaves after uncertainty and setup, so
+the class keeps about +1.3 ns at global route. Its bar there is release
+1.4's +0.348 ns at sign-off plus 0.3 ns and the class's loss of 0.230 ns
+from global route to sign-off in release 1.4, +0.878 ns. Repair keeps 35%
+of each slew and load limit in hand on these nets and leaves the SRAM
+outputs unbuffered, where a buffer would cost the read its margin.
+
+The collection costs 10 registers: two half selects in each ring and two
+tags in the drain. The collection register keeps its 129 flops, but they
+load only in the two cycles of each word, behind two clock gates, where
+release 1.4's drain register loaded every cycle; streaming and between
+bursts that clock is saved. A drained word reaches the port one cycle
+later.
+
+Flow control
+^^^^^^^^^^^^
+
+A word counts from its issue until it leaves the output port: the bank
+address and SRAM read cycles, the two halves, the collection register and
+the port's two registers. A word is issued only when fewer than three
+words count and none was issued in the cycle before. No stage before the
+collection register can stall, so when ``rec_ready`` falls every word in
+flight must land: the port's two registers take two and the collection
+register, the drain's own buffer, takes the third. Release 1.4 counted to
+two, because its drain register never held a word. The pause of a cycle
+between issues keeps the bank read registers on one word for both of its
+halves and gives the collection register one word at a time.
+
+.. list-table:: the drain with ``rec_ready`` held high
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.7
+   * - cycles from an issue to ``rec_valid``
+     - 5
+     - 6
+   * - words per cycle
+     - 1/3 (two every six cycles)
+     - 3/7 (three every seven cycles)
+   * - four full rings, 2,048 words
+     - about 6,150 cycles
+     - about 4,780 cycles
+   * - trigger to the first drained word
+     - as specified
+     - one cycle later
+
+Shift-mode reset of the pointer clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each ring's pointer clock gate opened on ``!rst_n || clear ||
+drain_issue || any_store``. In shift mode the test-mode multiplexer passes
+``rst_n`` straight from its pin, so the reset term reached each of the
+four gates from the band's centre. In release 1.4 the pin reached the
+multiplexer at 4.13 ns of the 7.14 ns bound, a ``buf_1`` behind it drove
+202 fF with a 1.26 ns slew towards the channels, and a ``nor2b`` and a
+``nand3`` brought the term to the gate at 6.75 ns, against 6.865 ns less
+the gate's setup: +0.115 ns. The term serves nothing, since every pointer
+register has an asynchronous reset and needs no clock during reset. The
+enable keeps ``clear``, ``drain_issue`` and ``any_store``, all from
+registers of the core clock, so ``rst_n`` no longer reaches the gates and
+their enable is timed from those registers in both modes.
+
+Estimates
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.4
+     - Estimate for release 1.7
+   * - global route overflow
+     - 1,343 tracks, 1,146 in core 2's channel
+     - 100 to 300, none over 50 in a channel
+   * - worst collection net, share of the slew and load limits
+     - 95% and 95% at sign-off
+     - at most 65% on global routes, 75% extracted
+   * - collection class, setup at slow
+     - +0.578 ns at global route, +0.348 ns at sign-off
+     - about +1.3 ns at global route
+   * - bank read, setup at slow
+     - +0.566 ns at global route, +0.514 ns at sign-off
+     - as before with the window below
+   * - shift-mode reset into the pointer gates
+     - +0.115 ns
+     - no path
+   * - power, bench workload
+     - 57.84 mW
+     - 0.2 to 0.4 mW less, the collection register's clock
+   * - power between bursts
+     - not signed off for the derivative
+     - the same saving
 
 Power
 -----

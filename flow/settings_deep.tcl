@@ -43,22 +43,30 @@ set reset_tree_fixed 1
 
 # GLOBAL PLACEMENT
 set place_density 0.75
-# The drain's chain leaves the field down core 0's channel, so its collection register is held at that channel's
-# foot.
+
+# The drain's chain leaves the field at the foot of core 0's channel, and its collection register feeds the output
+# port's word multiplexers beside the rec_* pins. The register is held in the band between the two, under core 2's
+# bank 0, where it is clear of a channel's foot, so that neither side's wires run longer than about 800 um.
 set unit_regions {
   register_ring {u_register_ring.*} {10.08 11.34 90.0 200.0}
-  drain_collection {u_ring_drain.word_*} {200.0 150.0 360.0 270.0}
+  drain_collection {u_ring_drain.word_*} {1020.0 150.0 1180.0 270.0}
 }
 
 # Every net from a bank read register through the drain's collection to the output port is held to 70% of its
-# slew and load limits on the global routes, so repair keeps 35% in hand.
-set repair_margins {35 35}
+# slew and load limits on the global routes and 75% at sign-off, where the extracted loads of long band wires came
+# out up to 1.8 times their estimates, so repair keeps half of each limit in hand.
+set repair_margins {50 50}
+
+# GLOBAL ROUTE
+# The register crossing lost 1.25 ns from global route to extraction here, in the read multiplexer's last gates,
+# as in the 175 MHz grade, so repair at global route times it that much tighter.
+set crossing_route_margin 1.25
 
 # CLOCK TREE
 # The 512x64 read keeps release 1.4's margin only with the bank clocks about 1.1 ns ahead of the registers, which
 # six buffers at the root of the registers' tree make room for.
-set sram_clock_early {0.8 1.5}
-set sram_clock_aim 1.15
+set sram_clock_early {0.95 1.5}
+set sram_clock_aim 1.2
 set clock_root_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
 
 # On some placements the builder keeps to plain buffers alone, which made the tree 2.5 ns deep and left the reset

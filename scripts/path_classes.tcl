@@ -5,7 +5,9 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set sdc_func $project_dir/constraints/$mode.sdc
 read_constraints
-if {[[block] designIsRouted]} {
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} elseif {[[block] designIsRouted]} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {[llength [[block] getGCellGrid]] && ![catch {estimate_parasitics -global_routing}]} {
   puts "parasitics from the global routes"

@@ -1464,8 +1464,9 @@ Each ring has a link beside its bank read registers that passes on the OR
 of its own record and the link of the ring east of it. Bit *i* of the
 chain therefore runs at the height of bit *i*'s bank pins, from core 3's
 channel to core 0's, on Metal5 over the banks between, and core 0's link
-sends it down core 0's channel into the collection register at the
-channel's foot. A ring that is not read adds zero, because its selects
+sends it down core 0's channel and along the band into the collection
+register, which stands under core 2's bank 0, between the chain's exit and
+the output port. A ring that is not read adds zero, because its selects
 are low. Each link is a module that synthesis keeps whole, so that its
 gates stay in its own channel; flattened, the OR of four would become
 one gate in the middle of its inputs, as in release 1.4.
@@ -1490,7 +1491,7 @@ crosses a channel.
      381  |           | |  |           | |           |    |           |
      281  +-----------+-|--+-----------+ +-----------+----+-----------+
           channel feet   |   kept free of cells
-     270  [collection register, x 200 to 360]       output port at the rec_* pins, x 1180 to 1790
+     270  chain along the band ---> [collection register, x 1020 to 1180]   output port, x 1180 to 1790
 
 .. list-table:: the chain's wires
    :header-rows: 1
@@ -1508,14 +1509,17 @@ crosses a channel.
    * - core 3's link to core 0's
      - 1,440
      - Metal5
-   * - core 0's link down to the collection register
+   * - core 0's link down to the band
      - 10 to 920
      - Metal2 and Metal4 in core 0's channel
+   * - along the band to the collection register
+     - about 800
+     - band
    * - longest, from the top of core 3's banks
-     - about 2,400
+     - about 3,200
      -
    * - collection register to the output port
-     - 850 to 1,600
+     - 300 to 600
      - band
 
 The chain crosses the banks on Metal5 because the channels cannot carry
@@ -1529,14 +1533,17 @@ nets, about 30 besides its reads.
 
 The longest path starts at a ring's half select register, whose 64 loads
 need about 1.5 ns of buffering, and passes four links of two gates each
-and about 2.4 mm of wire. At slow we estimate 0.45 ns from the clock, 1.5
-ns of select buffering, 4 x 0.6 ns in the links and 0.9 ns of wire, 5.3
+and about 3.2 mm of wire. At slow we estimate 0.45 ns from the clock, 1.5
+ns of select buffering, 4 x 0.6 ns in the links and 1.2 ns of wire, 5.6
 ns of the 6.93 ns that the period leaves after uncertainty and setup, so
 the class keeps about +1.3 ns at global route. Its bar there is release
 1.4's +0.348 ns at sign-off plus 0.3 ns and the class's loss of 0.230 ns
-from global route to sign-off in release 1.4, +0.878 ns. Repair keeps 35%
-of each slew and load limit in hand on these nets and leaves the SRAM
-outputs unbuffered, where a buffer would cost the read its margin.
+from global route to sign-off in release 1.4, +0.878 ns. Repair keeps half
+of each slew and load limit in hand, because long band wires extracted up
+to 1.8 times their global-route estimates, and leaves the SRAM outputs
+unbuffered, where a buffer would cost the read its margin. The collection
+register stands clear of every channel's foot, since a region under a foot
+pushed band logic up that channel.
 
 The collection costs 10 registers: two half selects in each ring and two
 tags in the drain. The collection register keeps its 129 flops, but they
@@ -1610,7 +1617,7 @@ Estimates
      - 100 to 300, none over 50 in a channel
    * - worst collection net, share of the slew and load limits
      - 95% and 95% at sign-off
-     - at most 65% on global routes, 75% extracted
+     - at most 50% on global routes, under 75% extracted
    * - collection class, setup at slow
      - +0.578 ns at global route, +0.348 ns at sign-off
      - about +1.3 ns at global route

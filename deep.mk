@@ -28,7 +28,8 @@ DEEP_SRAM_ENV := SRAM_SLOW_LIB=$(PLATFORM)/lib/$(DEEP_SRAM_MACRO)_slow_1p08V_125
 
 .PHONY: deep-source deep-design deep-synth deep-floorplan deep-ci-flow deep-place deep-cts deep-global-route \
   deep-route gds-deep early-deep equiv-deep check-deep check-deep-floorplan check-deep-floorplan-selftest \
-  deep-congestion deep-picture deep-unit-picture views-deep check-views-deep-selftest
+  deep-congestion deep-picture deep-unit-picture views-deep check-views-deep-selftest deep-collection-gr \
+  check-deep-collection compare-deep-outline
 
 # SOURCES
 # The depth patch goes onto revision B's copy, after ECO A.
@@ -141,6 +142,34 @@ check-deep: $(DEEP_LAYOUT_DIR)/final.stamp
 	$(MAKE) scan-sim xcheck NETLIST=$(DEEP_LAYOUT_DIR)/$(DESIGN).v NETSIM_DIR=$(BUILD)/netsim/deep || status=1; \
 	$(MAKE) equiv-deep || status=1; \
 	exit $$status
+
+# COLLECTION NETS
+# Every net from a bank read register through the drain's collection to the output port's registers, held to 70% of
+# its slew and load limits on the global routes and to 75% on the slow parasitics that sign-off extracted.
+DEEP_SIGNOFF_SPEF := $(SIGNOFF_DIR)/deep/parasitics/slow_1p08V_125C.spef
+
+deep-collection-gr: $(DEEP_LAYOUT_DIR)/global_route.stamp
+	CHECK_DB=$(DEEP_LAYOUT_DIR)/global_route.odb FLOW_SETTINGS=$(abspath $(DEEP_SETTINGS)) $(PNR_RUN) \
+	  scripts/collection_nets.tcl > $(DEEP_LAYOUT_DIR)/collection_gr.log 2>&1 || { tail -5 $(DEEP_LAYOUT_DIR)/collection_gr.log; exit 1; }
+	python3 scripts/collection_nets.py $(DEEP_LAYOUT_DIR)/collection_gr.log --liberty $(STDCELL_SLOW_LIB) --bar 0.70
+
+check-deep-collection: $(DEEP_LAYOUT_DIR)/final.stamp
+	@test -f $(DEEP_SIGNOFF_SPEF) || { echo "FAIL: no sign-off parasitics $(DEEP_SIGNOFF_SPEF)"; exit 1; }
+	CHECK_SPEF=$(DEEP_SIGNOFF_SPEF) CHECK_DB=$(DEEP_LAYOUT_DIR)/$(DESIGN).odb FLOW_SETTINGS=$(abspath $(DEEP_SETTINGS)) \
+	  $(PNR_RUN) scripts/collection_nets.tcl > $(DEEP_LAYOUT_DIR)/collection_signoff.log 2>&1 \
+	  || { tail -5 $(DEEP_LAYOUT_DIR)/collection_signoff.log; exit 1; }
+	python3 scripts/collection_nets.py $(DEEP_LAYOUT_DIR)/collection_signoff.log --liberty $(STDCELL_SLOW_LIB) --bar 0.75
+
+# OUTLINE AGAINST RELEASE 1.4
+# What the top level sees of the layout, against release 1.4's: die, pins, macros, TopMetal1 straps and the
+# abstract's pins. DEEP_BEFORE names the build folder of a clean clone of the last commit before the drain chain,
+# built with make views-deep, whose three layout files equal release 1.4's digests.
+compare-deep-outline: views-deep
+	@test -d "$(DEEP_BEFORE)/deep/views" || { echo "FAIL: DEEP_BEFORE names no build folder with the derivative's views"; exit 1; }
+	python3 scripts/compare_outline.py --before-floorplan $(DEEP_BEFORE)/deep/layout/floorplan.def \
+	  --after-floorplan $(DEEP_LAYOUT_DIR)/floorplan.def --before-routed $(DEEP_BEFORE)/deep/layout/$(DESIGN).def \
+	  --after-routed $(DEEP_LAYOUT_DIR)/$(DESIGN).def --before-lef $(DEEP_BEFORE)/deep/views/$(DESIGN).lef \
+	  --after-lef $(DEEP_VIEWS_DIR)/$(DESIGN).lef
 
 # HAND-OFF VIEWS
 # The same views as the compact derivative's, written from the derivative's final layout with its own pin file,

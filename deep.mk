@@ -28,7 +28,8 @@ DEEP_SRAM_ENV := SRAM_SLOW_LIB=$(PLATFORM)/lib/$(DEEP_SRAM_MACRO)_slow_1p08V_125
 
 .PHONY: deep-source deep-design deep-synth deep-floorplan deep-ci-flow deep-place deep-cts deep-global-route \
   deep-route gds-deep early-deep equiv-deep check-deep check-deep-floorplan check-deep-floorplan-selftest \
-  deep-congestion deep-picture deep-unit-picture views-deep check-views-deep-selftest
+  deep-congestion deep-picture deep-unit-picture views-deep check-views-deep-selftest race-counts-deep \
+  drain-stalls-deep
 
 # SOURCES
 # The depth patch goes onto revision B's copy, after ECO A.
@@ -49,6 +50,18 @@ deep-design: $(DEEP_DESIGN)
 $(DEEP_DESIGN): $(DEEP_SRC)/source.stamp $(DEEP_CASES)/cases.stamp scripts/grade_design.py deep.mk
 	mkdir -p $(DEEP_DIR)
 	python3 scripts/grade_design.py --design $(DEEP_SRC)/design.json --cases $(DEEP_CASES) --out $@
+
+# RING-WRITE RACES AND DRAIN STALLS
+# The ring-write races of race-counts on the derivative's RTL with its own cases at 7.14 ns, and the collision changes,
+# each of which must fail its trigger run. The drain monitor of the copy's bench folder counts the drain stages that
+# hold a word when rec_ready falls, in the runs with drains. Both tables go under the derivative's build folder. Not
+# part of CI.
+race-counts-deep: deep-design
+	SRAM_MACRO=$(DEEP_SRAM_MACRO) python3 scripts/race_counts.py --src $(DEEP_SRC) --run 7.14:$(DEEP_CASES) \
+	  --out $(DEEP_DIR)/race
+
+drain-stalls-deep: deep-design
+	python3 scripts/drain_stalls.py --src $(DEEP_SRC) --cases $(DEEP_CASES) --out $(DEEP_DIR)/drain_stalls
 
 # SYNTHESIS
 $(DEEP_SYNTH_DIR)/synth.stamp: $(DEEP_SRC)/source.stamp FORCE

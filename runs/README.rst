@@ -267,6 +267,16 @@ rows' area column counts the cells the stage added.
      - -
      - -
      - -
+   * - `deep_function, drain through the collection chain <deep_function.rst#drain-through-the-collection-chain>`_
+     - bcf012c
+     - deep-ring derivative's drain stalled at every stage and timed (8 cycles to the first word, 0.4286 words a
+       cycle, 4,784 cycles for four full rings), race counts, bench, coverage and mutants (30 of 30)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `released_layouts <released_layouts.rst>`_
      - 50b2884
      - the five released configurations rebuilt to GDS from a clean clone; SHA-256 of floorplans, routed DEFs

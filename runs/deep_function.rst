@@ -264,3 +264,215 @@ Not run
   a check. The mutant and revision B runs of the drain after 1023+2 were also run by hand. The sign-off's own
   mutant check is the one that holds it.
 * The race counts were not measured again after the drain was added. The stimulus before it is unchanged.
+
+Drain through the collection chain
+----------------------------------
+
+The derivative's drain now brings each record down a chain through the four rings into a collection register.
+For a word issued in cycle *t* the older record is collected at *t* + 3, from the bank read registers, and the
+newer one at *t* + 4. The word is offered from *t* + 5 and reaches ``rec_valid`` at *t* + 6, one cycle later than
+with release 1.4's drain. Up to three words are counted from issue until they leave the port and issues are two
+cycles apart, so with ``rec_ready`` high the drain gives three words every seven cycles against one every three.
+The RTL stayed as it is. Only the patch's bench, generator, monitor and bench notes changed, and the runs below
+are from bcf012c on branch deep-bench.
+
+The trigger run gains two parts after its force sweep:
+
+* a drain of rings holding 13, 3, 301 and 5 records, every ring ending in a single record and the last 144
+  words from core 2 alone, with ``rec_ready`` low 72 times for 1, 9 and 2 cycles in turn and 1 to 8 cycles high
+  between, starting at the first issue
+* drains of a lone record, of two records in two rings and of four full rings, each timed from its watchpoint
+  trigger, with ``rec_ready`` high
+
+Its first drain, of 1,033 words, is timed as well. A timing command takes no cycle, so every cycle of the 12 runs
+before the added parts is as before.
+
+The bench takes the trigger ``TRIGGER_DEPTH`` (7) cycles after the watchpoint's pins, as the race monitor
+measured, and holds the first drained ``rec_valid`` to 8 cycles after it and the last transfer to 8 + 7 *q* + 2
+*r* cycles for *n* = 3 *q* + *r* + 1 words. The four full rings print the figures. A drain monitor in the copy's
+bench folder, bound in by ``tools/race_sim.sh`` outside the sign-off bench, counts the stages that hold a word
+when ``rec_ready`` falls.
+
+Runs
+~~~~
+
+.. code-block:: sh
+
+   make deep-design                                                     # 33 s
+   signoff run signoff/trace_decoder_deep.toml -D build=build --only design,bench \
+     --out build/signoff/deep-bench-only -j 4                           # 13 s
+   signoff run signoff/trace_decoder_deep.toml -D build=build --only design,bench,coverage,mutants \
+     --out build/signoff/deep-bench -j 4                                # 2 min 5 s
+   make race-counts-deep                                                # 8 s
+   make drain-stalls-deep                                               # 7 s
+   make check-cases check-cases-selftest model-tests                    # 26 s, 27 s, 14 s
+
+Release 1.4's drain was run with the same bench and cases from a copy of its RTL (the patch at 1cb56c7) through
+``tools/race_sim.sh``, and so were three changes to the credit.
+
+Results
+~~~~~~~
+
+::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 35 s
+   PASS  bench        16 of 16 items passed, 35 s
+   PASS  mutants      2 of 2 items passed, 124 s
+   figures: bench_messages_per_cycle=2 bench_message_bits_per_cycle=64 bench_latency_max_cycles=9
+     bench_drain_start_cycles=8 bench_drain_words=2048 bench_drain_last_word_cycles=4784
+     bench_drain_words_per_cycle=0.4286
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4's drain
+     - Collection chain
+   * - cycles from the trigger to the first drained ``rec_valid``
+     - 7
+     - 8
+   * - drained words a cycle with ``rec_ready`` high
+     - 0.3334
+     - 0.4286
+   * - four full rings (2,048 words), trigger to last transfer
+     - 6,146 cycles
+     - 4,784 cycles
+   * - a lone record, two records in two rings
+     - 7, 8 cycles
+     - 8, 10 cycles
+   * - the first drain of ``trigger`` (1,033 words)
+     - 3,103 cycles
+     - 2,416 cycles
+   * - lines covered
+     - 100%
+     - 100% (773 of 773)
+   * - branches covered
+     - 296 of 297
+     - 296 of 297
+   * - mutants caught, control mutants caught
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+Each figure matches the drain's specification: 8 cycles to the first word, three words in seven cycles, about
+4,780 cycles for four full rings, and 8 and 10 cycles for a lone record and for two records, counted from the
+trigger. Release 1.4's drain fails all four timed drains, and its 2,048 words match the 6,150 cycles given for
+it. The uncovered branch is the ``else`` of ``register_ring.sv`` line 148, as before. Every drain mutant of the
+draw is caught, most by ``trigger``.
+
+The credit changes, each failing ``trigger``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change to ``ring_drain.sv``
+     - First failure
+   * - issue while fewer than two words are counted
+     - last transfer of the first timed drain at 3,620 cycles, 2,416 expected. The derivative's bench and cases
+       before this work passed it in ``trigger``, ``registers`` and ``directed``
+   * - issue in consecutive cycles
+     - drained word 0 with wrong records in both halves
+   * - issue while fewer than four words are counted
+     - last transfer at 2,072 cycles, then ``collection_free`` and drained word 1,058
+
+Stalls by stage
+~~~~~~~~~~~~~~~
+
+``make drain-stalls-deep`` counts stalls that start during a drain, by the stages that hold a word in their first
+cycle. The skid register is counted over the whole stall instead: it takes a drained word only in a cycle with
+``rec_ready`` low and gives it up in the next cycle with ``rec_ready`` high, so it is empty whenever ``rec_ready``
+falls. Over ``trigger``, ``registers`` and ``directed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - Cases before (1, 2, 7 or more cycles)
+     - With the stalled drain
+   * - word just issued
+     - 88, 34, 0
+     - 94, 46, 9
+   * - bank address registers
+     - 75, 21, 0
+     - 86, 30, 11
+   * - SRAM read
+     - 59, 27, 0
+     - 65, 35, 9
+   * - bank read registers, older record collected
+     - 72, 19, 0
+     - 82, 28, 14
+   * - newer record collected
+     - 61, 27, 0
+     - 73, 32, 6
+   * - collection register
+     - 73, 22, 0
+     - 78, 31, 10
+   * - output register
+     - 78, 25, 0
+     - 93, 33, 6
+   * - skid register, any cycle of the stall
+     - 0, 1, 0
+     - 0, 4, 23
+
+The cases before reached every stage with stalls of one and two cycles, all of them in the drain under
+backpressure (1,200 cycles of ``rec_ready`` random at one in three low), but no stall of seven or more began
+during a drain. The target fails on them with eight misses, one for each stage at seven or more, and on
+``registers`` alone, whose drains see no stall. It passes with the new cases. Every stall of the monitor ends with
+the drained words in order and complete, which the bench checks against the model.
+
+Ring-write races
+~~~~~~~~~~~~~~~~
+
+``make race-counts-deep`` runs ``scripts/race_counts.py`` on the derivative's copy with its own cases and writes
+``build/deep/race/race_counts.rst``. The sweeps come before the added drains, so only the drain's pace moves the
+``ring_clk`` phase of their tries. Release 1.4's column repeats the counts given above for its drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outcome
+     - Release 1.4's drain
+     - Collection chain
+   * - arm before the trigger, same cycle, after
+     - 11, 9, 16
+     - 11, 9, 16
+   * - force first, same cycle, watchpoint first
+     - 8, 2, 14
+     - 8, 3, 13
+   * - overflow clear kept, raced, cleared
+     - 12, 1, 11
+     - 12, 1, 11
+
+Every outcome is reached. The watchpoint's trigger follows its pins by 7 cycles in both sweeps. Both collision
+changes fail ``trigger``: ``fire_once`` by its assertion with the bench passing, and
+``arm_ignored_until_drained`` by its assertion and the bench.
+
+Checks around the patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``tests/deep_cases.sha256`` was written by ``scripts/check_cases.py --write-deep`` from the clean tree at
+  b7c429f. The three ``trigger`` digests changed and the other 33 did not.
+* ``make check-cases``: 0 files differ in any of the three sets. ``make check-cases-selftest`` fails the force
+  lead (8 files), the clear's lead (9 files) and ``RING_DEPTH`` 1023 (6 files), as before.
+* ``make model-tests``: 9, 16, 24, 24 and 35 tests pass.
+* ``trigger`` now has 10,313 commands, 8,612 live words, 5,150 drained words and 16,338 input cycles, and ends at
+  842 us against 726 us. The 12 runs took 5.3 and 5.4 s of simulation in two sign-off runs, against 5.3 and
+  5.3 s before, and the bench check 12 s each time.
+
+Not checked
+~~~~~~~~~~~
+
+* The stage counts come from a monitor outside the sign-off bench, so a later change in the drain's pipeline can
+  move the stalls off a stage without a failing run. ``make drain-stalls-deep`` must be repeated after one.
+* A stall of one cycle cannot find the skid register full, so that case does not exist for drained words.
+* The timed drains use watchpoint triggers. A forced trigger's cycle cannot be seen at the pins, and its drains
+  are checked for content alone.
+* The interface description's deep-ring section still gives one word every three cycles and about 6,150 cycles
+  for four full rings, and its ``DROP_COUNT`` estimate follows from that. This record did not change it.
+* The arm table of the bench notes (*D* against the outcome) and the counter bounds were not measured again.
+  Their runs, ``directed`` and ``registers``, are unchanged, and the arm totals match.
+* Gate-level simulation and the layout's checks were not run.

@@ -130,8 +130,9 @@ check-layout-selftest: place
 # go side by side on the 15 cores, seven at two threads and the ECO B stepping's, the shortest, at one. A run that
 # records waits for the others and then runs alone, since it writes the record file that they read. The between-burst
 # runs of the low-power stepping and of ECO C follow on their layouts and netlists with their power, IR, goals and
-# lock, and fail the target when any of those fails. The layout extractor of the LVS check crashes at start when HOME
-# is unset, so the runs get a home of their own then.
+# lock, and fail the target when any of those fails. After them the deep-ring derivative's collection nets are held to
+# 75% of their limits on the parasitics that its run extracted. The layout extractor of the LVS check crashes at start
+# when HOME is unset, so the runs get a home of their own then.
 SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact fast:$(DESIGN)_fast \
   deep:$(DESIGN)_deep lp:$(DESIGN)_lp lp_ecoc:$(DESIGN)_lp_ecoc
 SIGNOFF_IDLE_CONFIGS := lp_idle:$(DESIGN)_lp_idle lp_idle_ecoc:$(DESIGN)_lp_idle_ecoc
@@ -191,8 +192,9 @@ signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-de
 	    $(SIGNOFF_LP_IDLE_FLAGS) > $(SIGNOFF_DIR)/$$out.log 2>&1 || status=1; \
 	done; \
 	$(MAKE) bank-energy > $(SIGNOFF_DIR)/bank_energy.log 2>&1 || status=1; \
+	$(MAKE) check-deep-collection > $(SIGNOFF_DIR)/deep_collection.log 2>&1 || status=1; \
 	for config in $(SIGNOFF_CONFIGS) $(SIGNOFF_IDLE_CONFIGS); do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
-	cat $(SIGNOFF_DIR)/bank_energy.log; \
+	cat $(SIGNOFF_DIR)/bank_energy.log $(SIGNOFF_DIR)/deep_collection.log; \
 	exit $$status
 
 signoff-quick: gds

@@ -8,6 +8,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PORT BUFFERS
 # Every port that switches meets a buffer first. The chains are stitched by now, so the scan ports get theirs too.
 buffer_ports -inputs -outputs
+# A port whose loads sit beside its pin could lose its buffer to repair, and sign-off wants one at every port.
+foreach port $held_port_buffers {
+  set loads [lmap iterm [[[$db_block findBTerm $port] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} { error "port $port drives [llength $loads] pins, not one buffer" }
+  [[lindex $loads 0] getInst] setDoNotTouch 1
+  puts "CTS the buffer of $port held against repair"
+}
 detailed_placement -max_displacement $detail_max_displacement
 
 # SRAM CLOCK GATES

@@ -4,6 +4,21 @@ open_stage [expr {$scan_stitch_start eq "" ? "global_place" : $scan_stitch_start
 set db_block [block]
 set scan_masters [dict values $scan_twins]
 
+# HELD CELLS
+# A listed cell leaves its global placement for a given point before the chains are stitched and the reset trees
+# built, so that its wires to a pin stay short without placing the design again. Detailed placement legalizes it.
+foreach {pattern point} $held_cells {
+  set moved 0
+  foreach inst [$db_block getInsts] {
+    if {![string match $pattern [$inst getName]]} { continue }
+    $inst setLocation {*}[lmap value $point { dbu $value }]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {!$moved} { error "no cell matches $pattern" }
+  puts "PLACE $moved cells of $pattern moved to $point um"
+}
+
 # FLOPS BY CLOCK
 set flops {}
 foreach clock {clk ring_clk} {

@@ -83,6 +83,8 @@ set scan_stitch_start {}               ;# stage whose layout the chains are stit
 # GLOBAL PLACEMENT
 set place_density 0.60
 set unit_regions {}                  ;# name, register patterns, box in um: each unit's registers kept inside its box
+set held_cells {}                    ;# instance pattern, point in um: cells moved there after global placement
+set held_port_buffers {}             ;# input ports whose buffer repair may not remove
 set repair_margins {}                ;# percent of each slew and load limit that repair keeps in hand, or none
 
 # DETAILED PLACEMENT

@@ -57,6 +57,15 @@ set unit_regions {
 # out up to 1.8 times their estimates, so repair keeps half of each limit in hand.
 set repair_margins {50 50}
 
+# In shift mode rst_n reaches every flop through the test-mode multiplexer, bounded by one period from the registers'
+# mean clock arrival. Global placement puts the core reset synchronizer at the band's west end, and the pin's net,
+# buffered to it and back to the multiplexer, ran about 2 mm and took 1.8 ns. The synchronizer is held beside the pin.
+set held_cells {
+  {u_core_reset.*} {955.0 15.12}
+}
+# With its loads beside the pin, repair would take away the port's own buffer, which sign-off asks for.
+set held_port_buffers {rst_n}
+
 # GLOBAL ROUTE
 # The register crossing lost 1.25 ns from global route to extraction here, in the read multiplexer's last gates,
 # as in the 175 MHz grade, so repair at global route times it that much tighter.

@@ -29,7 +29,7 @@ DEEP_SRAM_ENV := SRAM_SLOW_LIB=$(PLATFORM)/lib/$(DEEP_SRAM_MACRO)_slow_1p08V_125
 .PHONY: deep-source deep-design deep-synth deep-floorplan deep-ci-flow deep-place deep-cts deep-global-route \
   deep-route gds-deep early-deep equiv-deep check-deep check-deep-floorplan check-deep-floorplan-selftest \
   deep-congestion deep-picture deep-unit-picture views-deep check-views-deep-selftest deep-collection-gr \
-  check-deep-collection compare-deep-outline race-counts-deep drain-stalls-deep
+  check-deep-collection deep-all-nets compare-deep-outline race-counts-deep drain-stalls-deep
 
 # SOURCES
 # The depth patch goes onto revision B's copy, after ECO A.
@@ -171,6 +171,15 @@ check-deep-collection: $(DEEP_LAYOUT_DIR)/final.stamp
 	  $(PNR_RUN) scripts/collection_nets.tcl > $(DEEP_LAYOUT_DIR)/collection_signoff.log 2>&1 \
 	  || { tail -5 $(DEEP_LAYOUT_DIR)/collection_signoff.log; exit 1; }
 	python3 scripts/collection_nets.py $(DEEP_LAYOUT_DIR)/collection_signoff.log --liberty $(STDCELL_SLOW_LIB) --bar 0.75
+
+# Every net that a standard cell drives, on the same parasitics, against the 95% at which release 1.4's worst slew and
+# load stood.
+deep-all-nets: $(DEEP_LAYOUT_DIR)/final.stamp
+	@test -f $(DEEP_SIGNOFF_SPEF) || { echo "FAIL: no sign-off parasitics $(DEEP_SIGNOFF_SPEF)"; exit 1; }
+	CHECK_ALL_NETS=1 CHECK_SPEF=$(DEEP_SIGNOFF_SPEF) CHECK_DB=$(DEEP_LAYOUT_DIR)/$(DESIGN).odb \
+	  FLOW_SETTINGS=$(abspath $(DEEP_SETTINGS)) $(PNR_RUN) scripts/collection_nets.tcl > $(DEEP_LAYOUT_DIR)/all_nets.log 2>&1 \
+	  || { tail -5 $(DEEP_LAYOUT_DIR)/all_nets.log; exit 1; }
+	python3 scripts/collection_nets.py $(DEEP_LAYOUT_DIR)/all_nets.log --liberty $(STDCELL_SLOW_LIB) --bar 0.95
 
 # OUTLINE AGAINST RELEASE 1.4
 # What the top level sees of the layout, against release 1.4's: die, pins, macros, TopMetal1 straps and the

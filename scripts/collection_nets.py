@@ -30,9 +30,12 @@ for cell in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\n\s*cel
 rows = []
 lines = open(args.report).read().splitlines()
 counted = None
+kind = "collection nets"
 for line in lines:
     if line.startswith("NETS "):
         counted = int(line.split()[1])
+        if "(all nets" in line:
+            kind = "nets driven by a standard cell"
     if not line.startswith("NET "):
         continue
     fields = line.split()
@@ -56,6 +59,6 @@ over = [row for row in rows if row[4] > args.bar or row[6] > args.bar]
 worst_slew = max(row[4] for row in rows)
 worst_load = max(row[6] for row in rows)
 status = "PASS" if not over else "FAIL"
-print("%s collection nets: %d, worst slew %.1f%%, worst load %.1f%%, %d over %.0f%%"
-      % (status, len(rows), 100 * worst_slew, 100 * worst_load, len(over), 100 * args.bar))
+print("%s %s: %d, worst slew %.1f%%, worst load %.1f%%, %d over %.0f%%"
+      % (status, kind, len(rows), 100 * worst_slew, 100 * worst_load, len(over), 100 * args.bar))
 sys.exit(0 if not over else 1)

@@ -36,6 +36,22 @@ proc register_pins {patterns direction} {
   return $pins
 }
 
+# With CHECK_ALL_NETS set, every net driven by a standard cell is read instead, for the design's worst shares; the
+# nets that the banks, the ports and the tie cells drive are left out.
+if {[info exists ::env(CHECK_ALL_NETS)]} {
+  set nets {}
+  foreach net [get_nets -hierarchical *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} { continue }
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sg13g2_* $ref] && ![string match sg13g2_tie* $ref]} {
+        dict set nets [get_full_name $net] $net
+      }
+      break
+    }
+  }
+  puts "NETS [dict size $nets] (all nets driven by a standard cell)"
+} else {
 set outputs [register_pins $launching output]
 set inputs [register_pins $capturing input]
 if {![llength $outputs] || ![llength $inputs]} { error "no collection registers found" }
@@ -50,6 +66,7 @@ foreach pin [concat $inputs [get_fanin -to $inputs -flat]] {
   if {[llength $net]} { dict set nets [get_full_name $net] $net }
 }
 puts "NETS [dict size $nets]"
+}
 
 # SLEW AND LOAD
 foreach {name net} $nets {

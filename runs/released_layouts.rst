@@ -119,3 +119,32 @@ all 21 from this record on; it passed 21 of 21 on the working build.
      - bdf9be470041f3da43295c06c1746d44f1ce1a73f87d3e8fa55446430e04d1a4
    * - lp_ecoc/gds/trace_decoder.gds
      - c080d1e6a955fbb1ae60ffe56b2dc7b2517c8f409b87b41c32e53be0b2efb26a
+
+Deep-ring derivative of release 1.7
+-----------------------------------
+
+Release 1.7 replaces the deep-ring derivative's layout. Release 1.4's three digests stay in Deep-ring derivative
+before the low-power stepping, above, as the layout that this one replaces, and ``make check-layouts`` no longer
+holds them. Release 1.4's layout was built again on a clean clone of 3147a0a (``make views-deep``), and its three
+files equal those digests; that build is the one the outline comparison read (``runs/deep_outline.txt``).
+
+On a clean clone of 0360410, the last commit that changed anything the eight layouts are built from, ``make -j2 gds
+gds-ecob gds-revb gds-compact gds-fast gds-deep gds-lp gds-lp-ecoc`` built all eight, and ``make check-layouts``'s
+script found the 18 files of the seven other configurations equal to their record, so the shared flow changes of
+this release (the collection net and path class scripts aside, five settings behind empty defaults: the kept-free
+channel feet, the repair margins, the tree's cells, the held cells and the held port buffers) leave their layouts as
+they were. ``scripts/layout_digests.py --write`` then took all 21 digests from that build; the derivative's three
+new ones equal those of the working build in which it was signed off. ``make check-layouts`` holds all 21 from this
+record on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under the build folder
+     - SHA-256
+   * - deep/layout/floorplan.def
+     - cbf449c7c202d922d90f5a5b6216e6090438fcb2c7b77cc3ce4bc2c447493b41
+   * - deep/layout/trace_decoder.def
+     - 80ea030b4021a4b366d25f9cc6b7551ee33a0eb74fcbac6f6b7d4fd99888e370
+   * - deep/gds/trace_decoder.gds
+     - e5c01b12c1a7baef614adb41b2a409ce16257b09d8a05d533f2196966df5b233

@@ -64,23 +64,27 @@ trace_decoder_compact,setup_slack_ns,0.540572
 trace_decoder_compact,synth_cells,17027
 trace_decoder_compact,timed_endpoints,25055
 trace_decoder_compact,wire_length_um,1.57058e+06
+trace_decoder_deep,bench_drain_last_word_cycles,4784
+trace_decoder_deep,bench_drain_start_cycles,8
+trace_decoder_deep,bench_drain_words,2048
+trace_decoder_deep,bench_drain_words_per_cycle,0.4286
 trace_decoder_deep,bench_latency_max_cycles,9
 trace_decoder_deep,bench_message_bits_per_cycle,64
 trace_decoder_deep,bench_messages_per_cycle,2
-trace_decoder_deep,cell_area_um2,410998
+trace_decoder_deep,cell_area_um2,417317
 trace_decoder_deep,core_area_um2,2.05676e+06
 trace_decoder_deep,die_area_um2,2.12271e+06
 trace_decoder_deep,die_aspect,1.82902
-trace_decoder_deep,excepted_endpoints,8874
+trace_decoder_deep,excepted_endpoints,8886
 trace_decoder_deep,exceptions,14
-trace_decoder_deep,hold_slack_ns,0.086162
+trace_decoder_deep,hold_slack_ns,0.088685
 trace_decoder_deep,max_delays_ns,7.14
 trace_decoder_deep,period_ns,7.14
-trace_decoder_deep,power_mw,57.8395
-trace_decoder_deep,setup_slack_ns,0.115116
-trace_decoder_deep,synth_cells,17026
-trace_decoder_deep,timed_endpoints,25191
-trace_decoder_deep,wire_length_um,1.86029e+06
+trace_decoder_deep,power_mw,58.0157
+trace_decoder_deep,setup_slack_ns,0.683722
+trace_decoder_deep,synth_cells,16940
+trace_decoder_deep,timed_endpoints,25255
+trace_decoder_deep,wire_length_um,1.77359e+06
 trace_decoder_fast,bench_latency_max_cycles,9
 trace_decoder_fast,bench_message_bits_per_cycle,64
 trace_decoder_fast,bench_messages_per_cycle,2

@@ -691,3 +691,53 @@ step that covers it.
      - The drain's collection register is its buffer and counts in the
        credit, so the port and that register take every word in flight.
      - the bench's stall case at each stage of the drain
+   * - V7
+     - A layout can meet every bar at global route and miss at sign-off:
+       attempt 14's collection register stood 800 um or more from the
+       output port, and its band wires extracted up to 1.8 times their
+       estimates (collection +0.221 ns, 30 nets over 75%).
+     - high
+     - Each routed attempt is read again on sign-off's parasitics before it
+       is taken; the collection register stands between the chain's exit
+       and the port, and repair keeps half of each limit in hand.
+     - path classes and the collection net check on the extracted
+       parasitics of each routed attempt (``runs/deep_closure.rst``);
+       ``make check-deep-collection`` in ``make signoff``
+   * - V8
+     - With the pointer gates' reset term gone, shift mode's worst reset
+       path moved to a flop's recovery at +0.12 ns: the pin's net ran about
+       2 mm to the core reset synchronizer at the band's west end and back
+       to the test-mode multiplexer.
+     - high
+     - The synchronizer is moved beside the pin after global placement, so
+       that the rest of the placement stays, and the pin keeps its own
+       buffer (+1.20 ns extracted).
+     - the shift-mode path classes at global route and on sign-off's
+       parasitics; sign-off's slack and electrical checks
+       (``runs/deep_closure.rst``)
+   * - V9
+     - Repair took away the ``rst_n`` port's buffer once the synchronizer
+       stood beside the pin, which sign-off's electrical check refused.
+     - medium
+     - The port's buffer is kept from repair by a setting that names the
+       port.
+     - sign-off's port buffer item, failed on the layout without the
+       setting and passed with it (``runs/deep_closure.rst``)
+   * - V10
+     - The redesign draws 0.18 mW more on streaming traffic and 0.13 mW
+       more between bursts than release 1.4's layout, where the plan
+       estimated a saving of 0.2 to 0.4 mW; its latest clock to output
+       moved 0.48 ns later at slow.
+     - low
+     - Neither is a target. Both are stated with their causes, and the
+       top level is told to take the new models.
+     - the derivative's recorded run and the between-burst run; ``make
+       views-deep`` (``doc/integration.rst``, Deep-ring derivative)
+   * - V11
+     - The records of attempts 1 to 13 and 15 to 20 were kept outside the
+       repository and lost before they were committed.
+     - medium
+     - Attempt records go into the repository as each attempt is judged;
+       what survives is listed, and the committed attempts were built
+       again for their pictures and regions.
+     - ``runs/deep_closure.rst``, Attempts

@@ -257,12 +257,12 @@ the register-read figure. Currents are at the typical corner's 1.20 V.
      - 31.9
      - 37.6, 31.3
    * - deep-ring derivative
-     - 57.84
-     - 48.2
+     - 58.02
+     - 48.3
      - 15.3
-     - 6.9
-     - 26.0
-     - 30.6, 25.5
+     - 7.0
+     - 26.1
+     - 30.7, 25.6
    * - low-power stepping
      - 36.44
      - 30.4
@@ -273,7 +273,8 @@ the register-read figure. Currents are at the typical corner's 1.20 V.
 
 The streaming figures are the recorded ``power_mw`` of each
 configuration (``runs/signoff.csv``, recorded run of c335a3e, and for the
-low-power stepping its own recorded run). The clock
+low-power stepping and the deep-ring derivative their own recorded runs,
+the derivative's that of its release 1.7 layout). The clock
 network is the engine's clock class (tree buffers, clock gates and the
 clock nets), and the flops' own clock pins are in the rest. The figures
 between bursts come from an unrecorded run over the register reads that
@@ -314,8 +315,8 @@ estimates.
      - 74.5, 62.0
      - 84.3, 63.8
    * - deep-ring derivative
-     - 65.1, 54.3
-     - 73.8, 55.9
+     - 65.3, 54.4
+     - 74.0, 56.1
    * - low-power stepping
      - 43.4, 36.2
      - 44.9, 34.0
@@ -326,7 +327,9 @@ together where the densest traffic can meet the fast corner: about
 deep-ring derivative, 93 mW (71 mA) for the grade and 54 mW (41 mA) for
 the low-power stepping, by the same scaling. The stepping's densest figure
 also counts its write registers loading on half the cycles instead of
-31%.
+31%. The deep-ring derivative's two estimates are release 1.4's with
+release 1.7's rise of its streaming figure added, 0.18 mW, and 1.21 times
+that at the fast corner; they were not run again.
 
 To scale to other traffic, each bank access costs the energies below,
 from the kit's Liberty (A_CLK energy per state). A drain read happens
@@ -562,8 +565,10 @@ Deep-ring derivative
 The deep-ring derivative is revision B's function with 1,024 records per
 core in two 512x64 banks each, laid out anew (*Trace decoder
 specification*, Deep-ring derivative). At the ports it behaves as revision
-B, except where the ring depth shows: drains and the overflow flag
-(*Trace decoder interface*, Deep-ring derivative). ``make views-deep``
+B, except where the ring depth shows: drains and the overflow flag, and
+from release 1.7 the drain's pace, three words every seven cycles with
+the first one cycle later (*Trace decoder interface*, Deep-ring
+derivative). ``make views-deep``
 writes the same set of views from its routed database into
 ``build/deep/views/``, with its own pin file, and holds the abstract's
 pins to that file's edges and order. What differs for chip integration:
@@ -606,14 +611,19 @@ pins to that file's edges and order. What differs for chip integration:
 The pin order on each edge is revision A's, on revision A's layers. The
 straps have revision A's width and pitch. Nothing lies on the north edge.
 
-As in the 175 MHz grade, five buffers stand between the ``clk`` pin and
-the registers' tree, so that the slower 512x64 read has its banks' clocks
-0.86 to 1.11 ns ahead of the mean register arrival, and the registers'
-clock arrives about 0.5 ns later than in the compact derivative. The port
-budgets are met from the mean arrival, but the top level sees the later
-clock-to-output and must balance its tree against these figures. The
-models, from ``make views-deep`` at zero slew on the clock port and 15 fF
-on every output:
+Six buffers stand between the ``clk`` pin and the registers' tree, so that
+the slower 512x64 read has its banks' clocks 1.29 to 1.31 ns ahead of the
+mean register arrival (2.27 ns at slow), and the registers' clock arrives
+about 0.6 ns later than in the compact derivative. The port budgets are
+met from the mean arrival, but the top level sees the later
+clock-to-output and must balance its tree against these figures. Release
+1.7 laid the derivative out again with its drain's collection redesigned
+(*Trace decoder specification*, Deep-ring derivative, Drain chain): the
+die, pins, pin order, macros and TopMetal1 straps are release 1.4's, and
+the abstract's pins are the same (``runs/deep_outline.txt``), but the
+models changed. The models of release 1.7, from ``make views-deep`` at zero
+slew on the clock port and 15 fF on every output, with release 1.4's in
+brackets:
 
 .. list-table::
    :header-rows: 1
@@ -625,26 +635,27 @@ on every output:
      - ``clk`` to output (ns)
      - ``ring_clk`` to output (ns)
    * - ``slow_1p08V_125C``
-     - 0.95 to 2.27
-     - 0.32 to 0.37
-     - 2.73 to 3.42
-     - 1.03 to 2.44
+     - 0.95 to 2.40 (0.95 to 2.27)
+     - 0.23 to 0.28 (0.32 to 0.37)
+     - 2.88 to 3.90 (2.73 to 3.42)
+     - 0.94 to 2.39 (1.03 to 2.44)
    * - ``typ_1p20V_25C``
-     - 0.59 to 1.38
-     - 0.20 to 0.24
-     - 1.67 to 2.06
-     - 0.63 to 1.45
+     - 0.60 to 1.46 (0.59 to 1.38)
+     - 0.14 to 0.18 (0.20 to 0.24)
+     - 1.75 to 2.33 (1.67 to 2.06)
+     - 0.58 to 1.42 (0.63 to 1.45)
    * - ``fast_1p32V_m40C``
-     - 0.39 to 0.89
-     - 0.14 to 0.16
-     - 1.08 to 1.31
-     - 0.41 to 0.89
+     - 0.41 to 0.95 (0.39 to 0.89)
+     - 0.10 to 0.12 (0.14 to 0.16)
+     - 1.13 to 1.46 (1.08 to 1.31)
+     - 0.38 to 0.87 (0.41 to 0.89)
 
 The lowest ``clk`` latency is that of the banks' early branch. The
-latest ``clk`` output is ``scan_out[6]`` and the earliest ``rec_data[76]``.
-The static IR drop is 0.031% on VDD and 0.022% on VSS, fed at every
-TopMetal1 pin. The supply current is in the table of Supply current
-above.
+latest ``clk`` output is ``scan_out[7]`` and the earliest ``rec_data[74]``;
+the latest ``clk`` output is up to 0.48 ns later at slow than in release
+1.4, and the top level must take the new models. The static IR drop is
+0.031% on VDD and 0.027% on VSS, fed at every TopMetal1 pin. The supply
+current is in the table of Supply current above.
 The rest of "What integration must do" holds unchanged.
 
 Low-power stepping

@@ -1602,6 +1602,15 @@ enable keeps ``clear``, ``drain_issue`` and ``any_store``, all from
 registers of the core clock, so ``rst_n`` no longer reaches the gates and
 their enable is timed from those registers in both modes.
 
+The pin still reaches every flop's asynchronous reset in shift mode,
+bounded by one period from the registers' mean clock arrival. Global
+placement puts the core reset synchronizer at the band's west end, and
+the pin's net, buffered to it and back east to the test-mode multiplexer,
+ran about 2 mm and 1.8 ns, which left that recovery +0.12 ns. The layout
+moves the synchronizer's two flops beside the pin after global placement
+and keeps the pin's own buffer from repair, which gives about +1.2 ns
+(``runs/deep_closure.rst``, Release 1.7).
+
 Estimates
 ^^^^^^^^^
 

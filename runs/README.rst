@@ -433,3 +433,33 @@ rows' area column counts the cells the stage added.
      - as release 1.5; 814 tracks spared base, detailed route clean
      - router 0, KLayout 0
      - as release 1.5; 413,585 spared base, with 8,114 of spares
+   * - `deep attempt 14 <deep_closure.rst#attempts>`_
+     - 0e1fc01
+     - deep-ring derivative, drain chain with its collection register at core 0's channel foot; built again for
+       this record, detailed route and sign-off's extraction alone: collection +0.221, 30 collection nets over 75%
+     - +0.649 at global route, +0.221 extracted (collection)
+     - 0.00
+     - +0.31 (global route)
+     - 191 tracks, 42 in core 2's channel
+     - router 0
+     - -
+   * - `deep attempt 21 <deep_closure.rst#attempts>`_
+     - b8de19b, 84b95e7
+     - the collection register under core 2's bank 0, repair with half of each limit in hand; SIGNOFF PASS recorded
+       on a clean clone, not kept: shift-mode reset +0.12
+     - +0.37 func, +0.12 shift
+     - 0.00
+     - +0.09
+     - 134 tracks, 35 in core 2's channel, detailed route clean
+     - router 0, KLayout 0
+     - 413,540
+   * - `deep attempt 22 <deep_closure.rst#attempts>`_
+     - 9caca2e, 0360410
+     - the core reset synchronizer held beside the rst_n pin; SIGNOFF PASS recorded alone on a clean clone
+       (21 rows), 58.02 mW streaming, 30.73 mW between bursts (unrecorded)
+     - +0.68 func, +0.77 shift
+     - 0.00
+     - +0.09
+     - 148 tracks, 41 in core 2's channel, detailed route clean
+     - router 0, KLayout 0
+     - 417,317

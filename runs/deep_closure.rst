@@ -1,6 +1,382 @@
 Deep-ring derivative closure
 ============================
 
+Release 1.7 lays the derivative out again with the drain's collection redesigned (*Trace decoder specification*,
+Deep-ring derivative: Drain chain, Flow control, Shift-mode reset of the pointer clock gates, Estimates), and its
+layout replaces release 1.4's. Its record comes first. Release 1.4's record follows as it was written, under
+Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are kept in ``runs/released_layouts.rst``.
+
+Release 1.7
+-----------
+
+How each attempt was judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each attempt was taken to global route and judged there before any detailed route:
+
+* overflow by region, ``make deep-congestion`` at revision A's layer adjustments (the derivative's settings do not
+  change them): at most 325 tracks in all and 108 in any one channel
+* the path classes of ``scripts/path_classes.tcl`` at slow on the global routes' parasitics: the collection (class
+  ``drain``) at least +0.878 ns (release 1.4's +0.348 ns at sign-off, 0.3 ns more, and that class's loss of
+  0.230 ns from global route to sign-off in release 1.4), the bank read (class ``sram_read``) at least release
+  1.4's +0.566 ns there, hold repaired
+* every net from a bank read register through the collection to the output port's registers at most 70% of its
+  slew and load limits, ``make deep-collection-gr``
+
+An attempt that met them was routed, and the same classes and nets were read on the slow parasitics that
+sign-off extracts (``signoff run ... --only parasitics,slack,electrical``), against the sign-off bars: the
+collection at least +0.648 ns, the bank read at least +0.514 ns, each collection net at most 75%, and the
+shift-mode reset into the pointer clock gates at least +0.5 ns.
+
+Attempts
+~~~~~~~~
+
+Attempts 1 to 13 and 15 to 20 were made in a scratch folder outside the repository with copies of the settings
+and the patch. That folder, with their settings, congestion files and pictures, was lost when the machine
+restarted, before they were committed. Only the figures below survive for them, taken from the notes kept while
+they ran; their pictures and overflow by region cannot be shown. Attempts 14, 21 and 22 are committed (0e1fc01,
+b8de19b, 9caca2e); 14 and 21 were built again from their commits for this record, which reproduced each one's
+overflow exactly. Their global-route pictures are in ``runs/deep_attempts/``; attempt 22's two first tries, made in
+a scratch clone, have no picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 12 12 12
+
+   * - Attempt
+     - What changed
+     - Overflow (tracks)
+     - Collection (ns)
+     - Bank read (ns)
+     - Collection nets, slew and load
+   * - 1
+     - settings not kept
+     - 22,860
+     - not kept
+     - not kept
+     - not kept
+   * - 2 to 12
+     - release 1.4's collection split into a 64-bit register under each channel, with floorplan and repair
+       variants; attempts 5 and 8 each stopped once at the tree stage, whose bank window they missed, before
+       they ran
+     - 1,524 to 2,644, of them 500 to 1,400 in one channel
+     - not kept
+     - not kept
+     - not kept
+   * - 13
+     - the drain chain (plan, Drain chain)
+     - 184
+     - not kept
+     - not kept
+     - not kept
+   * - 14
+     - the chain with its collection register at the foot of core 0's channel (x 200 to 360 um); channel feet
+       kept free of cells; repair keeping 35% of each limit in hand; bank window 0.8 to 1.5 ns, six root buffers
+     - 191: core 2's channel 42, core 0's 1, between cores 2 and 3 1, over core 2's bank 1 1, band 146
+     - +1.270 (+0.221 extracted)
+     - +0.735 (+0.676)
+     - 62.1%, 57.5% (77.7%, 85.4% extracted; 30 nets over 75%)
+   * - 15 to 20
+     - variants of the collection register's place, the repair margins and the bank window between attempts 14
+       and 21; settings not kept
+     - 428, 784, 296, 280, 233, 249
+     - not kept
+     - not kept
+     - not kept
+   * - 21
+     - the collection register under core 2's bank 0 (x 1020 to 1180 um), between the chain's exit and the
+       output port; repair keeping half of each limit; the register crossing repaired 1.25 ns tighter at global
+       route; bank window 0.95 to 1.5 ns aiming at 1.2 ns
+     - 134: core 2's channel 35, core 1's 4, between cores 1 and 2 1, between cores 2 and 3 2, band 92
+     - +1.360 (+1.046)
+     - +0.720 (+0.675)
+     - 36.4%, 48.4% (62.1%, 63.7%)
+   * - 22
+     - the core reset synchronizer moved beside the ``rst_n`` pin after global placement, and the pin's own
+       buffer kept from repair. A first try held the synchronizer in a unit region beside the pin during global
+       placement: shift-mode reset +1.435 ns, but the whole placement changed and the overflow rose to 448
+       tracks (core 2's channel 82, band 345), over the bar. A second try moved it after global placement
+       without keeping the buffer, and sign-off's port buffer item failed on ``rst_n``
+     - 148: core 2's channel 41, core 1's 6, between cores 1 and 2 1, between cores 2 and 3 3, over core 2's
+       bank 1 2, band 95
+     - +1.638 (+1.207)
+     - +0.742 (+0.679)
+     - 40.5%, 47.3% (62.3%, 67.1%)
+
+Figures in brackets are on extracted parasitics. Attempt 14 met every bar at global route and missed two at
+sign-off: its collection register stood 800 to 1,600 um west of the output port's registers, and the long band wires
+between them extracted up to 1.8 times their global-route loads, so the collection class kept +0.221 ns
+(``u_ring_drain.draining`` to ``u_output_port.rec_data[95]``) and 30 collection nets went over 75%. Attempt 21
+moved the register between the chain's exit and the port, so that no wire on either side runs much over 800 um,
+and made repair keep half of each limit. It passed a full sign-off (recorded on a clean clone of 84b95e7, not kept
+as the record), but its shift mode kept +0.122 ns, on the recovery of ``rst_n`` into
+``u_ring_drain.word_low[3]``: the pin's net ran about 2 mm, west along the band's foot to the core reset
+synchronizer that global placement had put at the band's west end (x 283 um) and back east to the test-mode
+multiplexer at x 1281 um, through nine buffers and 1.77 ns, before the reset tree's 2.15 ns. Attempt 22 moves the
+synchronizer's two flops beside the pin after global placement, before the chains and reset trees are made, so
+that the rest of the placement stays as it was; holding them in a region during global placement instead had moved
+the whole placement and overflowed by 448 tracks. Repair then left the flops on the pin's net with no buffer of the
+port's own, and sign-off's electrical check failed that layout on its port buffer item
+(``signoff run ... --only parasitics,slack,electrical``), so the pin's buffer is kept from repair. The shift-mode reset gained 1.08 ns
+at global route and 1.09 ns extracted, the collection, bank read and register crossing gained, the overflow rose
+by 14 tracks and the worst collection load from 63.7% to 67.1% of its limit. Attempt 22
+is the layout signed off.
+
+Pictures
+~~~~~~~~
+
+``runs/deep_attempts/attempt_14.png``, ``attempt_21.png`` and ``attempt_22.png`` show each committed attempt's
+global route (``scripts/picture.tcl`` on its global-route DEF). ``doc/layout_deep.png`` (``make deep-picture``) is
+the routed layout and ``doc/placement_units_deep.png`` (``make deep-unit-picture``) its placement by unit: the
+collection register is the block of drain cells under core 2's bank 0, and the band's east end beyond core 3's
+channel stays empty. The chain's links stand in each channel at the bank pins' heights.
+
+Sign-off
+~~~~~~~~
+
+The layout of attempt 22 was judged on a clean clone of 0360410 placed beside the locked folder, after ``make -j2
+gds gds-ecob gds-revb gds-compact gds-fast gds-deep gds-lp gds-lp-ecoc deep-design`` had built all eight layouts
+(the other seven equal to their digests), with ``signoff run signoff/trace_decoder_deep.toml -D build=build
+--record --out build/signoff/deep -j 14``, alone. It took 676 s and ended ``SIGNOFF PASS trace_decoder_deep: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record``, and wrote the derivative's 21 rows of
+``runs/signoff.csv``, four of them the drain figures that the bench now prints, and changed no other row. Excerpt
+of its log, seconds left out::
+
+   PASS  bench        16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   figures: ... bench_drain_start_cycles=8 bench_drain_words=2048 bench_drain_last_word_cycles=4784
+     bench_drain_words_per_cycle=0.4286 synth_cells=16940 cell_area_um2=4.1732e+05 wire_length_um=1.7736e+06
+     power_mw=58.016 period_ns=7.14 setup_slack_ns=0.68372 hold_slack_ns=0.088685
+   SIGNOFF PASS trace_decoder_deep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst paths, from the run's reports and, by class, from ``scripts/path_classes.tcl`` on the run's slow parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Mode, corner
+     - Slack (ns)
+     - Path
+   * - func, slow, setup
+     - +0.684
+     - ``g_ring[1].u_ring.u_bank1.u_macro`` to ``g_ring[1].u_ring.bank1_read[3]``, the bank read
+   * - func, slow, setup, collection
+     - +1.207
+     - ``g_ring[3].u_ring.half_from[1]`` to ``u_ring_drain.word_high[4]``, a ring's half select through the
+       chain into the collection register
+   * - func, slow, setup, register crossing
+     - +0.768
+     - ``u_register_ring.command_address[5]`` to ``u_register_file.response_data[8]``
+   * - shift, slow, setup
+     - +0.770
+     - the same crossing, under its one-period bound
+   * - shift, slow, reset
+     - +1.197
+     - ``rst_n`` to the reset of ``u_field_decoder1.decoded[112]``
+   * - func, slow, hold
+     - +0.277
+     - ``msg_data[4]`` to ``beat_data[4]``
+   * - func and shift, fast, hold
+     - +0.089
+     - the same path
+   * - func, typical, setup
+     - +2.092
+     - ``rec_ready`` to ``u_output_port.rec_data[6]``
+
+The banks' clocks arrive 1.29 ns (cores 2 and 3) to 1.31 ns (cores 0 and 1) ahead of the mean register arrival,
+2.27 ns at slow (``make check-deep``, window 0.9 to 1.5 ns on the routed layout); sign-off puts the mean port
+register arrival at 2.335 ns and the tree's skew at 0.239 ns. The design's worst slew is 70.3% of its limit
+(``_11031_``, a ``nor2_1`` of 138 fF) and its largest load 69.6% (``net1619``), against 95% and 95% in release
+1.4 (``make deep-all-nets``, every net that a standard cell drives, on the run's slow parasitics); the collection
+nets keep 62.3% and 67.1% (``make check-deep-collection``). Coverage is 773 of 773 lines and 296 of 297
+branches (the ``else`` of ``register_ring.sv`` line 148, as before), the mutants 30 of 30 and 20 of 20, and the
+bench 16 of 16 items with the drain's figures: 8 cycles from the trigger to the first drained word, 0.4286 words a
+cycle, 2,048 words in 4,784 cycles (``runs/deep_function.rst``, Drain through the collection chain).
+
+Against the bars
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bar
+     - Limit
+     - Global route
+     - Sign-off
+   * - overflow, in all
+     - at most 325 tracks
+     - 148
+     - -
+   * - overflow, any one channel
+     - at most 108 tracks
+     - 41 (core 2's)
+     - -
+   * - collection class at slow
+     - +0.878 ns at global route, +0.648 ns at sign-off
+     - +1.638 ns
+     - +1.207 ns
+   * - bank read at slow
+     - +0.566 ns at global route, +0.514 ns at sign-off
+     - +0.742 ns
+     - +0.679 ns
+   * - collection nets, share of the slew and load limits
+     - 70% at global route, 75% at sign-off
+     - 40.5%, 47.3%
+     - 62.3%, 67.1%
+   * - shift mode: reset into the pointer clock gates
+     - at least +0.5 ns
+     - no path
+     - no path
+   * - hold
+     - repaired
+     - +0.291 ns at slow
+     - +0.277 ns at slow, +0.089 ns at fast
+
+The pointer clock gates no longer take ``rst_n`` (plan, Shift-mode reset of the pointer clock gates), so no path
+runs from the pin to a gate's enable in either mode, and no exception or port budget was changed for it. The
+shift-mode reset's worst path now ends at a flop's asynchronous reset, +1.197 ns extracted
+(``rst_n`` to ``u_field_decoder1.decoded[112]``), against +0.471 ns in release 1.4 and +0.122 ns in attempt 21.
+
+Against release 1.4 and the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.4
+     - Estimate (plan)
+     - Release 1.7
+   * - global route overflow
+     - 1,343 tracks, 1,146 in core 2's channel
+     - 100 to 300, none over 50 in a channel
+     - 148, 41 in core 2's channel
+   * - worst collection net, slew and load
+     - 95% and 95% extracted
+     - at most 50% at global route, under 75% extracted
+     - 40.5% and 47.3% at global route, 62.3% and 67.1% extracted
+   * - collection class, setup at slow
+     - +0.578 ns at global route, +0.348 ns extracted
+     - about +1.3 ns at global route
+     - +1.638 ns at global route, +1.207 ns extracted
+   * - bank read, setup at slow
+     - +0.566 ns at global route, +0.514 ns extracted
+     - as before
+     - +0.742 ns at global route, +0.679 ns extracted
+   * - shift-mode reset into the pointer clock gates
+     - +0.115 ns
+     - no path
+     - no path; the shift-mode reset's worst path +1.197 ns (release 1.4: +0.471 ns)
+   * - hold at fast
+     - +0.086 ns
+     -
+     - +0.089 ns
+   * - power, streaming window, typical
+     - 57.84 mW (clock network 8.25 mW)
+     - 0.2 to 0.4 mW less
+     - 58.02 mW (clock network 8.42 mW, banks 18.33 mW)
+   * - power between bursts, typical (unrecorded runs)
+     - 30.6 mW
+     - the same saving
+     - 30.73 mW
+   * - placed cells, cell area
+     - 21,072, 410,998 um2
+     -
+     - 21,688, 417,317 um2
+   * - wire, vias
+     - 1,860,294 um, 190,739
+     -
+     - 1,773,594 um, 195,411
+   * - drain: trigger to first word, words a cycle
+     - 7 cycles, 0.3334
+     - one cycle later, 3/7
+     - 8 cycles, 0.4286
+   * - IR drop, VDD and VSS
+     - 0.031% and 0.022%
+     -
+     - 0.031% and 0.027%
+
+Every bar is met, and the overflow, the collection and the bank read come out better than estimated. The power
+estimate missed: the layout draws 0.18 mW more on streaming traffic and 0.13 mW more between bursts, not less.
+The collection register's clock is gated as planned, but the redesign added 616 cells and 6,319 um2 (the
+chain's links, the rings' half selects and the buffers that repair adds with half of each limit in hand), and
+the clock network draws 0.17 mW more, so its saving is outweighed. The between-burst figure comes from an
+unrecorded run on the same clone, of a copy of the derivative's configuration in the build folder with the power
+table's window from 23,138.17 ns (100 cycles after the streaming window) to the run's end and no bank figure added
+(``signoff run ... --only power``), as release 1.4's was made; ``make bank-energy`` for the derivative on the same
+clone counted the banks at 18.33 mW over the streaming window and held the configuration's added 1.435 mW per bank
+(within 2%). The breakdown by class is from ``scripts/power_breakdown.py`` on the recorded run.
+
+Outline
+~~~~~~~
+
+``make compare-deep-outline DEEP_BEFORE=...`` compared the new layout with release 1.4's, built on a clean clone of
+3147a0a whose floorplan, routed DEF and GDS equal release 1.4's recorded digests. Its output is committed as
+``runs/deep_outline.txt``: the die, the 232 pins (layers, shapes and places, so their order too), the 8 macros
+(masters, places, orientations), the 130 TopMetal1 straps, the abstract's size and its 234 pins are the same, so the
+top level sees no change of outline. The same comparison failed with exit 1 on a copy of the new floorplan whose
+``clk`` pin was moved by 0.48 um. The floorplan DEF itself differs from release 1.4's, since it now carries the
+keep-outs at the channels' feet.
+
+Views
+~~~~~
+
+``make views-deep`` wrote the views again and its check passed, the abstract's 232 pins on their pin file's edges
+in its order. The registers' clock arrives about 0.1 ns later than in release 1.4 and the ports' registers stand
+in new places, so the clock to output moved (``doc/integration.rst``, Deep-ring derivative):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Corner
+     - ``clk`` to output (ns), release 1.4
+     - ``clk`` to output (ns), release 1.7
+   * - ``slow_1p08V_125C``
+     - 2.73 to 3.42
+     - 2.88 to 3.90
+   * - ``typ_1p20V_25C``
+     - 1.67 to 2.06
+     - 1.75 to 2.33
+   * - ``fast_1p32V_m40C``
+     - 1.08 to 1.31
+     - 1.13 to 1.46
+
+The latest ``clk`` output is now ``scan_out[7]``, 0.48 ns later at slow than release 1.4's latest, and the
+earliest, ``rec_data[74]``, 0.15 ns later than release 1.4's earliest. The top level must take the new models.
+
+Open and weak
+~~~~~~~~~~~~~
+
+* The records of attempts 1 to 13 and 15 to 20 were lost before they were committed; only their overflow totals
+  and, for 2 to 12, their range and approach survive (above).
+* The drain start is one cycle later (8 cycles from the trigger), as the plan states and the interface gives.
+* The collection nets keep 62% and 67% of their limits extracted, with the bar at 75%; the global routes
+  underestimate the long band wires' loads by up to 1.8 times, which the repair margin of half each limit covers.
+* IR is with ideal supplies at every TopMetal1 pin, as for the other configurations.
+
+Not run
+~~~~~~~
+
+* The per-attempt extracted figures of attempts 15 to 20 were not read, and attempt 13 was not extracted.
+* The stricter antenna deck and the density rules were not run, as for every configuration.
+
+Release 1.4
+-----------
+
 The derivative was laid out from floorplan F1 (``runs/deep_floorplan.rst``) by the project's stage scripts with
 ``flow/settings_deep.tcl`` and its own pin file, and it met every sign-off check on its first routed layout. No
 post-route repair stage was needed, since the detailed route ended with no violation and sign-off found no setup,
@@ -9,7 +385,7 @@ in the working tree (``build/signoff/deep1``, ``signoff run signoff/trace_decode
 only its record check, since no row was recorded yet. The recorded run is in ``runs/release_1_4.rst``.
 
 Timing
-------
+~~~~~~
 
 Worst paths at sign-off, with extracted parasitics and 5% OCV:
 
@@ -55,7 +431,7 @@ shift-mode path is the reset logic in front of the rings' pointer clock gates, a
 functional mode starts at the synchronizer and never stresses.
 
 Layout
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +463,7 @@ empty, as in the compact derivative, and core 2's channel fuller than the others
 the banks from the channels of cores 0, 1 and 3 to core 2's, carrying their reads to the drain's collection.
 
 Function
---------
+~~~~~~~~
 
 Sign-off's bench, gate-level replays, coverage and mutants on the derivative's own cases: 12 of 12 bench runs,
 24 of 24 gate-level items, lines 100% (760 of 760) and branches 99.66% (296 of 297, the ``else`` of
@@ -97,7 +473,7 @@ above drew 30 mutants and caught 29, with 20 of 20 control mutants. The survivor
 has that case (``runs/deep_function.rst``), so the recorded run catches 30 of 30.
 
 Open
-----
+~~~~
 
 * The global route overflow is 13 times the compact derivative's; the detailed route is clean.
 * The drain's collection keeps the slowest slew and largest load at 95% of their limits, and the shift-mode reset

@@ -471,8 +471,11 @@ Not checked
 * A stall of one cycle cannot find the skid register full, so that case does not exist for drained words.
 * The timed drains use watchpoint triggers. A forced trigger's cycle cannot be seen at the pins, and its drains
   are checked for content alone.
-* The interface description's deep-ring section still gives one word every three cycles and about 6,150 cycles
-  for four full rings, and its ``DROP_COUNT`` estimate follows from that. This record did not change it.
+* The interface description's deep-ring section was brought to these figures in the same release (three words
+  every seven cycles, about 4,780 cycles for four full rings, the first word one cycle later, and ``DROP_COUNT``
+  up to about 9,600 during such a drain). Its ``DROP_COUNT`` figure is an estimate from the drain's length, not a
+  count of the bench.
 * The arm table of the bench notes (*D* against the outcome) and the counter bounds were not measured again.
   Their runs, ``directed`` and ``registers``, are unchanged, and the arm totals match.
-* Gate-level simulation and the layout's checks were not run.
+* Gate-level simulation and the layout's checks were not run for this record; the recorded sign-off of the new
+  layout ran them (``runs/deep_closure.rst``, Release 1.7).

@@ -463,3 +463,14 @@ rows' area column counts the cells the stage added.
      - 148 tracks, 41 in core 2's channel, detailed route clean
      - router 0, KLayout 0
      - 417,317
+   * - `release_1_7 <release_1_7.rst>`_
+     - 0360410, 4db53a7
+     - GDS of all eight databases, the seven other layouts unchanged and 21 digests held; SIGNOFF PASS for all
+       eight under the release bars and both between-burst runs passing, the deep-ring derivative recorded alone
+       before
+     - as release 1.6; +0.68 deep
+     - 0.00
+     - as release 1.6; +0.09 deep
+     - as release 1.6; 148 tracks deep, detailed route clean
+     - router 0, KLayout 0
+     - as release 1.6; 417,317 deep

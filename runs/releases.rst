@@ -4,6 +4,26 @@ Release history
 Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
 release was declared, newest first, so their figures and file names are those of that time.
 
+Release 1.7 is commit 4db53a7. It lays the deep-ring derivative out
+again in release 1.4's die, pins, macros and TopMetal1 straps, with its
+drain's collection redesigned as a chain through the four rings into a
+collection register: its global route overflows by 148 tracks against
+release 1.4's 1,343, its worst slew and load stand at 70% of their limits
+against 95%, its collection keeps +1.21 ns and its shift-mode reset
++1.20 ns, and its drain gives three words every seven cycles with the
+first one cycle later. Its sign-off run on a clean clone of 0360410 gave
+``SIGNOFF PASS`` and was recorded alone; commit 4db53a7 adds those rows
+and the derivative's three new layout digests and changes no other, and
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it, placed
+beside the locked folder, gave ``SIGNOFF PASS`` for all eight
+configurations, both between-burst runs passing their lock, power, IR and
+goals, and the project's own checks passing, in 42 minutes with the
+machine's used memory at most 38.7 GB (``runs/release_1_7.rst``). The
+seven other configurations keep release 1.6's sources, figures and
+records, and rebuild to their 18 digests. The control mutant of the
+low-power stepping and ECO C is proved to change no output of the
+register ring, the only unit it reaches.
+
 Release 1.6 is commit 41a85f8. It lays the low-power stepping out again
 as the chip's tapeout database, the spared base, with 476 spare cells in
 20 clusters and an ``ID`` on a pair of tie cells per bit, and adds ECO C,

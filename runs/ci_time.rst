@@ -103,6 +103,19 @@ whole sign-off of the deep ring (KLayout DRC among it) and other sign-off functi
      - 17 min 30 s (1,050 s)
      - 42 passed, 0 failed
      - 0.4 at start, not sampled during the run
+   * - release 1.7, after the release run, nothing else running
+     - a24aabe
+     - 7 min 37 s (457 s)
+     - 42 passed, 0 failed
+     - 0.1 at start, 3.5 at end, not sampled during the run
+
+Release 1.7 adds no step. The deep-ring derivative's lock, design and bench step now runs its new cases (the
+trigger run's stalled drain of four rings and its timed drains, whose figures the bench prints) and passed with
+16 of 16 bench items in 13 s. The run of a24aabe, on a clean clone after release 1.7's run with nothing else on
+the machine, ended its function group after 425 s and its flow group after 233 s; the function runs of ECO C
+(98 s) and the stepping (94 s) were again the slowest steps. Every step ran faster than in the runs of release 1.6
+on the same machine, as did the release run (42 minutes against 90), so the margin to the 20 minutes is the
+machine's as much as the design's; release 1.6's 1,050 s stays the figure to plan by.
 
 Release 1.6 adds four steps: ECO C's source copy, its lock, design, bench, coverage and mutants at ``-j 9`` and the
 lock of its between-burst file in the function group, and the spare check on the stepping's stitched layout in the

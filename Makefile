@@ -255,4 +255,4 @@ clean:
 FORCE:
 
 include eco.mk revb.mk compact.mk fast.mk deep.mk lp.mk ecoc.mk
-include model.mk power.mk
+include model.mk power.mk em.mk

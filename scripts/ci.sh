@@ -70,6 +70,7 @@ function_group() {
   step power-window-selftest make power-window-selftest
   step bank-energy-selftest make bank-energy-selftest
   step gate-activity-selftest make gate-activity-selftest
+  step grid-em-selftest make check-em-selftest
 }
 
 # FLOWS

@@ -324,7 +324,7 @@ def check_net(net, rows, shapes, units, factor, index, out, problems, bank_plann
         pin_share = pin_solver[(bank, pin)] / solver_bank if solver_bank > 0 else 0.0
         pin_stripes = stripes[(bank, pin)]
         length = sum(max(s.box[2] - s.box[0], s.box[3] - s.box[1]) for s in pin_stripes)
-        most = max(len(on) for on in joined)
+        least = min(len(on) for on in joined)
         for stripe, on in zip(pin_stripes, joined):
             if not on:
                 fail(f"{bank} {pin} stripe at {stripe.where(units)} has no stack to the grid")
@@ -341,16 +341,17 @@ def check_net(net, rows, shapes, units, factor, index, out, problems, bank_plann
                 if share > 1.0:
                     fail(f"{bank} {pin} stripe at {stripe.where(units)}: {per_stack:.3f} mA estimated on a stack of "
                          f"{stack.cuts} Via4 and {top.cuts} TopVia1 cuts, over the limit")
-                if len(on) < most:
+                if len(on) == least:
                     thin.append((share, bank, pin, stripe, len(on), per_stack, stack.cuts, top.cuts))
     thin_kept = {}
     for item in thin:
         key = (item[1], item[2], item[4])
         if key not in thin_kept or item[0] > thin_kept[key][0]:
             thin_kept[key] = item
-    for share, bank, pin, stripe, count, per_stack, via4, top in sorted(thin_kept.values(), key=lambda i: -i[0]):
+    for share, bank, pin, stripe, count, per_stack, via4, top in sorted(thin_kept.values(), key=lambda i: (i[1], i[2])):
         stripes_with = sum(1 for on in pin_stacks[(bank, pin)] if len(on) == count)
-        out.append(f"  thin stripes {bank} {pin}: {stripes_with} stripes on {count} stack(s), worst at "
+        out.append(f"  thinnest {bank} {pin}: {stripes_with} of {len(pin_stacks[(bank, pin)])} stripes on {count} "
+                   f"stack(s), worst at "
                    f"{stripe.where(units)}: {per_stack:.4f} mA a stack, {1000 * per_stack / via4:.2f} uA a Via4 cut "
                    f"({via4}), {1000 * per_stack / top:.2f} uA a TopVia1 cut ({top}), {100 * share:.2f}% (estimate)")
     return via_rows

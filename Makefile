@@ -131,7 +131,8 @@ check-layout-selftest: place
 # records waits for the others and then runs alone, since it writes the record file that they read. The between-burst
 # runs of the low-power stepping and of ECO C follow on their layouts and netlists with their power, IR, goals and
 # lock, and fail the target when any of those fails. After them the deep-ring derivative's collection nets are held to
-# 75% of their limits on the parasitics that its run extracted. The layout extractor of the LVS check crashes at start
+# 75% of their limits on the parasitics that its run extracted, and every configuration's supply grid is held to the
+# current-density limits on its IR run's currents (em.mk). The layout extractor of the LVS check crashes at start
 # when HOME is unset, so the runs get a home of their own then.
 SIGNOFF_CONFIGS := full:$(DESIGN) ecob:$(DESIGN)_ecob revb:$(DESIGN)_revb compact:$(DESIGN)_compact fast:$(DESIGN)_fast \
   deep:$(DESIGN)_deep lp:$(DESIGN)_lp lp_ecoc:$(DESIGN)_lp_ecoc
@@ -193,8 +194,9 @@ signoff: gds gds-revb gds-ecob gds-compact gds-fast fast-design gds-deep deep-de
 	done; \
 	$(MAKE) bank-energy > $(SIGNOFF_DIR)/bank_energy.log 2>&1 || status=1; \
 	$(MAKE) check-deep-collection > $(SIGNOFF_DIR)/deep_collection.log 2>&1 || status=1; \
+	$(MAKE) -k check-em > $(SIGNOFF_DIR)/em.log 2>&1 || status=1; \
 	for config in $(SIGNOFF_CONFIGS) $(SIGNOFF_IDLE_CONFIGS); do cat $(SIGNOFF_DIR)/$${config%%:*}.log; done; \
-	cat $(SIGNOFF_DIR)/bank_energy.log $(SIGNOFF_DIR)/deep_collection.log; \
+	cat $(SIGNOFF_DIR)/bank_energy.log $(SIGNOFF_DIR)/deep_collection.log $(SIGNOFF_DIR)/em.log; \
 	exit $$status
 
 signoff-quick: gds
@@ -255,4 +257,4 @@ clean:
 FORCE:
 
 include eco.mk revb.mk compact.mk fast.mk deep.mk lp.mk ecoc.mk
-include model.mk power.mk em.mk
+include model.mk power.mk em.mk rms.mk

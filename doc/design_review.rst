@@ -15,7 +15,8 @@ work order that reconciles the block's power the P rows. A reading of the
 low-power stepping's work order added the S rows, a reading of the
 work order for the spare-cell fabric and ECO C in metal the T rows, and a
 reading of the work order that redesigns the deep-ring derivative's drain
-collection the V rows. The F
+collection the V rows, and a reading of the work order that holds the
+released grids to the kit's current-density limits the X rows. The F
 reading also
 corrected two
 closure records, which now give the cause of the worst hold paths at the
@@ -741,3 +742,63 @@ step that covers it.
        what survives is listed, and the committed attempts were built
        again for their pictures and regions.
      - ``runs/deep_closure.rst``, Attempts
+   * - X1
+     - The via limits' unit decided pass or fail: the technology LEF gives
+       0.4 and 1.4 under DCCURRENTDENSITY AVERAGE, which the LEF language
+       reads per square micron of cut, 28 times stricter for a 0.19 um
+       Via1 cut than 0.4 mA per via.
+     - high
+     - The limits are the *SG13G2 Process Specification*'s, section 2.15,
+       per via for the cuts and per width for the metals, for 105 C, with
+       the 125 C corner's missing figure stated.
+     - ``scripts/grid_em.py``'s limit table; *Trace decoder
+       specification*, Electromigration
+   * - X2
+     - The planning currents were totals only, so the largest part's ratio
+       could not be computed; rebuilt for revision A it judges about
+       77 mA, not the 57 mA plan. ECO C had no row, and the stepping's and
+       the deep-ring derivative's rows were from earlier layouts.
+     - high
+     - The planning current is split by part for all eight
+       configurations from their recorded windows, ECO C included, and the
+       judged current is named wherever it is quoted (75.2 to 92.9 mA).
+     - *Trace decoder integration*, Supply current; ``em.mk``;
+       ``runs/em.rst``
+   * - X3
+     - The IR run's current file holds node pairs with no width or cut
+       count; the straps are its sources and carry nothing in it, and a
+       bank's current sits at its pins.
+     - high
+     - Each row is matched to the database's wire, via array, cell pin or
+       bank stripe, and any row or array left unmatched fails; each strap
+       is held to all the TopVia1 current under it, and the thin stripes'
+       stacks to their share of the bank's planning current, as an
+       estimate.
+     - ``make check-em`` in ``make signoff`` (``runs/em.rst``)
+   * - X4
+     - A self-test on the real grid could not show a limit failing, since
+       a followpin carries a few microamps of its 0.44 mA, and CI has no
+       routed database.
+     - medium
+     - The self-test writes a small grid of its own whose segment sits
+       just under or just over its limit and whose via array loses a cut
+       beyond its limit.
+     - ``make check-em-selftest`` in CI (ten cases)
+   * - X5
+     - A configuration laid out again after a broken limit would change
+       released rows, and a broken limit in the spared base or ECO C,
+       which are not laid out again, would block every release.
+     - medium
+     - A configuration laid out again may change its rows; a broken limit
+       in the spared base or ECO C stands as a pending item with its
+       figure and fix. No limit was broken, so neither path was taken.
+     - ``runs/em.rst``; release 1.8 run
+   * - X6
+     - One factor is no bound where currents of parts scaled differently
+       cancel in a segment, and the split of a bank's current between
+       VDD! and VDDARRAY! is the IR run's.
+     - low
+     - Where that can happen (rail segments near the null point between
+       two stacks in the low-power stepping and ECO C) is stated, and the
+       split is called an estimate.
+     - *Trace decoder specification*, Electromigration; ``runs/em.rst``

@@ -260,20 +260,27 @@ the register-read figure. Currents are at the typical corner's 1.20 V.
      - 58.02
      - 48.3
      - 15.3
-     - 7.0
-     - 26.1
+     - 7.6
+     - 25.4
      - 30.7, 25.6
-   * - low-power stepping
-     - 36.44
-     - 30.4
+   * - low-power stepping, spared base
+     - 36.19
+     - 30.2
      - 10.8
-     - 4.5
-     - 15.1
-     - 2.1, 1.8
+     - 4.1
+     - 15.3
+     - 2.16, 1.8
+   * - ECO C
+     - 36.24
+     - 30.2
+     - 10.8
+     - 4.1
+     - 15.3
+     - 2.16, 1.8
 
 The streaming figures are the recorded ``power_mw`` of each
 configuration (``runs/signoff.csv``, recorded run of c335a3e, and for the
-low-power stepping and the deep-ring derivative their own recorded runs,
+spared base, ECO C and the deep-ring derivative their own recorded runs,
 the derivative's that of its release 1.7 layout). The clock
 network is the engine's clock class (tree buffers, clock gates and the
 clock nets), and the flops' own clock pins are in the rest. The figures
@@ -281,55 +288,101 @@ between bursts come from an unrecorded run over the register reads that
 follow the window (``runs/power.rst``), and for the low-power stepping
 from its between-burst run, whose window is in its limits.
 
-The workload stores 1.35 records a cycle, since four of its six sources
-are tracked cores. We budget the supply for two more cases, both
-estimates.
+The workload stores 1.35 records a cycle (4,043 bank writes in the
+window's 3,000 cycles), since four of its six sources are tracked cores.
+We plan the supply for densest traffic at the fast corner, by part, as
+an estimate.
 
-* Densest traffic. Both lanes carry tracked cores, so two records are
-  stored every cycle. The banks are scaled from the Liberty's write
-  energy and the rest is the workload's.
-* Fast corner. At 1.32 V the banks come from the count with the kit's
-  fast SRAM Liberty (at -55 C) and the rest from an unrecorded run of the
-  engine at the fast corner (1.32 V, -40 C), which puts the logic 1.21
-  times above typical, the supply ratio squared.
+* Banks. The count with the kit's fast SRAM Liberty (1.32 V, -55 C) over
+  the same window, plus 0.65 more writes a cycle at the fast write
+  energy, since at densest traffic both lanes carry tracked cores and two
+  records are stored every cycle. The low-power stepping's banks also
+  load their data pins on half the cycles instead of 34%, which adds 48%
+  of its fast ``A_DIN`` count (1.57 mW).
+* Clock network and rest. The window's figure times 1.21, the supply
+  ratio squared, which an unrecorded run of the engine at the fast corner
+  (1.32 V, -40 C) gave, so the current rises 1.10 times. The low-power
+  stepping's write registers load on half the cycles instead of 34%,
+  which adds 48% of their 1.84 mW (``runs/power.rst``) to its rest.
+
+Each current is the part's power at 1.32 V divided by 1.32 V. The
+densest write rate is the same 2 records a cycle at 175 MHz, so the grade
+adds 8.95 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
-     - Densest, typical (mW, mA)
-     - Streaming, fast corner (mW, mA)
+     - Banks, fast count + densest (mW)
+     - Banks (mA)
+     - Clock network (mA)
+     - Rest (mA)
+     - Planning (mA)
    * - revision A
-     - 60.5, 50.4
-     - 68.5, 51.9
+     - 20.57 + 7.15
+     - 21.00
+     - 7.73
+     - 28.52
+     - 57.3
    * - ECO B stepping
-     - 60.6, 50.5
-     - 68.6, 52.0
+     - 20.57 + 7.15
+     - 21.00
+     - 7.74
+     - 28.56
+     - 57.3
    * - revision B
-     - 60.9, 50.7
-     - 68.9, 52.2
+     - 20.57 + 7.15
+     - 21.00
+     - 7.80
+     - 28.73
+     - 57.5
    * - compact derivative
-     - 60.3, 50.2
-     - 68.3, 51.7
+     - 20.57 + 7.15
+     - 21.00
+     - 7.44
+     - 28.54
+     - 57.0
    * - 175 MHz grade
-     - 74.5, 62.0
-     - 84.3, 63.8
+     - 25.70 + 8.95
+     - 26.25
+     - 9.08
+     - 35.12
+     - 70.4
    * - deep-ring derivative
-     - 65.3, 54.4
-     - 74.0, 56.1
-   * - low-power stepping
-     - 43.4, 36.2
-     - 44.9, 34.0
+     - 25.81 + 9.54
+     - 26.79
+     - 8.41
+     - 27.96
+     - 63.2
+   * - low-power stepping, spared base
+     - 16.58 + 7.15 + 0.76
+     - 18.56
+     - 4.48
+     - 17.61
+     - 40.7
+   * - ECO C
+     - 16.58 + 7.15 + 0.76
+     - 18.56
+     - 4.49
+     - 17.65
+     - 40.7
 
-We ask the top level to plan for the larger of the two, and for both
-together where the densest traffic can meet the fast corner: about
-76 mW (57 mA) at 140 MHz with the 256x64 banks, 83 mW (63 mA) for the
-deep-ring derivative, 93 mW (71 mA) for the grade and 54 mW (41 mA) for
-the low-power stepping, by the same scaling. The stepping's densest figure
-also counts its write registers loading on half the cycles instead of
-31%. The deep-ring derivative's two estimates are release 1.4's with
-release 1.7's rise of its streaming figure added, 0.18 mW, and 1.21 times
-that at the fast corner; they were not run again.
+The top level should plan for these currents: about 57 mA (76 mW) for
+the configurations with 256x64 banks at 140 MHz, 63 mA for the deep-ring
+derivative, 70 mA for the grade and 41 mA for the low-power stepping and
+ECO C. The fast write energy is 78.4 pJ for the 256x64 bank and 104.6 pJ
+for the 512x64 bank (table below).
+
+The grid's electromigration check (*Trace decoder specification*,
+Electromigration) spreads the IR run's currents, which follow the
+window, and scales all of them by the largest of the three parts'
+ratios between planning and window. That is the banks' ratio in every
+configuration, 1.658 for the 256x64 configurations, 1.753 for the
+deep-ring derivative and 1.717 for the low-power stepping and ECO C, so
+the grid is judged at more than the plan: 75.6 mA for revision A, 75.7
+for the ECO B stepping, 76.1 for revision B, 75.2 for the compact
+derivative, 92.9 for the grade, 84.8 for the deep-ring derivative, 51.8
+for the spared base and 51.9 for ECO C (``runs/em.rst``).
 
 To scale to other traffic, each bank access costs the energies below,
 from the kit's Liberty (A_CLK energy per state). A drain read happens
@@ -378,6 +431,40 @@ What integration must do
   block's registers at the late figure.
 * Time the block with the model of each corner in a session of its own,
   and check hold at the fast corner.
+
+Left to the top level
+---------------------
+
+The block's sign-off covers function, timing at three corners, the
+router's DRC, the kit's DRC deck, LVS, antenna, static IR drop fed at
+every strap, power on the streaming window and the DC current density of
+its supply grid. These checks were not run on the block and must be run
+on the chip.
+
+* Fill and density. The block's GDS has filler cells but no metal fill,
+  TopMetal2 is left to the top level, and the kit's density rules were
+  not run on the block, since density is judged over windows that cross
+  its edges.
+* IR drop at the real feed points. The block's 0.03% holds with every
+  strap fed along its length. The top's TopMetal2 pitch and via count
+  decide the real drop, and the straps' currents change with it
+  (``runs/em.rst`` bounds a strap fed at one end).
+* Crosstalk delay and noise. The timing engine has no signal-integrity
+  analysis, so coupling was not judged. The setup uncertainty of 0.21 ns
+  in the functional SDC is the only margin held for it.
+* Dynamic IR drop. Only the static drop was run. The banks' clock edges
+  and the clock tree draw their charge within a few hundred picoseconds
+  of each edge, which no run here has judged.
+* Stuck-at coverage. No ATPG tool is installed. The nine scan chains are
+  shift-tested on each final netlist, so the chains work, but no pattern
+  set was written and its coverage is not known.
+* Signal electromigration. The kit gives DC limits only, with no RMS or
+  peak figure, so no signal net was judged. The clock nets' RMS currents
+  are given as figures in the electromigration record.
+* Temperature of the current-density limits. The kit's limits are set for
+  105 C, and the block's slow corner is 125 C. The kit gives no figure at
+  125 C, so the supply grid is judged at the 105 C limits. A chip that
+  runs at 125 C must derate them itself.
 
 ECO revisions
 -------------
@@ -675,9 +762,9 @@ compact derivative showed the word in its output stage. A receiver that
 reads ``rec_data`` only with ``rec_valid``, as the interface asks, sees
 no difference.
 
-It draws 36.4 mW on streaming traffic and 2.1 mW between bursts, against
-the compact derivative's 54.5 and 30.3 mW, at typical (Supply current
-above). The clock inside is deeper: 3,873 of the 3,986 flops sit behind
+The spared base draws 36.2 mW on streaming traffic and 2.2 mW between
+bursts, against the compact derivative's 54.5 and 30.3 mW, at typical
+(Supply current above). The clock inside is deeper: 3,873 of the 3,986 flops sit behind
 64 clock gates, each with a subtree of its own, so the registers' clock
 arrives about 0.4 ns later than in the compact derivative at slow, and
 ``ring_clk``'s about 0.35 ns later, since the register ring's flops are

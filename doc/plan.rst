@@ -619,6 +619,103 @@ TopMetal1 straps cross them and join them through stacked vias. TopMetal2 belong
 and is not used. Signals route on Metal1 to Metal5. Static IR drop is at
 most 3% on each rail.
 
+Electromigration
+----------------
+
+Every supply wire and via of each grid is held to the kit's DC limits,
+from the *SG13G2 Process Specification*, section 2.15 (Maximum Current
+Densities), which are set for less than 0.01% failures in 11 years at
+105 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 0.36 mA for widths of 0.16 to 0.36 um, 1 mA/um above
+   * - Metal2 to Metal5
+     - 0.6 mA for widths of 0.2 to 0.3 um, 2 mA/um above
+   * - TopMetal1
+     - 15 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per via
+   * - TopVia1
+     - 1.4 mA per via
+
+The kit's technology LEF gives the same numbers as DCCURRENTDENSITY
+AVERAGE. The LEF language reads a cut layer's value per square micron of
+cut, which for a 0.19 um Via1 cut would be 28 times stricter, so the
+specification's per-via figures are used. The block's slow corner is
+125 C, for which the kit gives no figure, so the grid is judged at the
+105 C limits.
+
+The current is the planning current of each configuration, densest
+traffic at the fast corner (*Trace decoder integration*, Supply current),
+split into banks, clock network and rest. The sign-off IR run spreads the
+streaming window's power over the grid, and the check scales all of its
+currents by the largest of the three parts' ratios between planning and
+window. For revision A that is the banks' ratio, about 1.66, so the grid
+is judged at about 76 mA, not at the 57 mA plan. Straps are the IR run's
+sources, so a strap is held to all the TopVia1 current under it as if it
+entered at one end. A bank's current sits at its pins in the IR run, so
+the stacks on a bank stripe are judged from the stripe's share of the
+bank's planning current, as an estimate.
+
+The grids of flow/pdn.tcl use these wires and arrays. The estimates below
+are for revision A at 76 mA. A Metal1 rail takes its cells' current over
+15 um on each side of a stack, about 5 uA on average. Heavily loaded
+cells (clock tree buffers driving up to 0.12 pF, which draw about 35 uA
+each at 1.32 V and the judged factor, and repair buffers) draw many times
+the mean, and a few of them on one segment set the worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Width or cuts
+     - Most current
+     - Estimated worst
+   * - Metal1 followpin
+     - 0.44 um
+     - 0.44 mA
+     - about 0.1 mA (25%) beside heavily loaded cells
+   * - standard cell's Metal1 supply pin
+     - 0.16 to 0.36 um
+     - 0.36 mA
+     - about 0.07 mA (20%) at a heavily loaded buffer
+   * - Metal1 to TopMetal1 stack
+     - 10 cuts on Via1 to Via4, 4 on TopVia1
+     - 4.0 mA
+     - twice a rail segment, under 0.2 mA (5%)
+   * - Metal4 to TopMetal1 stack on a bank stripe
+     - 48 Via4 cuts, 8 TopVia1 cuts
+     - 11.2 mA
+     - 2.6 mA per bank over about 260 stacks, so under 1% even for a
+       stripe on one stack
+   * - bank's Metal4 stripe (the macro's own)
+     - 2.81 um
+     - 5.6 mA
+     - under 1%
+   * - TopMetal1 strap
+     - 4 um
+     - 60 mA
+     - 1.6 mA on average, about 3 mA (5%) on straps over the banks
+
+Where a strap covers a bank stripe only in part, the stack has fewer cuts
+(revision A has 64 with 42 Via4 and 6 TopVia1 cuts, the compact family 68
+on VSS with 2 TopVia1 cuts, 8.4 and 2.8 mA).
+
+The one factor bounds every wire that carries one part, or parts whose
+ratios are alike. The banks' current reaches the straps only through the
+banks' own stacks, and the clock network and the rest rise by the same
+1.10 from window to plan in every configuration but the low-power
+stepping and ECO C, whose rest rises more. There, in a rail segment
+between two stacks where the clock tree's and the rest's currents flow
+opposite ways, near the null point between the stacks, the judged figure
+is not a bound. Such segments carry a small part of their stacks'
+current.
+
 Clock tree
 ----------
 

@@ -474,3 +474,14 @@ rows' area column counts the cells the stage added.
      - as release 1.6; 148 tracks deep, detailed route clean
      - router 0, KLayout 0
      - as release 1.6; 417,317 deep
+   * - `em <em.rst>`_
+     - 2f5549d, 8852e2c
+     - the eight routed databases' supply grids against the kit's DC current-density limits at 51.8 to 92.9 mA
+       judged: every row matched, none over, worst wire 22.1% (deep), worst via array 1.9%, worst strap bound
+       8.3%; clock RMS figures of revision B and the grade
+     - as release 1.7
+     - 0.00
+     - as release 1.7
+     - as release 1.7
+     - router 0, KLayout 0
+     - as release 1.7

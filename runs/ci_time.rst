@@ -108,6 +108,15 @@ whole sign-off of the deep ring (KLayout DRC among it) and other sign-off functi
      - 7 min 37 s (457 s)
      - 42 passed, 0 failed
      - 0.1 at start, 3.5 at end, not sampled during the run
+   * - with the grid electromigration self-test, the clock RMS figure (four threads, about 10 s) beside it
+     - 8852e2c
+     - 8 min 1 s (481 s)
+     - 43 passed, 0 failed
+     - not sampled
+
+Release 1.8 adds one step, the grid electromigration self-test in the function group (``make check-em-selftest``),
+which passed in 3 s. The run of 8852e2c on a clean clone, with ``HOME`` unset, ended its function group after 445 s
+and its flow group after 250 s.
 
 Release 1.7 adds no step. The deep-ring derivative's lock, design and bench step now runs its new cases (the
 trigger run's stalled drain of four rings and its timed drains, whose figures the bench prints) and passed with

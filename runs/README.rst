@@ -485,3 +485,13 @@ rows' area column counts the cells the stage added.
      - as release 1.7
      - router 0, KLayout 0
      - as release 1.7
+   * - `release_1_8 <release_1_8.rst>`_
+     - 1575765
+     - GDS of all eight databases, 21 digests held; SIGNOFF PASS for all eight under the release bars, both
+       between-burst runs passing, and every supply grid within the current-density limits
+     - as release 1.7
+     - 0.00
+     - as release 1.7
+     - as release 1.7
+     - router 0, KLayout 0
+     - as release 1.7

@@ -4,6 +4,21 @@ Release history
 Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
 release was declared, newest first, so their figures and file names are those of that time.
 
+Release 1.8 is commit 1575765. It holds every supply wire and via of the
+eight released databases to the DC current-density limits of the kit's
+process specification at each configuration's judged current, from
+51.8 mA for the spared base and ECO C to 92.9 mA for the grade, and runs
+that check in ``make signoff``: no limit is broken, the worst wire takes
+22.1% of its limit and the worst via array 1.9%
+(``runs/em.rst``). ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of 1575765, placed beside the locked folder, gave ``SIGNOFF PASS``
+for all eight configurations, both between-burst runs passing their lock,
+power, IR and goals, and the project's own checks passing, the new check
+among them, in 38 minutes with the machine's used memory at most
+38.5 GB (``runs/release_1_8.rst``). No grid was changed, so the eight
+configurations keep release 1.7's sources, figures and records, and
+rebuild to their 21 digests. No item is pending.
+
 Release 1.7 is commit 4db53a7. It lays the deep-ring derivative out
 again in release 1.4's die, pins, macros and TopMetal1 straps, with its
 drain's collection redesigned as a chain through the four rings into a

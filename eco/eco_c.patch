@@ -78,7 +78,7 @@
    always_comb begin
 --- a/rtl/trace_decoder.sv
 +++ b/rtl/trace_decoder.sv
-@@ -297,6 +297,7 @@
+@@ -301,6 +301,7 @@
    logic [CORES*32-1:0] state_timestamp;
    logic [CORES*32-1:0] state_ownership;
    logic [CORES-1:0]    state_synchronized;
@@ -86,7 +86,7 @@
    logic [CORES-1:0]    program_clock_enable;
    logic [CORES-1:0]    program_clk;
    logic [CORES-1:0]    data_clock_enable;
-@@ -379,7 +380,8 @@
+@@ -383,7 +384,8 @@
      .state_data_base        (state_data_base),
      .state_timestamp        (state_timestamp),
      .state_ownership        (state_ownership),
@@ -96,7 +96,7 @@
    );
  
    // S6 RECORD BUILDER
-@@ -723,6 +725,7 @@
+@@ -726,6 +728,7 @@
      .state_timestamp       (state_timestamp),
      .state_ownership       (state_ownership),
      .state_synchronized    (state_synchronized),

@@ -7,7 +7,6 @@ module record_builder
   input  rebuilt_t               lane0,
   input  rebuilt_t               lane1,
   input  logic [4:0]             filter,
-  input  logic                   trigger_armed,
   input  logic [31:0]            trigger_mask,
   output logic [1:0]             record_valid,
   output logic [127:0]           record_data,
@@ -86,7 +85,7 @@ module record_builder
         record_payload[i] <= body[i];
         record_header[i] <= header[i];
       end
-      watch_trigger <= trigger_armed & |hit;
+      watch_trigger <= |hit;
     end
   end
 

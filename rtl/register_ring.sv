@@ -40,6 +40,21 @@ module register_ring (
   // fall reaches no state flop directly.
   logic core_ready_flag;
   logic acknowledge_sync;
+  logic [1:0] ready_settle;
+  logic       bit_ready;
+
+  // After a ring reset alone the second synchronizer shows 0 for two edges,
+  // which says nothing of the core, so a frame reads the flag only once it
+  // has settled.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ready_settle <= '0;
+    end else begin
+      ready_settle <= {ready_settle[0], 1'b1};
+    end
+  end
+
+  assign bit_ready = core_ready || !ready_settle[1];
 
   reset_sync u_core_ready (
     .clk       (ring_clk),
@@ -73,6 +88,7 @@ module register_ring (
   ring_state_t state;
   logic [5:0]  frame_length;
   logic        frame_ignored;     // the frame started before the last response ended
+  logic        frame_ready;       // the core was ready at every bit of the frame
   logic [40:0] command_shift;
   logic        frame_start;
   logic        command_taken;
@@ -84,6 +100,7 @@ module register_ring (
     if (!ring_rst_n) begin
       frame_length <= '0;
       frame_ignored <= 1'b0;
+      frame_ready <= 1'b0;
       command_shift <= '0;
     end else begin
       if (!frame_sample) begin
@@ -93,6 +110,9 @@ module register_ring (
       end
       if (frame_start) begin
         frame_ignored <= state != IDLE;
+        frame_ready <= bit_ready;
+      end else if (frame_sample) begin
+        frame_ready <= frame_ready && bit_ready;
       end
       if (frame_sample) begin
         command_shift <= {command_shift[39:0], in_sample};
@@ -112,6 +132,9 @@ module register_ring (
   // REQUEST AND RESPONSE
   // A new request rises only after the acknowledge of the last one has
   // fallen. Without a ready core the request drops and the frame is refused.
+  // A frame is also refused when the core was not ready at one of its bits,
+  // because a core reset that begins and ends within the frame leaves the
+  // ready flag high again by the frame's end.
   // After the acknowledge the status waits two cycles, as long as the ready
   // flag takes to cross, so a core reset that came before the acknowledge was
   // seen is answered as refused.
@@ -130,7 +153,7 @@ module register_ring (
       case (state)
         IDLE: begin
           response_count <= '0;
-          if (command_taken && core_ready) begin
+          if (command_taken && core_ready && frame_ready) begin
             state <= REQUEST;
           end else if (command_taken) begin
             response_shift <= {2'b10, 32'd0};

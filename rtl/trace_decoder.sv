@@ -53,7 +53,9 @@ module trace_decoder
   // These registers have no reset, so the beats are still sampled while the
   // core is in reset. prev_ended tells the aligner whether the last valid beat
   // before the registered ones was idle or ended a message, which bit 1 of
-  // the latest mark shows.
+  // the latest mark shows. A cycle in reset without a valid beat clears it,
+  // so that a reset in which no beat was sampled leaves it known and the
+  // aligner hunts.
   logic [63:0] beat_data;
   logic [7:0]  beat_mark;
   logic        beat_valid;
@@ -65,6 +67,8 @@ module trace_decoder
     beat_valid <= msg_valid;
     if (beat_valid) begin
       prev_ended <= beat_mark[7];
+    end else if (!core_rst_n) begin
+      prev_ended <= 1'b0;
     end
   end
 
@@ -173,7 +177,6 @@ module trace_decoder
     .lane0         (rebuilt0),
     .lane1         (rebuilt1),
     .filter        (filter),
-    .trigger_armed (trigger_armed),
     .trigger_mask  (trigger_mask),
     .record_valid  (record_valid),
     .record_data   (record_data),

@@ -244,7 +244,9 @@ Requests that meet
      - the drain waits; no drained record is lost
    * - register access while ``rst_n`` is low, or before the ring has seen
        the core reset end
-     - refused
+     - refused; an access counts from its frame's first bit, and a frame
+       is taken only when its first bit is sampled at the fourth rising
+       ``ring_clk`` edge after the core leaves reset, or later
    * - register access in flight when ``rst_n`` falls
      - executed once before the reset (and then undone by the reset) or
        not at all; the response is refused
@@ -254,7 +256,10 @@ Requests that meet
      - the core leaves reset at the second rising ``clk`` edge after
        ``rst_n`` rises; a message whose header is sampled at that edge is
        decoded when the last beat sampled before it was idle or
-       end-of-message
+       end-of-message; a cycle without a valid beat sampled while ``rst_n``
+       is low or at the first rising edge after it rises counts as a beat
+       that was not, so after a reset in which no valid beat was sampled
+       the aligner hunts
    * - first ``ring_clk`` cycle after ``ring_rst_n`` rises
      - a frame that starts in it is taken
 

@@ -122,7 +122,10 @@ Framing errors
   ``rst_n`` rises. The S0 registers keep sampling during reset, together
   with a flag that tells whether the last valid beat was idle or
   end-of-message. When it was, the hunt is already over: a message whose
-  header is sampled at that edge is decoded.
+  header is sampled at that edge is decoded. A cycle without a valid beat
+  that is sampled while ``rst_n`` is low, or at the first rising edge
+  after it rises, clears the flag. After a reset in which no valid beat
+  was sampled the aligner therefore hunts.
 * Every dropped or discarded message is a stream discard. A discard
   clears the synchronized flag of every core, because the SRC of a
   damaged message cannot be trusted. The clear travels down the pipeline
@@ -430,6 +433,15 @@ The ring to core crossing is a four-phase request and acknowledge through
 * After the acknowledge the ring waits two ``ring_clk`` cycles before it
   answers, as long as the ready flag takes to cross, so a core reset that
   came before the acknowledge was seen is answered as refused.
+* A frame counts from its first bit. The ring reads the synchronized
+  flag at every bit and at the frame's end, and answers the frame as
+  refused when it was clear at any of them, so a core reset that begins
+  and ends within a frame is not missed. The flag becomes set at the
+  fourth rising ``ring_clk`` edge after the core leaves reset, so a frame
+  is taken when its first bit is sampled at that edge or later. After a
+  ring reset alone the synchronized flag reads clear for two edges
+  whatever the core does, and a frame does not read it until it has
+  settled.
 * While the synchronized flag is clear, the ring drops its request and
   answers the frame as refused. A request that has risen is therefore
   executed exactly once, or refused. A request executed just before a core

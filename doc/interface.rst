@@ -133,7 +133,8 @@ Register ring frames
 
 ``ring_out`` is 0 between responses. A frame of another length, or one
 that starts before the previous response has been sent, is ignored and
-gets no response.
+gets no response. A frame whose first bit is sampled at the rising edge
+that samples the response's last bit is taken.
 
 Registers
 ---------
@@ -171,7 +172,8 @@ Registers
    * - 0x05
      - ``DROP_COUNT``
      - RO, write clears
-     - [15:0] live records not streamed, saturating (0)
+     - [15:0] live records dropped at the port or during a drain,
+       saturating (0); records of a disabled class are not counted
    * - 0x06
      - ``ERROR_COUNT``
      - RO, write clears
@@ -230,6 +232,10 @@ Requests that meet
      - the rings are emptied again
    * - ``TRIGGER.FORCE`` written while not armed
      - ignored
+   * - ``TRIGGER.ARM`` executed in the S6 cycle of a selected watchpoint
+       while not armed
+     - the watchpoint does not fire, and the new capture keeps its record;
+       a selected watchpoint in S6 in the next cycle fires
    * - ``ARM`` and ``FORCE`` in one write
      - the rings are emptied and the trigger fires at once
    * - watchpoint trigger and ``FORCE`` write in one cycle
@@ -249,7 +255,9 @@ Requests that meet
        ``ring_clk`` edge after the core leaves reset, or later
    * - register access in flight when ``rst_n`` falls
      - executed once before the reset (and then undone by the reset) or
-       not at all; the response is refused
+       not at all; the response is refused. A fall in the last two
+       ``ring_clk`` cycles before the response's start bit can leave the
+       access answered as done, with its write undone by the reset.
    * - register access in flight when ``ring_rst_n`` falls
      - no response; a request already taken by the core is executed once
    * - first ``clk`` cycle after the core reset ends
@@ -261,7 +269,9 @@ Requests that meet
        that was not, so after a reset in which no valid beat was sampled
        the aligner hunts
    * - first ``ring_clk`` cycle after ``ring_rst_n`` rises
-     - a frame that starts in it is taken
+     - a frame whose first bit is sampled at the second rising ``ring_clk``
+       edge after ``ring_rst_n`` rises, or later, is taken; one whose first
+       bit is sampled at the first is ignored and gets no response
 
 Revision B
 ----------
@@ -363,8 +373,8 @@ derivative). Each ring keeps the last 1,024 records of its core instead of
      - one every three cycles
      - three every seven cycles
    * - trigger to the first drained word
-     - as specified
-     - one cycle later
+     - seven cycles after the cycle in which the trigger fires
+     - eight cycles
 
 A ring of *n* records drains *n* / 2 words, rounded up, the last one with
 ``rec_keep`` = ``2'b01`` when *n* is odd, in the order that the
@@ -418,7 +428,7 @@ timing and ports between records, and changes two registers:
 
 The overrun flag of core *c* is set by every Error message (TCODE 8) whose SRC is *c*, whatever ``FILTER`` holds. It
 is set at the end of the Error's state update cycle, the cycle in which the Error clears the core's validity flags
-(*Trace decoder specification*, Revision B). That is the fifth ``clk`` cycle after the cycle in which the Error's last
+(*Trace decoder specification*, Revision B). That is the sixth ``clk`` cycle after the cycle in which the Error's last
 beat is at ``msg_*``, so a ``STATUS`` read executed in the state update cycle still shows the flag clear and one
 executed in the next cycle shows it set. An Error of an untracked SRC, a message cut off as malformed and the stream
 discards set no flag. Decoding goes on while the rings are frozen or draining, and so do the flags. A core-domain

@@ -24,46 +24,59 @@ Units and pipeline
 ------------------
 
 Every stage is one ``clk`` cycle. Lane 0 always carries the older of the
-two messages of a cycle.
+two messages of a cycle. The cycle column counts from cycle *N*, in which
+the message's last beat is at ``msg_*``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 68
+   :widths: 10 10 20 60
 
    * - Stage
+     - Cycle
      - Module
      - Work
    * - S0
+     - *N* + 1
      - ``trace_decoder``
      - input registers for ``msg_*``, no reset
    * - S1, S2
+     - *N* + 2, *N* + 3
      - ``beat_aligner``
      - mark classification, message ends, partial message, packing into
        two 12-beat slots
    * - S3, S4
+     - *N* + 4, *N* + 5
      - ``field_decoder`` (two)
      - TCODE and SRC, field ends, extraction into fixed slots, history
        normalization, same-core compare between lanes
    * - S5
+     - *N* + 6
      - ``reconstruction``
      - per-core state read, address rebuild, absolute timestamp,
        forwarding from lane 0 to lane 1, state write
    * - S6
+     - *N* + 7
      - ``record_builder``
      - 64-bit records, filters, trigger detection, counter events
    * - S7
+     - *N* + 8
      - ``output_port``, ring write request
-     - output word with skid buffer, write request on the record bus
+     - output word with skid buffer, write request on the record bus;
+       the word is at ``rec_data`` in *N* + 9
    * - W1, W2
+     - *N* + 9, *N* + 10
      - ``record_ring`` (one per core)
      - write register at the channel mouth, bank write
    * - D0 to D2
+     -
      - ``record_ring``, ``ring_drain``
      - bank read, capture at the SRAM pins, drain bus
    * - ring_clk
+     -
      - ``register_ring``
      - serial frame interface, request and acknowledge
    * - clk
+     -
      - ``register_file``
      - configuration, trigger, counters, status, state read-back
 
@@ -111,7 +124,9 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 * A message of one beat (a header marked ``11``) or of more than 12 beats
-  is malformed. It is dropped and ``ERROR_COUNT`` counts one.
+  is malformed. It is dropped and ``ERROR_COUNT`` counts one. A message
+  of more than 12 beats counts one error in all, when the hunt of its rest
+  ends.
 * An idle beat inside a message ends it as malformed, with one error.
 * After a core-domain reset the aligner hunts: it discards beats up to and
   including the next end-of-message or idle beat. One error is counted
@@ -129,7 +144,8 @@ Framing errors
 * Every dropped or discarded message is a stream discard. A discard
   clears the synchronized flag of every core, because the SRC of a
   damaged message cannot be trusted. The clear travels down the pipeline
-  in stream order with the next message that is decoded, so a message
+  in stream order with the next message that is not dropped, raw ones
+  included, so a message
   older than the discard still sees the old flags.
 
 At most two legal messages end in one cycle, so the aligner has two
@@ -240,8 +256,9 @@ starts from lane 0's new timestamp, and the state written back is lane 1's
 result. Two relative updates in one cycle therefore give base XOR field 0
 XOR field 1 and timestamp + TSTAMP 0 + TSTAMP 1.
 
-The history field (HIST) holds taken/not-taken bits, oldest first from bit
-0, ended by a stop bit: the most significant 1. Normalization gives the
+The history field (HIST) holds taken/not-taken bits ended by a stop bit,
+the most significant 1. Bit 0 is the newest branch and the bit below the
+stop bit the oldest. Normalization gives the
 history length (the stop bit's position) and the history bits below it. A
 HIST of zero has length zero.
 
@@ -293,7 +310,7 @@ width, which is a wrap and does not set OVF.
        [63:55] timestamp modulo 512
    * - program trace with history (28, 29)
      - [44:13] address, [52:45] I-CNT, [54:53] B-TYPE, [58:55] history
-       length, [63:59] newest five history bits
+       length, [63:59] oldest five history bits
    * - data write (5, 11)
      - [44:13] DATA, [60:45] data address bits [15:0], [63:61] DSZ
    * - ownership (2)
@@ -302,7 +319,8 @@ width, which is a wrap and does not set OVF.
      - [44:13] WPHIT, [63:45] timestamp modulo 2^19
    * - raw
      - [16:13] beat count, [22:17] header bits [15:10], [38:23] beat 1,
-       [54:39] beat 2, [63:55] beat 3 bits [8:0]
+       [54:39] beat 2, [63:55] beat 3 bits [8:0]; beats that the message
+       lacks read as zero
 
 The address of TCODE 3 is the program base, which a direct branch does not
 change. The SYNC code of sync messages is not carried.
@@ -313,9 +331,9 @@ above 5; a data address of 2^16 or more; a raw message of four
 or more beats. Each field is cut before its use: a U-ADDR of three beats
 rebuilds the address from its low 32 bits.
 
-For history the length slot saturates at 15 and the bits slot keeps the
-five newest bits, that is bits *n*-1 down to *n*-5 of the normalized
-history, placed at [63:59] with the newest in bit 63. With *n* of 5 or
+For history the length slot saturates at 15 and the bits slot keeps bits
+*n*-1 down to *n*-5 of the normalized history, the five oldest branches,
+placed at [63:59] with the oldest in bit 63. With *n* of 5 or
 less the bits are right-aligned at bit 59 and the unused high bits are 0.
 
 Filters
@@ -358,9 +376,10 @@ Trigger, freeze and drain
 * While the drain runs, the output port carries only drained words. Live
   records are still decoded, state is still updated, and live records
   are counted in ``DROP_COUNT`` instead of being streamed.
-* When every ring is empty the drain ends, ``STATUS.DRAINED`` is set and
-  streaming of live records resumes in the next cycle. The rings stay
-  frozen and empty until the next arm.
+* The drain ends in the cycle after its last word has entered the output
+  port. From the next cycle ``STATUS.DRAINED`` reads 1, an ``ARM`` is
+  taken, and live records are streamed behind any drained word still in
+  the port. The rings stay frozen and empty until the next arm.
 
 Output port
 -----------
@@ -373,8 +392,9 @@ held unchanged.
 Live records of one S6 cycle form one word, packed from the low half: one
 record leaves with ``rec_keep`` = ``2'b01`` in ``rec_data[63:0]``, two with
 ``2'b11``. The port holds two words (the output register and a skid
-register). A live word that finds both full is dropped, and
-``DROP_COUNT`` counts its records. A drained word is never dropped: the
+register). A live word is dropped when both registers are full and the
+output register does not transfer in that cycle, and ``DROP_COUNT``
+counts its records. A drained word is never dropped: the
 drain waits for space.
 
 Registers and the register ring
@@ -385,7 +405,9 @@ domain (``register_file``). The register map is in the interface
 description. Counters are 16 bits, saturate at 0xFFFF and clear on any
 write. When a clear and an increment fall in the same cycle, the clear
 wins and that cycle's events are not counted. A write to ``FILTER`` takes
-effect for records built in S6 from the second cycle after the write.
+effect for records built in S6 from the second cycle after the write, and
+a write to ``TRIG_MASK`` for watchpoints in S6 from the second cycle after
+it.
 
 Frame format
 ~~~~~~~~~~~~
@@ -2860,8 +2882,8 @@ where ``clear`` is an executed ``STATUS`` write with bit 24 + c set and
 
 For the clear this keeps every Error that software has not yet seen, as
 ECO B does for its overwrites. For the arm the rule comes from the
-pipeline. An Error's state update is the fifth cycle after its last beat
-is at the pins. Its store request reaches the ring three cycles later
+pipeline. An Error's state update is the sixth cycle after its last beat
+is at the pins (*N* + 6). Its store request reaches the ring three cycles later
 (S6, S7, W1), a ring drops the requests that reach it in the arm's
 execute cycle and keeps the later ones, and a ring frozen after a drain
 drops one cycle more. An Error in the arm's own cycle therefore has

@@ -32,7 +32,7 @@ set id_tie_wrapper {}                 ;# instance holding a tie-high and tie-low
 # FLOORPLAN
 set utilization 0.46
 set aspect 1.3                       ;# width over height
-set core_size {}                     ;# width and height in um, or derived from the netlist when empty
+set core_size {1442.88 1099.98}      ;# width and height in um, fixed at RTL freeze (empty: derived from the netlist)
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
 set channel_wires_extra 20           ;# clocks, resets and scan beside the bank pins

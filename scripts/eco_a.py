@@ -5,7 +5,7 @@ import argparse
 
 import re
 
-from eco_edits import Edits, Netlist, equals, find_net, logic, plain, reset_net
+from eco_edits import Edits, Netlist, equals, find_net, find_or_join, logic, plain, reset_net
 from eco_netlist import endpoints
 
 CORES = 4
@@ -107,7 +107,18 @@ edits.comment("TSTAMP present, lane 0: the field after the listed ones")
 header0 = lanes[0]["header"]
 over = {bit: register(rf"u_field_decoder0\.s3_over\[{bit}\]\$.*") for bit in (2, 3)}
 two0 = find_net(netlist, header0, lambda values, mask: in_set(values, mask, header0, TWO_FIELDS), "two-field types of lane 0")
-three0 = find_net(netlist, header0, lambda values, mask: in_set(values, mask, header0, THREE_FIELDS), "three-field types of lane 0")
+# The select below acts only where two0 is 0, so a net that also takes in the two-field types serves as well.
+# Where synthesis left no such net, types 4 and 5 are decoded anew and joined to a net of types 9 to 11.
+try:
+    three0 = find_or_join(edits, netlist, header0, lambda values, mask: in_set(values, mask, header0, THREE_FIELDS),
+                          "three-field types of lane 0", "three0",
+                          care=lambda values, mask: mask ^ in_set(values, mask, header0, TWO_FIELDS))
+except LookupError:
+    nine_to_eleven = find_net(netlist, header0, lambda values, mask: in_set(values, mask, header0, (9, 10, 11)),
+                              "types 9 to 11 of lane 0")
+    bit = [plain(signal) for signal in header0]
+    low_pair = edits.gate("sg13g2_nor4_1", "low_pair0", A=bit[5], B=bit[4], C=bit[3], D=bit[1])
+    three0 = edits.gate("sg13g2_a21o_1", "three0", A1=low_pair, A2=bit[2], B1=nine_to_eleven)
 later0 = edits.gate("sg13g2_mux2_1", "later0", S=three0, A0=plain(over[3]), A1=plain(over[2]))
 present_d0 = edits.gate("sg13g2_mux2_1", "present_d0", S=two0, A0=later0, A1=over_flop0)
 present0 = edits.flop("sg13g2_sdfrbpq_1", "\\u_field_decoder0.timestamp_present$_DFF_PP0_ ", D=present_d0,

@@ -126,6 +126,45 @@ def find_net(netlist, support, target, what, levels=6, polarity=True):
     return hits[0]
 
 
+def find_or_join(edits, netlist, support, target, what, label, levels=6, care=None):
+    """A net that computes target where care is 1, or else a new two-input gate on two nets that together do.
+
+    A fresh synthesis of the start layout may fold a decode into wider logic, so that no single net is left that
+    computes it alone. care takes the same arguments as target; without it every pattern counts."""
+    nets = [signal[0] for signal in support]
+    values, mask = netlist.patterns(nets)
+    want = target(values, mask)
+    counted = care(values, mask) if care else mask
+    words = {}
+    cache = {}
+    for net in sorted(netlist.fanout_nets(nets, levels), key=lambda net: len(netlist.loads.get(net, []))):
+        word = netlist.value(net, values, mask, cache=cache)
+        if word is None:
+            continue
+        if (word ^ want) & counted == 0:
+            return net
+        if word not in words:
+            words[word] = net
+    if care:
+        raise LookupError(f"no net computes {what} where it counts")
+    # An OR of two nets inside the goal, or an AND of two nets that cover it; the inverting gates take the
+    # complement as their goal.
+    joins = (("sg13g2_or2_1", want, "or"), ("sg13g2_and2_1", want, "and"),
+             ("sg13g2_nor2_1", mask ^ want, "or"), ("sg13g2_nand2_1", mask ^ want, "and"))
+    for master, goal, kind in joins:
+        if kind == "or":
+            parts = [word for word in words if word & ~goal == 0]
+        else:
+            parts = [word for word in words if goal & ~word == 0]
+        for first in parts:
+            for second in parts:
+                joined = first | second if kind == "or" else first & second
+                if first < second and joined == goal:
+                    edits.comment(f"{what}: no single net, so {words[first]} and {words[second]} are joined")
+                    return edits.gate(master, label, A=words[first], B=words[second])
+    raise LookupError(f"no net or pair of nets computes {what}")
+
+
 def equals(values, mask, signals, value):
     word = mask
     for index, signal in enumerate(signals):

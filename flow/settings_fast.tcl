@@ -23,5 +23,7 @@ set clock_root_delay {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2
 # GLOBAL ROUTE
 # The register crossing lost 0.93 ns from global route to sign-off in the compact derivative.
 set crossing_route_margin 0.9
+# The other paths lose up to 0.3 ns from global route to sign-off at 5.714 ns, so repair aims that far above zero.
+set route_setup_aim 0.3
 # The reset logic behind the test-mode multiplexer meets its shift-mode bound only when repaired in that mode.
 set repair_shift_mode 1

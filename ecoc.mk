@@ -43,7 +43,7 @@ ECOC_LIST_ARGS := --netlist $(LP_LAYOUT_DIR)/$(DESIGN).v --def $(LP_LAYOUT_DIR)/
 .PHONY: ecoc-list lp-ecoc-route gds-lp-ecoc check-lp-ecoc equiv-lp-ecoc views-lp-ecoc check-lp-ecoc-spare-access
 
 $(ECOC_DIR)/eco_c.eco: $(LP_LAYOUT_DIR)/final.stamp scripts/eco_c.py scripts/eco_edits.py scripts/eco_netlist.py eco/eco_c_avoid.txt \
-  scripts/def_wiring.py
+  scripts/def_wiring.py scripts/hold_nets.py
 	mkdir -p $(ECOC_DIR)
 	python3 scripts/eco_c.py $(ECOC_LIST_ARGS) --out $@
 

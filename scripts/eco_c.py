@@ -7,6 +7,7 @@ import sys
 
 from def_wiring import Technology, layer_counts, read_nets, split_entry, wiring_shapes
 from eco_edits import Netlist, equals, logic
+from hold_nets import branch_target
 
 CORES = 4
 STATUS = 0x01
@@ -45,6 +46,10 @@ for line in head:
         if found:
             places[found.group(1)] = (int(found.group(3)) / units, int(found.group(4)) / units)
 held_cache = {}
+branch_cache = {}
+
+# The metal-only stage branches a net that gains loads from one of its segments on these layers.
+BRANCH_LAYERS = ("Metal2", "Via2", "Metal3", "Via3", "Metal4")
 
 
 def def_name(name):
@@ -64,6 +69,19 @@ def held_shapes(net):
             count = sum(counts.get(layer, 0) for layer in HELD_LAYERS)
         held_cache[name] = count
     return held_cache[name]
+
+
+def branchable(net):
+    """Whether the net's base wiring has a segment that a new branch can start from."""
+    name = def_name(net)
+    if name not in branch_cache:
+        found = True
+        if name in def_nets:
+            connections, wiring = split_entry(def_nets[name])
+            shapes = wiring_shapes(technology, connections, wiring)
+            found = branch_target(technology, shapes, (0, 0), BRANCH_LAYERS) is not None
+        branch_cache[name] = found
+    return branch_cache[name]
 
 
 def place(instance):
@@ -169,9 +187,9 @@ def capacity(net):
 
 
 def pick(hits, what, loads=1):
-    """Of the nets that carry a signal in the wanted polarity, the one with room, preferring nets below the held
-    layers, which take a new route rather than a branch."""
-    usable = [net for net in hits if capacity(net) >= loads]
+    """Of the nets that carry a signal in the wanted polarity and can take a branch, the one with room, preferring
+    nets below the held layers."""
+    usable = [net for net in hits if capacity(net) >= loads and branchable(net)]
     if not usable:
         raise LookupError(f"no net with room carries {what}: {hits}")
     return min(usable, key=lambda net: (held_shapes(net) > 0, -capacity(net)))

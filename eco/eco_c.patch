@@ -300,7 +300,7 @@
                           TC_INDIRECT, TC_DATA_WRITE, TC_DIRECT_SYNC, TC_INDIRECT_SYNC,
                           TC_DATA_WRITE_SYNC, TC_WATCHPOINT, TC_INDIRECT_HIST,
                           TC_INDIRECT_HIST_SYNC, REG_ID, REG_STATUS, REG_FILTER,
-@@ -665,7 +665,7 @@
+@@ -716,7 +716,7 @@
          case.write(REG_TRIG_MASK, 0xA5A5_0F0F)
      for phase in range(0, 86, 7):
          case.reset_at(1, phase * RING_NS + 23, RING_NS)
@@ -309,7 +309,7 @@
          case.read(REG_ID)
  
      # core reset at each phase of a write and of a read
-@@ -724,7 +724,7 @@
+@@ -775,7 +775,7 @@
          case.access(REG_TRIG_MASK, allowed=DONE | REFUSED, background=1, shadow=1)
          case.idle_cycles(rng.randrange(5, 300))
          case.join()
@@ -318,7 +318,7 @@
          if index % 3 == 0:
              case.idle_cycles(rng.randrange(0, 400))
              case.core_reset(rng.choice([1, 1, 2]))
-@@ -877,7 +877,7 @@
+@@ -958,7 +958,7 @@
                      expect=0x0BAD_0000 | gap)
          case.model.write(REG_TRIG_MASK, 0x7000_0000 | gap)
          case.read(REG_TRIG_MASK)
@@ -334,10 +334,10 @@
  OP_TEST_MODE = 0x17
  OP_OVERFLOW = 0x18
 +OP_MEET = 0x19
+ OP_SETTLE = 0x1A
+ OP_RACE = 0x1B
  OP_END = 0x20
- 
- # OUTCOMES
-@@ -30,9 +31,11 @@
+@@ -32,9 +33,11 @@
  
  IDLE_MARKS = 0xAA
  GAP = "gap"
@@ -350,7 +350,7 @@
  
  
  def beats_of(value, count):
-@@ -268,6 +271,29 @@
+@@ -294,6 +297,29 @@
          self.commands.append(OP_OVERFLOW << 128 | last_store << 34 | core << 32 | expect)
          self._fill_effect()
  
@@ -538,7 +538,7 @@
          self.frozen = False
          self.armed = False
          self.triggered = False
-@@ -264,13 +268,11 @@
+@@ -271,13 +275,11 @@
              if (self.armed and klass == CLASS_WATCHPOINT
                      and bits(record, 13, 32) & self.trig_mask):
                  fire = True
@@ -556,7 +556,7 @@
          if fire:
              self._fire()
          if word and self.draining:
-@@ -278,6 +280,26 @@
+@@ -285,6 +287,26 @@
              self.drop_count = None
          return word
  
@@ -583,7 +583,7 @@
      def decode(self, beats):
          header = beats[0][0]
          tcode = header & 0x3F
-@@ -286,6 +308,8 @@
+@@ -293,6 +315,8 @@
          if not is_tracked_decoded(tcode, src):
              if self.validity and tcode == TC_ERROR and src < CORES:
                  self._invalidate(self.cores[src])
@@ -592,7 +592,7 @@
              beat1 = beats[1][0] if length > 1 else 0
              beat2 = beats[2][0] if length > 2 else 0
              beat3 = beats[3][0] if length > 3 else 0
-@@ -407,12 +431,13 @@
+@@ -414,12 +438,13 @@
          value = int(self.armed) | int(self.triggered) << 1 | int(self.draining) << 2 \
              | int(self.drained) << 3
          for index, core in enumerate(self.cores):
@@ -608,7 +608,7 @@
          if address == REG_STATUS:
              return self.status()
          if address == REG_FILTER:
-@@ -445,10 +470,13 @@
+@@ -452,10 +477,13 @@
          elif address == REG_STATUS:
              self.overflow = [flag & ~(data >> (16 + index)) & 1
                               for index, flag in enumerate(self.overflow)]
@@ -723,27 +723,29 @@
 +  through the clear that takes it.
 --- a/tb/trace_decoder_tb.sv
 +++ b/tb/trace_decoder_tb.sv
-@@ -14,7 +14,9 @@
+@@ -14,9 +14,11 @@
    localparam int DROP_LEAD = LATENCY - 3;     // clk cycles from the pins to a drop, at least
    localparam int STORE_EARLY = LATENCY - 2;   // clk cycles from the pins to a ring store, at least
    localparam int STORE_LATE = LATENCY + 3;    // and at most
 +  localparam int UPDATE_DEPTH = 5;            // clk cycles from the pins to the state update cycle
+   localparam int READY_EDGES = 4;             // ring_clk edges after the core leaves reset before a frame
+   localparam int SETTLE_LIMIT = 4000;         // clk cycles a settle may wait for the core
    localparam realtime RING_PERIOD = 40.0;
 +  localparam realtime REQUEST_DELAY = 43.5 * RING_PERIOD;   // frame start to the request's rise
    localparam realtime DRIVE_DELAY = 1.0;
  
    localparam logic [7:0] OP_BEATS = 8'h01;
-@@ -31,6 +33,7 @@
+@@ -33,6 +35,7 @@
    localparam logic [7:0] OP_COUNTER = 8'h16;
    localparam logic [7:0] OP_TEST_MODE = 8'h17;
    localparam logic [7:0] OP_OVERFLOW = 8'h18;
 +  localparam logic [7:0] OP_MEET = 8'h19;
+   localparam logic [7:0] OP_SETTLE = 8'h1A;
+   localparam logic [7:0] OP_RACE = 8'h1B;
    localparam logic [7:0] OP_END = 8'h20;
- 
-   localparam int DONE = 1;
-@@ -176,6 +179,12 @@
-   int           flags_raced = 0;
-   int           flags_raced_kept = 0;
+@@ -195,6 +198,12 @@
+   int           clk_since_rise = 0;
+   int           ready_edges = 0;
  
 +  // accesses placed against a state update
 +  realtime      frame_began = 0;
@@ -754,7 +756,7 @@
    // CLOCKS
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.14;
-@@ -186,6 +195,13 @@
+@@ -205,6 +214,13 @@
  
    always @(posedge clk) cycle <= cycle + 1;
  
@@ -768,15 +770,15 @@
    // ERRORS
    task automatic fail(input string message);
      errors++;
-@@ -201,6 +217,7 @@
+@@ -220,6 +236,7 @@
      if (flags_kept + flags_cleared + flags_raced > 0)
        $display("overflow clears: %0d kept, %0d cleared, %0d raced (%0d of them kept)",
                 flags_kept, flags_cleared, flags_raced, flags_raced_kept);
 +    if (meets > 0) $display("meets: %0d accesses placed against a state update", meets);
-     if (errors == 0) begin
-       $display("BENCH PASS");
-     end else begin
-@@ -605,6 +622,34 @@
+     if (race_outcomes[0] + race_outcomes[1] + race_outcomes[2] + race_outcomes[3] > 0)
+       $display("watchpoint pairs: %0d fired on the first, %0d on the second, %0d kept the second, %0d kept none",
+                race_outcomes[FIRST_FIRED], race_outcomes[SECOND_FIRED], race_outcomes[SECOND_KEPT],
+@@ -639,6 +656,34 @@
      end
    endtask
  
@@ -811,7 +813,7 @@
    // outcome and data checks of one access
    task automatic judge_access(logic [135:0] command);
      logic [7:0]  address;
-@@ -831,6 +876,15 @@
+@@ -899,6 +944,15 @@
            blocking_access(REG_STATUS, 1'b0, 32'h0);
            judge_overflow(command);
          end
@@ -824,6 +826,6 @@
 +          #0;
 +          place_meet(int'(command[114:111]));
 +        end
-         OP_END: begin
-           repeat (20) drive_fill();
-           flush_live();
+         OP_SETTLE: begin
+           count = 0;
+           while (ready_edges < READY_EDGES && count < SETTLE_LIMIT) begin

@@ -624,17 +624,16 @@
                  self.drained = False
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -33,7 +33,8 @@
-        history lengths, untracked sources, timestamp wrap, same-core pairs
+@@ -40,7 +40,7 @@
     * - ``trigger``
       - arm, force, watchpoint triggers, drains with wrap and backpressure,
--       arm during a drain, and a watchpoint trigger that meets a force
-+       arm during a drain, and a watchpoint trigger that meets a force; on
-+       ECO C then the overrun flags
+        arm during a drain, a watchpoint trigger that meets a force, and
+-       watchpoint pairs that meet an arm
++       watchpoint pairs that meet an arm; on ECO C then the overrun flags
     * - ``core_reset``
-      - release at every beat offset, hunts, resets under traffic and frames,
-        and a refused access in test mode
-@@ -452,6 +453,78 @@
+      - release at every beat offset, hunts, resets without valid beats,
+        resets under traffic and frames, and a refused access in test mode
+@@ -534,6 +534,78 @@
       - the reconstruction's assertion, and in ``discard`` the branch after
         the Error gives 0x8020_3040, 0x0000_0040 expected
  
@@ -713,7 +712,7 @@
  Weaknesses
  ----------
  
-@@ -479,3 +552,7 @@
+@@ -571,3 +643,7 @@
    are zero then, and a field XORed or added into zero gives the same
    value as one that replaces it. Flags that left reset clear would not
    show at the pins.

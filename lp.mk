@@ -253,7 +253,7 @@ gate-activity-lp: $(LP_SYNTH_DIR)/synth.stamp
 .PHONY: mutant-proof-lp
 mutant-proof-lp: lp-source
 	tools/mutant_equiv.sh --relation tools/mutant_relations/beat_enable_idle_mark.lec $(LP_SRC)/rtl_files.txt \
-	  $(LP_SRC)/rtl/trace_decoder.sv:66 "{BEATS{MARK_IDLE}}" "8'hA8" $(LP_DIR)/mutant_proof
+	  $(LP_SRC)/rtl/trace_decoder.sv:68 "{BEATS{MARK_IDLE}}" "8'hA8" $(LP_DIR)/mutant_proof
 
 # The control mutant that sign-off leaves as a survivor in the stepping and ECO C (frame_ignored never reset), proved
 # on the register ring with its three ring_clk gates, with the ring reset free after the first reset. Both copies
@@ -264,10 +264,10 @@ RING_PROOF_ARGS := --top register_ring_unit --clocks ring_clk --resets "ring_rst
 RING_UNIT_FILES := clock_gate.sv sync_2ff.sv reset_sync.sv register_ring.sv
 
 # frame_ignored moves to a flop of its own with no reset, as in sign-off's mutant
-RING_UNRESET = $(1)/rtl/register_ring.sv:107 "always_ff" \
+RING_UNRESET = $(1)/rtl/register_ring.sv:123 "always_ff" \
   "always_ff @(posedge shift_clk) if (frame_start) frame_ignored <= state != IDLE; always_ff" \
-  $(1)/rtl/register_ring.sv:109 "frame_ignored <= 1'b0;" "" \
-  $(1)/rtl/register_ring.sv:113 "frame_ignored <= state != IDLE;" ""
+  $(1)/rtl/register_ring.sv:125 "frame_ignored <= 1'b0;" "" \
+  $(1)/rtl/register_ring.sv:130 "frame_ignored <= state != IDLE;" ""
 
 define ring_proof
 mkdir -p $(2) && echo $(addprefix $(1)/rtl/,$(RING_UNIT_FILES)) $(RING_UNIT) > $(2)/unit_files.txt && \
@@ -284,9 +284,9 @@ mutant-proof-lp-ring: lp-source ecoc-source
 # Two mutants that change an output must each end not equivalent: frame_ignored held at 0, which takes a frame that
 # starts while a response is sent, and a ring reset on the command register, which only a reset after the first
 # one shows.
-RING_IGNORED_LOW = $(1)/rtl/register_ring.sv:113 "state != IDLE" "1'b0"
-RING_COMMAND_RESET = $(1)/rtl/register_ring.sv:125 "posedge command_clk" "posedge command_clk or negedge ring_rst_n" \
-  $(1)/rtl/register_ring.sv:126 "{command_write" \
+RING_IGNORED_LOW = $(1)/rtl/register_ring.sv:130 "state != IDLE" "1'b0"
+RING_COMMAND_RESET = $(1)/rtl/register_ring.sv:145 "posedge command_clk" "posedge command_clk or negedge ring_rst_n" \
+  $(1)/rtl/register_ring.sv:146 "{command_write" \
   "if (!ring_rst_n) {command_write, command_address, command_data} <= '0; else {command_write"
 
 mutant-proof-lp-ring-selftest: lp-source

@@ -234,8 +234,10 @@ Requests that meet
      - ignored
    * - ``TRIGGER.ARM`` executed in the S6 cycle of a selected watchpoint
        while not armed
-     - the watchpoint does not fire, and the new capture keeps its record;
-       a selected watchpoint in S6 in the next cycle fires
+     - the watchpoint does not fire, and the new capture keeps its record,
+       except while the rings are still frozen from an earlier trigger,
+       since the freeze ends only in the next cycle; a selected watchpoint
+       in S6 in the next cycle fires
    * - ``ARM`` and ``FORCE`` in one write
      - the rings are emptied and the trigger fires at once
    * - watchpoint trigger and ``FORCE`` write in one cycle

@@ -3,8 +3,9 @@ ECO A: validity after an Error message
 
 ECO A adds the address and timestamp validity flags of each core (*Trace decoder specification*, Revision B).
 ``make eco-a`` applies ``eco/eco_a.patch`` on top of ECO B's sources, writes the edits from ECO B's routed netlist
-with ``scripts/eco_a.py`` and runs the stage on ECO B's final layout. Its result is revision B. The figures are
-from the build of the release commit, which the README names.
+with ``scripts/eco_a.py`` and runs the stage on ECO B's final layout. Its result is revision B. The figures below
+are from the build of release 1.9 (4bd3c04). Release 2.0 made ECO A again on the repaired revision A, and its
+counts and sign-off figures are in ``runs/release_2_0.rst``.
 
 Control nets
 ------------

@@ -4,7 +4,8 @@ ECO B: ring-overflow flags
 ECO B adds the sticky overflow flag of each core behind ``STATUS`` [23:16] (*Trace decoder specification*,
 Revision B). ``make eco-b`` applies ``eco/eco_b.patch`` to a copy of the sources, writes the edits from revision
 A's routed netlist with ``scripts/eco_b.py`` and runs the stage ``flow/eco.tcl`` on revision A's final layout.
-The figures are from the build of the release commit, which the README names.
+The figures below are from the build of release 1.9 (4bd3c04). Release 2.0 made ECO B again on the repaired
+revision A, and its counts and sign-off figures are in ``runs/release_2_0.rst``.
 
 Control nets
 ------------

@@ -6,10 +6,12 @@ interface*, ECO C). It is made on the spared base's routed layout by the metal-o
 (``make lp-ecoc-route``), which reads the committed connection list ``eco/eco_c.eco``. ``scripts/eco_c.py`` writes
 that list from the base's routed netlist and DEF (``make ecoc-list`` holds the committed list to what it writes):
 it finds each control net by its function of named registers, takes spares from the clusters nearest the logic,
-and passes over the spares of ``eco/eco_c_avoid.txt``, which is empty since release 1.9. The RTL, model, bench and
+takes taps only from nets whose base wiring has a segment that a branch can start from, and passes over the spares
+of ``eco/eco_c_avoid.txt``. The RTL, model, bench and
 case changes are ``eco/eco_c.patch`` on the stepping's sources. ECO C was made first on release 1.6's spared base and
-made again in release 1.9 on the base laid out again (``runs/lp_closure.rst``); the figures are those of release
-1.9, from the build of the working tree at 8d0aa10 and the recorded runs, with release 1.6's beside them.
+made again in release 1.9 on the base laid out again (``runs/lp_closure.rst``); the figures below are those of
+release 1.9, from the build of the working tree at 8d0aa10 and the recorded runs, with release 1.6's beside them.
+Release 2.0 made it again on the repaired base, passing over one spare (``runs/release_2_0.rst``).
 
 Mapping
 -------

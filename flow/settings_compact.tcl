@@ -8,6 +8,7 @@ set pin_file $flow_dir/trace_decoder_compact.pins
 # crosses its channel at one height. The core is given outright, because the outline is fixed and a later netlist
 # would move it by a site.
 set core_size {1313.76 1081.08}
+set held_port_buffers {}
 set utilization 0.585
 set aspect 1.215
 set channel_track_share 0.821

@@ -196,6 +196,9 @@ for lane, fields in enumerate(lanes):
     low_zero = edits.gate("sg13g2_nor3_1", f"error_low{lane}", A=tcode[0], B=source[3], C=source[2], near=beside_lane)
     error = edits.gate("sg13g2_and4_2", f"error{lane}", A=high_zero, B=low_zero, C=tcode[3], D=plain(fields["valid"]),
                        near=beside_lane)
+    if lane == 0:
+        # Lane 0's decode also feeds lane 1's reads, and its wire to the state logic is too much load for the gate.
+        error = edits.gate("sg13g2_buf_8", f"error_strong{lane}", A=error, near=beside_lane)
     errors.append(error)
     source_zero = edits.gate("sg13g2_nor2_1", f"source_zero{lane}", A=copies[1], B=copies[0])
     not_error.append([
@@ -212,8 +215,10 @@ for lane, fields in enumerate(lanes):
     tcode = [plain(signal) for signal in fields["tcode"]]
     beside_lane = instance(f"u_field_decoder{lane}.decoded[{TCODE + 3}]$")
     no_bits = edits.gate("sg13g2_nor2_1", f"no_address_bits{lane}", A=tcode[2], B=tcode[3], near=beside_lane)
-    address_field.append(edits.gate("sg13g2_nor2_2", f"address_field{lane}", A=no_bits, B=plain(fields["watchpoint"]),
-                                    near=beside_lane))
+    field = edits.gate("sg13g2_nor2_2", f"address_field{lane}", A=no_bits, B=plain(fields["watchpoint"]), near=beside_lane)
+    if lane == 0:
+        field = edits.gate("sg13g2_buf_8", f"address_field_strong{lane}", A=field, near=beside_lane)
+    address_field.append(field)
 
 # VALIDITY FLOPS
 # A flag that resets to 1 is a reset-to-0 flop that holds its complement, as synthesis builds it; Q_N gives the flag.

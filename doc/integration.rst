@@ -24,6 +24,16 @@ and pin file.
 The ports and their behaviour are in the interface description (*Trace
 decoder interface*).
 
+Release 2.0 lays out every database again from RTL with three repairs:
+a register access whose frame spans a core reset is refused, a
+watchpoint in the first armed cycle fires, and the aligner hunts after a
+reset in which no valid beat was sampled. Dies, pin files and pin order
+are unchanged; the cells, wires, timing and power figures of every
+database moved a little. Views taken before release 2.0 must be written
+again from the new databases. The figures below name the release whose
+runs gave them; release 2.0's own are in the README and
+``runs/release_2_0.rst``.
+
 Views
 -----
 

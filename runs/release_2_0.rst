@@ -1,0 +1,81 @@
+Release 2.0 (not declared)
+==========================
+
+Release 2.0 repairs three faults of the RTL that every configuration shares and lays out every database again from
+the repaired sources, in the same dies, pin files and pin order. The ECO B, ECO A and ECO C stages are made again on
+the new revision A and the new spared base. The repairs are:
+
+* The register ring refuses a frame when its synchronized core-ready flag was clear at any bit of the frame or at its
+  end. Before, the flag was read only when the command was taken, so a core reset that began and ended within a
+  frame let the access through and it was answered done. The flag is not read in the two edges after a ring reset
+  alone, while its synchronizer still shows the reset, so a frame in the first ``ring_clk`` cycle after a ring reset
+  is still taken.
+* The watchpoint trigger is gated by the arm in the register file alone. Before, the record builder also registered
+  the arm, so a watchpoint in S6 in the first armed cycle did not fire.
+* The S0 ended flag clears in a reset cycle without a valid beat. Before, it had no reset and loaded only with a
+  valid beat, so after a power-up with ``msg_valid`` low the first message was decoded or hunted at random, and the
+  four-state simulation showed ``rec_*`` and ``ring_out`` unknown.
+
+The bench gained a test of each fault that fails on the RTL before the repair and passes after it (``tb/README.rst``),
+and the four-state reset check now holds ``msg_valid`` low through reset, sends two messages after it and reads
+``ERROR_COUNT`` over the ring.
+
+Layout
+------
+
+The first build of the repaired sources showed four things, each mended before the runs below:
+
+* Revision A and the compact derivative derive their core from the netlist's area. The repaired netlist grew
+  revision A's die by a row (1122.66 to 1126.44 um) and the compact derivative's by a site (1333.92 to 1334.40 um),
+  which put a TopMetal1 strap's via stacks 0.6 um from core 2 bank 1's pin edge and left 140 routing faults there.
+  Both cores are now given outright at their released sizes.
+* Revision A lost ``rst_n``'s port buffer to repair, which sign-off's port-buffer check failed in revision A and both
+  ECO revisions. The buffer is now held, as in the deep-ring derivative.
+* ECO A's edit script found no net of the three-field types of lane 0 in the new netlist. It now accepts a net that
+  also takes in the two-field types, which the select's other input covers, and else decodes types 4 and 5 anew;
+  on the final revision A the first kind was found. Lane 0's Error decode and address-field decode each drove about
+  200 fF to the state logic, and revision B missed setup by 0.030 ns on that wire, so each now drives it through a
+  strong buffer.
+* ECO C's list took two taps whose base wiring offers no segment that a branch can start from. Its generator now
+  takes taps only from nets that do, and passes over spare ``spare_west_2_27``, whose output net offers none.
+
+The 175 MHz grade was laid out twice and is not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Repair aim at global route
+     - Worst setup at global route
+     - Worst setup at sign-off, slow
+   * - 1
+     - zero, as in release 1.3.1
+     - +0.038 ns
+     - -0.144 ns, the aligner's error path (4 endpoints)
+   * - 2 (kept)
+     - +0.3 ns, the bar its release 1.3 attempts were held to
+     - -0.060 ns, ``rec_ready`` into the skid register's enables
+     - -0.064 ns on the same path (5 endpoints, -0.143 ns in all)
+
+It stays in ``signoff/pending`` with these figures; a third attempt would work on the placement of ``rec_ready``'s
+fanout at the pins, which release 1.3's layout met with +0.416 ns at global route.
+
+Global route overflow at the end of the stage, counted at revision A's adjustments, is 128 tracks for the compact
+derivative (release 1.2: 104), 197 for the grade, 575 for the deep-ring derivative (release 1.7: 191) and 752 for the
+spared base (release 1.9: 287 with the same settings; the count varies by hundreds of tracks between placements of one
+netlist). Every database routes with no fault.
+
+Runs
+----
+
+FIGURES
+
+Not run
+-------
+
+* ``make signoff SIGNOFF_FLAGS=--release`` was not run, and it could not pass with the grade's setup and the two own
+  checks pending, so release 2.0 is not declared and release 1.9 stays the last declared release. The figures come
+  from the recorded runs above, made side by side on the working builds.
+* Views and their abstract-pin comparison against earlier releases, the clock-net RMS estimate (``make clock-rms``)
+  and ``make race-counts`` were not run on the new databases.
+* The pictures in ``doc/`` other than ``doc/layout.png`` show release 1.9's layouts.

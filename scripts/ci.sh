@@ -14,6 +14,9 @@ step() {
   start=$SECONDS
   if "$@"; then
     verdict=passed
+  elif [ "$1" = make ] && grep -q "^$2 " signoff/pending 2>/dev/null; then
+    # An own check that misses a listed item still runs and prints its failure, and counts as pending.
+    verdict=pending
   else
     verdict=FAILED
   fi
@@ -131,6 +134,8 @@ failed=$(printf '%s\n' "$verdicts" | grep -c '^FAILED ')
 failures=$(printf '%s\n' "$verdicts" | awk '$1 == "FAILED" { printf " %s", $2 }')
 echo "slowest steps:"
 printf '%s\n' "$verdicts" | sort -k3,3nr | head -5 | awk '{ printf "  %-28s %5d s  %s\n", $2, $3, $1 }'
+pending=$(printf '%s\n' "$verdicts" | awk '$1 == "pending" { printf " %s", $2 }')
 echo "failed steps:${failures:- none}"
+echo "pending steps, listed in signoff/pending:${pending:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -18,19 +18,19 @@ trace_decoder,wire_length_um,1.81196e+06
 trace_decoder-ecob,bench_latency_max_cycles,9
 trace_decoder-ecob,bench_message_bits_per_cycle,64
 trace_decoder-ecob,bench_messages_per_cycle,2
-trace_decoder-ecob,cell_area_um2,406435
+trace_decoder-ecob,cell_area_um2,412286
 trace_decoder-ecob,core_area_um2,1.58714e+06
 trace_decoder-ecob,die_area_um2,1.6425e+06
-trace_decoder-ecob,excepted_endpoints,8762
+trace_decoder-ecob,excepted_endpoints,8770
 trace_decoder-ecob,exceptions,14
-trace_decoder-ecob,hold_slack_ns,0.054195
+trace_decoder-ecob,hold_slack_ns,0.016652
 trace_decoder-ecob,max_delays_ns,7.14
 trace_decoder-ecob,period_ns,7.14
-trace_decoder-ecob,power_mw,54.7979
-trace_decoder-ecob,setup_slack_ns,0.496792
-trace_decoder-ecob,synth_cells,16826
-trace_decoder-ecob,timed_endpoints,24983
-trace_decoder-ecob,wire_length_um,1.82275e+06
+trace_decoder-ecob,power_mw,55.5566
+trace_decoder-ecob,setup_slack_ns,1.09923
+trace_decoder-ecob,synth_cells,16870
+trace_decoder-ecob,timed_endpoints,24999
+trace_decoder-ecob,wire_length_um,1.77785e+06
 trace_decoder-revb,bench_latency_max_cycles,9
 trace_decoder-revb,bench_message_bits_per_cycle,64
 trace_decoder-revb,bench_messages_per_cycle,2
@@ -50,20 +50,20 @@ trace_decoder-revb,wire_length_um,1.84531e+06
 trace_decoder_compact,bench_latency_max_cycles,9
 trace_decoder_compact,bench_message_bits_per_cycle,64
 trace_decoder_compact,bench_messages_per_cycle,2
-trace_decoder_compact,cell_area_um2,413393
+trace_decoder_compact,cell_area_um2,411872
 trace_decoder_compact,core_area_um2,1.42028e+06
 trace_decoder_compact,die_area_um2,1.47233e+06
 trace_decoder_compact,die_aspect,1.20852
-trace_decoder_compact,excepted_endpoints,8786
+trace_decoder_compact,excepted_endpoints,8794
 trace_decoder_compact,exceptions,14
-trace_decoder_compact,hold_slack_ns,0.080186
+trace_decoder_compact,hold_slack_ns,0.069484
 trace_decoder_compact,max_delays_ns,7.14
 trace_decoder_compact,period_ns,7.14
-trace_decoder_compact,power_mw,54.4588
-trace_decoder_compact,setup_slack_ns,0.540572
-trace_decoder_compact,synth_cells,17027
-trace_decoder_compact,timed_endpoints,25055
-trace_decoder_compact,wire_length_um,1.57058e+06
+trace_decoder_compact,power_mw,54.1857
+trace_decoder_compact,setup_slack_ns,0.329677
+trace_decoder_compact,synth_cells,17065
+trace_decoder_compact,timed_endpoints,25071
+trace_decoder_compact,wire_length_um,1.53572e+06
 trace_decoder_deep,bench_drain_last_word_cycles,4784
 trace_decoder_deep,bench_drain_start_cycles,8
 trace_decoder_deep,bench_drain_words,2048
@@ -71,36 +71,36 @@ trace_decoder_deep,bench_drain_words_per_cycle,0.4286
 trace_decoder_deep,bench_latency_max_cycles,9
 trace_decoder_deep,bench_message_bits_per_cycle,64
 trace_decoder_deep,bench_messages_per_cycle,2
-trace_decoder_deep,cell_area_um2,417317
+trace_decoder_deep,cell_area_um2,414772
 trace_decoder_deep,core_area_um2,2.05676e+06
 trace_decoder_deep,die_area_um2,2.12271e+06
 trace_decoder_deep,die_aspect,1.82902
-trace_decoder_deep,excepted_endpoints,8886
+trace_decoder_deep,excepted_endpoints,8894
 trace_decoder_deep,exceptions,14
-trace_decoder_deep,hold_slack_ns,0.088685
+trace_decoder_deep,hold_slack_ns,0.073452
 trace_decoder_deep,max_delays_ns,7.14
 trace_decoder_deep,period_ns,7.14
-trace_decoder_deep,power_mw,58.0157
-trace_decoder_deep,setup_slack_ns,0.683722
-trace_decoder_deep,synth_cells,16940
-trace_decoder_deep,timed_endpoints,25255
-trace_decoder_deep,wire_length_um,1.77359e+06
+trace_decoder_deep,power_mw,56.997
+trace_decoder_deep,setup_slack_ns,0.400275
+trace_decoder_deep,synth_cells,16950
+trace_decoder_deep,timed_endpoints,25271
+trace_decoder_deep,wire_length_um,1.84014e+06
 trace_decoder_fast,bench_latency_max_cycles,9
 trace_decoder_fast,bench_message_bits_per_cycle,64
 trace_decoder_fast,bench_messages_per_cycle,2
-trace_decoder_fast,cell_area_um2,410922
+trace_decoder_fast,cell_area_um2,416581
 trace_decoder_fast,core_area_um2,1.42028e+06
 trace_decoder_fast,die_area_um2,1.47233e+06
-trace_decoder_fast,excepted_endpoints,8786
+trace_decoder_fast,excepted_endpoints,8794
 trace_decoder_fast,exceptions,14
-trace_decoder_fast,hold_slack_ns,0.09228
+trace_decoder_fast,hold_slack_ns,0.079309
 trace_decoder_fast,max_delays_ns,5.714
 trace_decoder_fast,period_ns,5.714
-trace_decoder_fast,power_mw,67.208
-trace_decoder_fast,setup_slack_ns,0.321591
-trace_decoder_fast,synth_cells,17002
-trace_decoder_fast,timed_endpoints,25055
-trace_decoder_fast,wire_length_um,1.58563e+06
+trace_decoder_fast,power_mw,67.924
+trace_decoder_fast,setup_slack_ns,-0.064392
+trace_decoder_fast,synth_cells,16990
+trace_decoder_fast,timed_endpoints,25071
+trace_decoder_fast,wire_length_um,1.62104e+06
 trace_decoder_lp,bench_latency_max_cycles,9
 trace_decoder_lp,bench_message_bits_per_cycle,64
 trace_decoder_lp,bench_messages_per_cycle,2

@@ -68,7 +68,84 @@ netlist). Every database routes with no fault.
 Runs
 ----
 
-FIGURES
+All runs were made with the machine's ``signoff`` 1.6d. Each configuration was signed off and recorded alone in a
+worktree of the commit of its layout's last change (``--record``, two or three jobs, eight and then four side by side),
+on the working build of the compact derivative, the grade, the deep-ring derivative, the spared base and ECO C, and on
+a second build for revision A and its two ECO revisions after ``rst_n``'s buffer was held (8869acd). Each run changed
+only its own rows of ``runs/signoff.csv``. A first round of runs of the spared base, ECO C and revision A ended on a
+routing-check time-out under the load of ten runs and of CI, and ECO C's on a synthesized netlist not yet built; they
+were run again and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup func, shift at slow; hold at fast (ns)
+     - ``power_mw``
+     - IR drop
+     - Placed cells
+   * - revision A
+     - ``SIGNOFF PASS``
+     - +1.274, +1.101; +0.017
+     - 55.507
+     - 0.027%
+     - 21,801
+   * - ECO B stepping
+     - ``SIGNOFF PASS``
+     - +1.275, +1.099; +0.017
+     - 55.557
+     - 0.027%
+     - 21,839
+   * - revision B
+     - ``SIGNOFF PASS``
+     - +0.113, +1.084; +0.017
+     - 55.800
+     - 0.027%
+     - 21,947
+   * - compact derivative
+     - ``SIGNOFF PASS``
+     - +0.330, +0.330; +0.069
+     - 54.186
+     - 0.048%
+     - 21,401
+   * - 175 MHz grade
+     - ``SIGNOFF OPEN``
+     - -0.064, +0.218; +0.079
+     - 67.924
+     - 0.040%
+     - 21,692
+   * - deep-ring derivative
+     - ``SIGNOFF PASS``
+     - +0.400, +0.769; +0.073
+     - 56.997
+     - 0.038%
+     - 21,351
+   * - low-power stepping, spared base
+     - ``SIGNOFF PASS``
+     - +1.211, +1.197; +0.058
+     - 36.166
+     - 0.025%
+     - 22,104
+   * - ECO C
+     - ``SIGNOFF PASS``
+     - +1.211, +1.194; +0.058
+     - 36.210
+     - 0.025%
+     - 22,104
+
+The between-burst runs (``--only power,ir,goals,lock``) gave 2.336 mW for the spared base and 2.339 mW for ECO C
+(limit 15.0 mW), both passing. ECO B added 38 cells and ECO A 108, so revision B holds 146 added cells against
+revision A (bar 150) and moves none. ECO C takes 75 spares and passes over one.
+
+The own checks of ``make signoff`` were run one by one on the same builds: the case checks and their self-test, the
+model tests, the power-window and bank-energy self-tests, the floorplan and layout checks with their self-tests, scan
+shift and the four-state reset check on revision A, and ``check-ecob``, ``check-revb``, ``check-compact``,
+``check-fast``, ``check-deep`` passed. ``check-lp`` and ``check-lp-ecoc`` passed everything (every spare pin
+reachable: 476 spares, 1,528 pins) but the register clock spread (0.198 ns against 0.171 ns) and, in ``check-lp``,
+the drain's distance to a spare cluster (162 um against 150 um), both pending. ``make check-em``, ``make
+bank-energy`` and ``make check-deep-collection`` were not run. The digests in ``runs/layout_digests.sha256`` were
+taken from the same builds, not from a clean clone.
 
 Not run
 -------

@@ -2,19 +2,19 @@ name,figure,value
 trace_decoder,bench_latency_max_cycles,9
 trace_decoder,bench_message_bits_per_cycle,64
 trace_decoder,bench_messages_per_cycle,2
-trace_decoder,cell_area_um2,405881
+trace_decoder,cell_area_um2,411725
 trace_decoder,core_area_um2,1.58714e+06
 trace_decoder,die_area_um2,1.6425e+06
-trace_decoder,excepted_endpoints,8738
+trace_decoder,excepted_endpoints,8746
 trace_decoder,exceptions,14
-trace_decoder,hold_slack_ns,0.054193
+trace_decoder,hold_slack_ns,0.016652
 trace_decoder,max_delays_ns,7.14
 trace_decoder,period_ns,7.14
-trace_decoder,power_mw,54.7483
-trace_decoder,setup_slack_ns,0.656998
-trace_decoder,synth_cells,16731
-trace_decoder,timed_endpoints,24959
-trace_decoder,wire_length_um,1.81196e+06
+trace_decoder,power_mw,55.5068
+trace_decoder,setup_slack_ns,1.10054
+trace_decoder,synth_cells,16840
+trace_decoder,timed_endpoints,24975
+trace_decoder,wire_length_um,1.76637e+06
 trace_decoder-ecob,bench_latency_max_cycles,9
 trace_decoder-ecob,bench_message_bits_per_cycle,64
 trace_decoder-ecob,bench_messages_per_cycle,2
@@ -34,19 +34,19 @@ trace_decoder-ecob,wire_length_um,1.77785e+06
 trace_decoder-revb,bench_latency_max_cycles,9
 trace_decoder-revb,bench_message_bits_per_cycle,64
 trace_decoder-revb,bench_messages_per_cycle,2
-trace_decoder-revb,cell_area_um2,408405
+trace_decoder-revb,cell_area_um2,414315
 trace_decoder-revb,core_area_um2,1.58714e+06
 trace_decoder-revb,die_area_um2,1.6425e+06
-trace_decoder-revb,excepted_endpoints,8786
+trace_decoder-revb,excepted_endpoints,8794
 trace_decoder-revb,exceptions,14
-trace_decoder-revb,hold_slack_ns,0.054414
+trace_decoder-revb,hold_slack_ns,0.016755
 trace_decoder-revb,max_delays_ns,7.14
 trace_decoder-revb,period_ns,7.14
-trace_decoder-revb,power_mw,55.0576
-trace_decoder-revb,setup_slack_ns,0.342043
-trace_decoder-revb,synth_cells,17027
-trace_decoder-revb,timed_endpoints,25055
-trace_decoder-revb,wire_length_um,1.84531e+06
+trace_decoder-revb,power_mw,55.8004
+trace_decoder-revb,setup_slack_ns,0.113247
+trace_decoder-revb,synth_cells,17065
+trace_decoder-revb,timed_endpoints,25071
+trace_decoder-revb,wire_length_um,1.8075e+06
 trace_decoder_compact,bench_latency_max_cycles,9
 trace_decoder_compact,bench_message_bits_per_cycle,64
 trace_decoder_compact,bench_messages_per_cycle,2
@@ -104,32 +104,32 @@ trace_decoder_fast,wire_length_um,1.62104e+06
 trace_decoder_lp,bench_latency_max_cycles,9
 trace_decoder_lp,bench_message_bits_per_cycle,64
 trace_decoder_lp,bench_messages_per_cycle,2
-trace_decoder_lp,cell_area_um2,425061
+trace_decoder_lp,cell_area_um2,422476
 trace_decoder_lp,core_area_um2,1.42028e+06
 trace_decoder_lp,die_area_um2,1.47233e+06
-trace_decoder_lp,excepted_endpoints,8954
+trace_decoder_lp,excepted_endpoints,8962
 trace_decoder_lp,exceptions,14
-trace_decoder_lp,hold_slack_ns,0.067061
+trace_decoder_lp,hold_slack_ns,0.05831
 trace_decoder_lp,max_delays_ns,7.14
 trace_decoder_lp,period_ns,7.14
-trace_decoder_lp,power_mw,36.3445
-trace_decoder_lp,setup_slack_ns,1.15684
-trace_decoder_lp,synth_cells,16618
-trace_decoder_lp,timed_endpoints,25297
-trace_decoder_lp,wire_length_um,1.58501e+06
+trace_decoder_lp,power_mw,36.1662
+trace_decoder_lp,setup_slack_ns,1.19739
+trace_decoder_lp,synth_cells,16650
+trace_decoder_lp,timed_endpoints,25313
+trace_decoder_lp,wire_length_um,1.6022e+06
 trace_decoder_lp-ecoc,bench_latency_max_cycles,9
 trace_decoder_lp-ecoc,bench_message_bits_per_cycle,64
 trace_decoder_lp-ecoc,bench_messages_per_cycle,2
-trace_decoder_lp-ecoc,cell_area_um2,425061
+trace_decoder_lp-ecoc,cell_area_um2,422476
 trace_decoder_lp-ecoc,core_area_um2,1.42028e+06
 trace_decoder_lp-ecoc,die_area_um2,1.47233e+06
-trace_decoder_lp-ecoc,excepted_endpoints,8970
+trace_decoder_lp-ecoc,excepted_endpoints,8978
 trace_decoder_lp-ecoc,exceptions,14
-trace_decoder_lp-ecoc,hold_slack_ns,0.066945
+trace_decoder_lp-ecoc,hold_slack_ns,0.058312
 trace_decoder_lp-ecoc,max_delays_ns,7.14
 trace_decoder_lp-ecoc,period_ns,7.14
-trace_decoder_lp-ecoc,power_mw,36.3781
-trace_decoder_lp-ecoc,setup_slack_ns,0.908625
-trace_decoder_lp-ecoc,synth_cells,16653
-trace_decoder_lp-ecoc,timed_endpoints,25305
-trace_decoder_lp-ecoc,wire_length_um,1.59764e+06
+trace_decoder_lp-ecoc,power_mw,36.2103
+trace_decoder_lp-ecoc,setup_slack_ns,1.19413
+trace_decoder_lp-ecoc,synth_cells,16679
+trace_decoder_lp-ecoc,timed_endpoints,25321
+trace_decoder_lp-ecoc,wire_length_um,1.61498e+06

@@ -428,13 +428,14 @@ timing and ports between records, and changes two registers:
      - as in revision B, and [27:24] overrun flag of core 0 to ``CORES``-1 (all 0); writing 1 to one of these bits
        clears that flag
 
-The overrun flag of core *c* is set by every Error message (TCODE 8) whose SRC is *c*, whatever ``FILTER`` holds. It
-is set at the end of the Error's state update cycle, the cycle in which the Error clears the core's validity flags
-(*Trace decoder specification*, Revision B). That is the sixth ``clk`` cycle after the cycle in which the Error's last
-beat is at ``msg_*``, so a ``STATUS`` read executed in the state update cycle still shows the flag clear and one
-executed in the next cycle shows it set. An Error of an untracked SRC, a message cut off as malformed and the stream
-discards set no flag. Decoding goes on while the rings are frozen or draining, and so do the flags. A core-domain
-reset clears every flag, and a ring reset leaves them. Writes to ``STATUS`` [31:28] are ignored.
+The overrun flag of core *c* is set by every Error message (TCODE 8) whose SRC is *c*, whatever ``FILTER`` holds. It is
+set at the end of the Error's state update cycle, the cycle in which the Error clears the core's validity flags (*Trace
+decoder specification*, Revision B). That is the fifth ``clk`` cycle after the cycle in which the Error's last beat is
+at ``msg_*`` (*N* + 5), and the updated state is held from *N* + 6, S5 in the pipeline table. A ``STATUS`` read executed
+in the state update cycle still shows the flag clear, and one executed in the next cycle shows it set. An Error of an
+untracked SRC, a message cut off as malformed and the stream discards set no flag. Decoding goes on while the rings are
+frozen or draining, and so do the flags. A core-domain reset clears every flag, and a ring reset leaves them. Writes to
+``STATUS`` [31:28] are ignored.
 
 An arm that takes effect clears every flag. The flags count Errors by their state update against the register
 file's execute cycle, not by their records. An Error's store request reaches its ring three cycles after its state

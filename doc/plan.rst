@@ -2870,7 +2870,7 @@ can also tell the stepping with the flags from those without. The
 interface gives the register and every outcome where a set meets a
 clear, an arm or a reset (*Trace decoder interface*, ECO C).
 
-The flag of core c is set at the end of the S5 cycle in which an Error of
+The flag of core c is set at the end of the cycle in which an Error of
 SRC c clears that core's validity flags, from the same two decodes that
 ECO A uses, ``error_core0[c] | error_core1[c]``, so ``FILTER`` has no say.
 Its next state is::
@@ -2882,11 +2882,11 @@ where ``clear`` is an executed ``STATUS`` write with bit 24 + c set and
 
 For the clear this keeps every Error that software has not yet seen, as
 ECO B does for its overwrites. For the arm the rule comes from the
-pipeline. An Error's state update is the sixth cycle after its last beat
-is at the pins (*N* + 6). Its store request reaches the ring three cycles later
-(S6, S7, W1), a ring drops the requests that reach it in the arm's
-execute cycle and keeps the later ones, and a ring frozen after a drain
-drops one cycle more. An Error in the arm's own cycle therefore has
+pipeline. An Error's state update is written at the end of cycle *N* + 5.
+Its store request reaches the ring three cycles later, in S7 (*N* + 8).
+A ring drops the requests that reach it in the arm's execute cycle and
+keeps the later ones, and a ring frozen after a drain drops one cycle
+more. An Error in the arm's own cycle therefore has
 everything that the rings can keep of it in the new capture, and it sets
 its flag there. An Error one or two cycles earlier can also land its raw
 record in the new capture (one cycle after a drain), yet its flag is

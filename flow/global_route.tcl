@@ -31,12 +31,16 @@ if {$crossing_route_margin ne ""} {
 }
 
 # In shift mode the test-mode multiplexer passes rst_n on to the reset logic under a bound of one core period,
-# which functional mode does not time. A layout that asks for it is repaired in shift mode as well.
+# which functional mode does not time. A layout that asks for it is repaired in shift mode as well, but only where
+# shift mode misses: repair sizes every cell for area as it goes, and took functional slack away where it had none
+# to fix.
 if {$repair_shift_mode} {
   set sdc_func $project_dir/constraints/shift.sdc
   read_constraints
   estimate_parasitics -global_routing
-  repair_timing -setup
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup
+  }
   set sdc_func $project_dir/constraints/func.sdc
   read_constraints
   estimate_parasitics -global_routing

@@ -301,3 +301,82 @@ proc keep_outputs_clear {{patterns {}} {layers {}} {margin 0.4} {only {}}} {
   puts "ROUTE [llength $keepouts] obstructions over unconnected outputs of $patterns on $layers"
   return $keepouts
 }
+
+# EARLY BRANCHES
+# The builder balances the subtrees behind the clock gates against the free-running leaves only coarsely, and with
+# many gates a few whole subtrees land well ahead of the rest. A gate whose earliest register sees the clock more
+# than clock_early_bound ahead of the mean register arrival gets a buffer in front of its clock pin, and so does a
+# free-running leaf buffer whose loads are all registers, unless the branch would then end later than the latest
+# register. This is done on the global routes, after repair has sized the tree's cells.
+# A flop, not a bank or a clock gate.
+proc is_register {master} {
+  return [expr {[$master isSequential] && [$master getName] ne $::sram_master && ![string match sg13g2_*lgcp_* [$master getName]]}]
+}
+
+proc register_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+        continue
+      }
+      if {[is_register $master]} { lappend sinks $iterm }
+    }
+  }
+  return $sinks
+}
+
+proc delay_early_branches {} {
+  global clock_early_bound clock_delay_cell clock_delay_estimate
+  if {$clock_early_bound eq ""} { return }
+  set mean [mean_clock_arrival clk slow]
+  set branches {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set clock_pin [$inst findITerm CLK]
+      if {[clock_root [$clock_pin getNet]] ne "clk"} { continue }
+      lappend branches [list $clock_pin [register_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [clock_root $net] ne "clk"} { continue }
+      set flops [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]] ? $iterm : [continue]}
+      }]
+      if {[llength $flops] != [load_count $net]} { continue }
+      set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      lappend branches [list $input $flops]
+    }
+  }
+  set timed {}
+  set latest ""
+  foreach branch $branches {
+    lassign $branch pin sinks
+    if {![llength $sinks]} { continue }
+    set arrivals [lmap iterm $sinks { clock_arrival [pin_name $iterm] slow }]
+    lappend timed [list $pin [llength $sinks] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    set latest [expr {$latest eq "" ? [lindex $timed end 3] : max($latest, [lindex $timed end 3])}]
+  }
+  set delayed 0
+  foreach branch $timed {
+    lassign $branch pin count earliest last
+    if {$mean - $earliest <= $clock_early_bound || $last + $clock_delay_estimate > $latest} { continue }
+    set name clock_delay_[incr delayed]
+    set buffer [insert_buffer -load_pins [pin_name $pin] -buffer_cell $clock_delay_cell -buffer_name $name -net_name $name]
+    if {[catch {$buffer getName}]} { set buffer [[block] findInst $buffer] }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+    puts [format "ROUTE %s: %d registers from %.3f ns ahead of the mean, delayed" [pin_name $pin] $count \
+      [expr {$mean - $earliest}]]
+  }
+  puts "ROUTE $delayed early clock branches delayed"
+}

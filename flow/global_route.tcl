@@ -45,6 +45,7 @@ if {$repair_shift_mode} {
   read_constraints
   estimate_parasitics -global_routing
 }
+delay_early_branches
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

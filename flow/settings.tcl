@@ -101,6 +101,9 @@ set sram_clock_early {0.3 0.8}       ;# SRAM clock pins ahead of the mean regist
 set sram_clock_aim 0.55
 set clock_root_delay {}               ;# buffers from the clk pin to the registers' tree, ahead of the SRAM branch
 set clock_split_share {}              ;# RMS share of a narrow wire's DC figure from which a clock net gets a second driver (empty: none)
+set clock_early_bound {}              ;# ns ahead of the mean register arrival from which a gate's or free leaf's clock is delayed (empty: none)
+set clock_delay_cell sg13g2_buf_1
+set clock_delay_estimate 0.12           ;# ns that the cell adds to a branch on the global routes
 set spare_slot_groups {
   reconstruction {u_reconstruction.program_base* u_reconstruction.data_base* u_reconstruction.timestamp* u_reconstruction.ownership* u_reconstruction.synchronized*}
   register_file {u_register_file.trigger_armed* u_register_file.frozen* u_register_file.drained* u_register_file.drop_count* u_register_file.error_count*}

@@ -6,6 +6,66 @@ Deep-ring derivative: Drain chain, Flow control, Shift-mode reset of the pointer
 layout replaces release 1.4's. Its record comes first. Release 1.4's record follows as it was written, under
 Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are kept in ``runs/released_layouts.rst``.
 
+Release 2.0
+-----------
+
+The derivative was laid out again from the repaired netlist (three register-ring flops and two gates changed in
+RTL) with release 1.7's settings, and judged at global route as release 1.7's attempts were (Release 1.7, How
+each attempt was judged). Its overflow rose from 148 to 575 tracks (556 by usage), over the bar of 325. Release
+1.9's build of the old netlist with the same settings has the same hot spot, smaller (148 in all), so the spot is
+the settings' and the new netlist only made it larger. ``make deep-congestion`` on that layout::
+
+   Overflowing edges (usage above capacity): 348, total overflow 556 tracks
+   Edges the router counts as congested at or below capacity: 18, router's congestion figures sum to 575
+   SRAM channels                      32         51
+     channel of core 2                24         37
+   over the SRAMs                      2          2
+   logic band                        314        503
+
+The band's overflow lay in the rows at x 1150 to 1350 um and y 100 to 300 um, below core 2's channel and east
+of the drain's collection register (x 1020 to 1180 um). Every overflowing edge there carries several of the
+register's 128 word nets, which run east through it to the output port's multiplexers (x 1350 to 1550 um), with the
+record bus (``u_output_port.bus_data``) and the wires that come down the channel's foot. At a placement density of
+0.75 the band's middle was 80% to 95% full of cells, 1,000 of them in that box (313 of them repair buffers, 184 of
+the reconstruction), while the band's east end beyond x 1650 um held none, although the band's cells need only
+about half of its free rows.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 12 12 12
+
+   * - Attempt
+     - What changed
+     - Overflow (tracks)
+     - Collection (ns)
+     - Bank read (ns)
+     - Collection nets, slew and load
+   * - before
+     - release 1.7's settings on the repaired netlist
+     - 575: core 2's channel 37, between cores 2 and 3 6, between cores 1 and 2 3, core 3's 3, core 1's 2, over
+       core 2's bank 1 2, band 503
+     - +1.451
+     - +0.881
+     - 43.8%, 48.3%
+   * - 1
+     - placement density 0.60 instead of 0.75
+     - 224: core 1's channel 63, core 3's 29, core 2's 1, between cores 1 and 2 1, band 114, beside the field 12
+     - +1.589
+     - +0.723
+     - 34.2%, 45.3%
+
+Overflow is the router's sum of congestion figures, with the worst channel and the band by usage. Hold was
+repaired in every attempt (+0.102 ns before, +0.100 ns in attempt 1, the worst hold at global route).
+
+Attempt 1 spread the band over its whole length, 55% to 75% full, and the rows under core 2's channel lost their
+overflow. The band keeps 114 tracks, in small patches under core 2's bank 1 and at the band's west end. Core 1's
+channel holds as many cells as before, but its overflow rose from 2 to 63 tracks, all vertical at y 350 to 450 um
+just above its free foot, where the wires between the band and rings 0 and 1 pass, so the band's gates now draw
+more of their wire up that channel.
+
 Release 1.7
 -----------
 

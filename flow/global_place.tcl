@@ -27,8 +27,21 @@ foreach {name patterns box} $unit_regions {
   puts "PLACE region $name: $members cells inside $box um"
 }
 
+# PARTIAL BLOCKAGES
+# Each box holds cells under its own density during global placement only. The blockages are taken out again
+# before the layout is saved, so that detailed placement and the floorplan checks see the floorplan's keep-outs alone.
+set partial_blockages {}
+foreach {box density} $place_blockages {
+  set blockage [odb::dbBlockage_create [block] {*}[lmap value $box { dbu $value }]]
+  $blockage setMaxDensity $density
+  lappend partial_blockages $blockage
+  puts "PLACE blockage over $box um, at most $density% cells"
+}
+
 set routability [expr {$routability_target eq "" ? {} : [list -routability_target_rc_metric $routability_target]}]
 global_placement -density $place_density -timing_driven -routability_driven {*}$routability
+
+foreach blockage $partial_blockages { odb::dbBlockage_destroy $blockage }
 
 global_connect
 report_timing_summary global_place

@@ -42,10 +42,14 @@ set reset_tree_sinks 1000
 set reset_tree_fixed 1
 
 # GLOBAL PLACEMENT
-# The band's cells need about half of its free rows. Packed to 0.75, the band's middle filled to 80% to 95% while its
-# east end stayed empty, and the rows below core 2's channel, which the collection's words and the record bus cross
-# into the output port, ran out of tracks. At 0.60 the band is filled over its whole length.
-set place_density 0.60
+set place_density 0.75
+
+# The rows below core 2's channel and east of the collection register, which the collection's words and the record
+# bus cross into the output port, filled to 80% to 95% at 0.75 and ran out of tracks. They are held to 60%, at which
+# the whole band routed there without overflow.
+set place_blockages {
+  {1150.0 50.0 1350.0 271.0} 60
+}
 
 # The drain's chain leaves the field at the foot of core 0's channel, and its collection register feeds the output
 # port's word multiplexers beside the rec_* pins. The register is held in the band between the two, under core 2's

@@ -56,15 +56,32 @@ Attempts
      - +1.589
      - +0.723
      - 34.2%, 45.3%
+   * - 2
+     - placement density 0.75 again, with a partial blockage over x 1150 to 1350 um and y 50 to 271 um that holds
+       cells there to 60% during global placement alone
+     - 166: core 1's channel 39, core 2's 21, between cores 1 and 2 2, between cores 2 and 3 2, band 96
+     - +1.618
+     - +0.695
+     - 42.6%, 48.7%
 
 Overflow is the router's sum of congestion figures, with the worst channel and the band by usage. Hold was
-repaired in every attempt (+0.102 ns before, +0.100 ns in attempt 1, the worst hold at global route).
+repaired in every attempt (+0.102 ns before, +0.100 ns in attempt 1 and +0.101 ns in attempt 2, the worst hold at
+global route).
 
 Attempt 1 spread the band over its whole length, 55% to 75% full, and the rows under core 2's channel lost their
 overflow. The band keeps 114 tracks, in small patches under core 2's bank 1 and at the band's west end. Core 1's
 channel holds as many cells as before, but its overflow rose from 2 to 63 tracks, all vertical at y 350 to 450 um
 just above its free foot, where the wires between the band and rings 0 and 1 pass, so the band's gates now draw
 more of their wire up that channel.
+
+Attempt 1 also lengthened the wires by 7% at global route (2,523,756 um against 2,362,008 um), since the whole band
+spread. Attempt 2 therefore spreads only the rows where the overflow was. The band stays at 0.75, and a partial
+blockage made in the global placement stage holds the box below core 2's channel to 60%, the density at which
+attempt 1 left it without overflow. The blockage is taken out again after global placement, so that the floorplan
+and the later stages keep their own keep-outs. The box now holds 40% to 60% of cells and 135 repair buffers in
+place of 240, the wires come to 2,336,865 um, and core 1's channel gives back 24 of its tracks. What overflow is
+left lies at the band's top under core 2's channel (about 60 tracks, on the collection's words) and in the feet of
+core 1's and core 2's channels.
 
 Release 1.7
 -----------

@@ -3,8 +3,9 @@ Deep-ring derivative closure
 
 Release 1.7 lays the derivative out again with the drain's collection redesigned (*Trace decoder specification*,
 Deep-ring derivative: Drain chain, Flow control, Shift-mode reset of the pointer clock gates, Estimates), and its
-layout replaces release 1.4's. Its record comes first. Release 1.4's record follows as it was written, under
-Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are kept in ``runs/released_layouts.rst``.
+layout replaces release 1.4's. Its record follows release 2.0's, which lays out the repaired netlist. Release
+1.4's record follows as it was written, under Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are
+kept in ``runs/released_layouts.rst``.
 
 Release 2.0
 -----------
@@ -26,8 +27,8 @@ The band's overflow lay in the rows at x 1150 to 1350 um and y 100 to 300 um, be
 of the drain's collection register (x 1020 to 1180 um). Every overflowing edge there carries several of the
 register's 128 word nets, which run east through it to the output port's multiplexers (x 1350 to 1550 um), with the
 record bus (``u_output_port.bus_data``) and the wires that come down the channel's foot. At a placement density of
-0.75 the band's middle was 80% to 95% full of cells, 1,000 of them in that box (313 of them repair buffers, 184 of
-the reconstruction), while the band's east end beyond x 1650 um held none, although the band's cells need only
+0.75 the band's middle was 80% to 95% full of cells, 1,599 of them in that box at global route (240 of them repair
+buffers, 139 of the reconstruction), while the band's east end beyond x 1650 um held none, although the band's cells need only
 about half of its free rows.
 
 Attempts
@@ -71,8 +72,8 @@ global route).
 Attempt 1 spread the band over its whole length, 55% to 75% full, and the rows under core 2's channel lost their
 overflow. The band keeps 114 tracks, in small patches under core 2's bank 1 and at the band's west end. Core 1's
 channel holds as many cells as before, but its overflow rose from 2 to 63 tracks, all vertical at y 350 to 450 um
-just above its free foot, where the wires between the band and rings 0 and 1 pass, so the band's gates now draw
-more of their wire up that channel.
+just above its free foot, where the wires between the band and rings 0 and 1 pass (the chain's exit, the record
+bus into the rings' write records, the bank reads). Its cause was not traced further.
 
 Attempt 1 also lengthened the wires by 7% at global route (2,523,756 um against 2,362,008 um), since the whole band
 spread. Attempt 2 therefore spreads only the rows where the overflow was. The band stays at 0.75, and a partial
@@ -82,6 +83,72 @@ and the later stages keep their own keep-outs. The box now holds 40% to 60% of c
 place of 240, the wires come to 2,336,865 um, and core 1's channel gives back 24 of its tracks. What overflow is
 left lies at the band's top under core 2's channel (about 60 tracks, on the collection's words) and in the feet of
 core 1's and core 2's channels.
+
+Routed layouts
+~~~~~~~~~~~~~~
+
+Both attempts met every bar at global route and were routed (``make gds-deep``). ``make check-deep`` passed on
+each: the floorplan and its self-test, the SRAM clock offsets in their window of 0.9 to 1.5 ns, the spare leaf
+slots, scan shift through 9 chains, the reset X check and the proof of the final netlist against the RTL. The
+floorplan DEF kept its digest in both, and ``make check-deep-floorplan`` passed 63 of 63 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - Attempt 1
+     - Attempt 2
+   * - overflow at global route, in all
+     - 575
+     - 224
+     - 166
+   * - worst channel, band
+     - 37 (core 2's), 503
+     - 63 (core 1's), 114
+     - 39 (core 1's), 96
+   * - wire at global route (um)
+     - 2,362,008
+     - 2,523,756
+     - 2,336,865
+   * - collection, bank read at global route (ns)
+     - +1.451, +0.881
+     - +1.589, +0.723
+     - +1.618, +0.695
+   * - collection nets at global route
+     - 43.8%, 48.3%
+     - 34.2%, 45.3%
+     - 42.6%, 48.7%
+   * - routed wire (um), vias
+     - not routed
+     - 1,991,814, 196,660
+     - 1,827,463, 191,810
+   * - routed setup, hold (ns)
+     - not routed
+     - +0.600, +0.047
+     - +0.627, +0.098
+   * - SRAM clocks ahead of the registers (ns)
+     - not routed
+     - 1.272 to 1.292
+     - 1.195 to 1.450
+
+Both routed layouts end with no DRC fault and no antenna. On the flow's own extraction of attempt 2's routed
+layout the collection keeps +1.516 ns, the bank read +0.627 ns and the collection nets 53.3% and 54.5%; these are
+not sign-off's parasitics. We keep attempt 2, which has the most margin on every overflow figure and the least
+wire. The partial blockage is a setting of its own, ``place_blockages``, which the project's settings must give
+empty for the other configurations, so that their layouts do not change.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+* ``make check-deep-collection`` was not run, since it reads the slow parasitics of a sign-off run, and sign-off
+  is run later on the integrated tree. Release 1.7's collection nets rose from 47.3% at global route to 67.1%
+  extracted, and attempt 2 starts from 48.7%.
+* Core 1's banks lead the registers by 1.450 ns, 0.05 ns inside the window's top, since the registers' mean
+  clock arrival fell from 2.257 ns in attempt 1 to 1.969 ns.
+* Power, IR and the shift-mode reset were not read. Attempt 2's wire is 3% longer than release 1.7's routed
+  1,773,594 um.
 
 Release 1.7
 -----------

@@ -3,8 +3,152 @@ Deep-ring derivative closure
 
 Release 1.7 lays the derivative out again with the drain's collection redesigned (*Trace decoder specification*,
 Deep-ring derivative: Drain chain, Flow control, Shift-mode reset of the pointer clock gates, Estimates), and its
-layout replaces release 1.4's. Its record comes first. Release 1.4's record follows as it was written, under
-Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are kept in ``runs/released_layouts.rst``.
+layout replaces release 1.4's. Its record follows release 2.0's, which lays out the repaired netlist. Release
+1.4's record follows as it was written, under Release 1.4; release 1.4's floorplan, routed DEF and GDS digests are
+kept in ``runs/released_layouts.rst``.
+
+Release 2.0
+-----------
+
+The derivative was laid out again from the repaired netlist (three register-ring flops and two gates changed in
+RTL) with release 1.7's settings, and judged at global route as release 1.7's attempts were (Release 1.7, How
+each attempt was judged). Its overflow rose from 148 to 575 tracks (556 by usage), over the bar of 325. Release
+1.9's build of the old netlist with the same settings has the same hot spot, smaller (148 in all), so the spot is
+the settings' and the new netlist only made it larger. ``make deep-congestion`` on that layout::
+
+   Overflowing edges (usage above capacity): 348, total overflow 556 tracks
+   Edges the router counts as congested at or below capacity: 18, router's congestion figures sum to 575
+   SRAM channels                      32         51
+     channel of core 2                24         37
+   over the SRAMs                      2          2
+   logic band                        314        503
+
+The band's overflow lay in the rows at x 1150 to 1350 um and y 100 to 300 um, below core 2's channel and east
+of the drain's collection register (x 1020 to 1180 um). Every overflowing edge there carries several of the
+register's 128 word nets, which run east through it to the output port's multiplexers (x 1350 to 1550 um), with the
+record bus (``u_output_port.bus_data``) and the wires that come down the channel's foot. At a placement density of
+0.75 the band's middle was 80% to 95% full of cells, 1,599 of them in that box at global route (240 of them repair
+buffers, 139 of the reconstruction), while the band's east end beyond x 1650 um held none, although the band's cells need only
+about half of its free rows.
+
+Attempts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 12 12 12
+
+   * - Attempt
+     - What changed
+     - Overflow (tracks)
+     - Collection (ns)
+     - Bank read (ns)
+     - Collection nets, slew and load
+   * - before
+     - release 1.7's settings on the repaired netlist
+     - 575: core 2's channel 37, between cores 2 and 3 6, between cores 1 and 2 3, core 3's 3, core 1's 2, over
+       core 2's bank 1 2, band 503
+     - +1.451
+     - +0.881
+     - 43.8%, 48.3%
+   * - 1
+     - placement density 0.60 instead of 0.75
+     - 224: core 1's channel 63, core 3's 29, core 2's 1, between cores 1 and 2 1, band 114, beside the field 12
+     - +1.589
+     - +0.723
+     - 34.2%, 45.3%
+   * - 2
+     - placement density 0.75 again, with a partial blockage over x 1150 to 1350 um and y 50 to 271 um that holds
+       cells there to 60% during global placement alone
+     - 166: core 1's channel 39, core 2's 21, between cores 1 and 2 2, between cores 2 and 3 2, band 96
+     - +1.618
+     - +0.695
+     - 42.6%, 48.7%
+
+Overflow is the router's sum of congestion figures, with the worst channel and the band by usage. Hold was
+repaired in every attempt (+0.102 ns before, +0.100 ns in attempt 1 and +0.101 ns in attempt 2, the worst hold at
+global route).
+
+Attempt 1 spread the band over its whole length, 55% to 75% full, and the rows under core 2's channel lost their
+overflow. The band keeps 114 tracks, in small patches under core 2's bank 1 and at the band's west end. Core 1's
+channel holds as many cells as before, but its overflow rose from 2 to 63 tracks, all vertical at y 350 to 450 um
+just above its free foot, where the wires between the band and rings 0 and 1 pass (the chain's exit, the record
+bus into the rings' write records, the bank reads). Its cause was not traced further.
+
+Attempt 1 also lengthened the wires by 7% at global route (2,523,756 um against 2,362,008 um), since the whole band
+spread. Attempt 2 therefore spreads only the rows where the overflow was. The band stays at 0.75, and a partial
+blockage made in the global placement stage holds the box below core 2's channel to 60%, the density at which
+attempt 1 left it without overflow. The blockage is taken out again after global placement, so that the floorplan
+and the later stages keep their own keep-outs. The box now holds 40% to 60% of cells and 135 repair buffers in
+place of 240, the wires come to 2,336,865 um, and core 1's channel gives back 24 of its tracks. What overflow is
+left lies at the band's top under core 2's channel (about 60 tracks, on the collection's words) and in the feet of
+core 1's and core 2's channels.
+
+Routed layouts
+~~~~~~~~~~~~~~
+
+Both attempts met every bar at global route and were routed (``make gds-deep``). ``make check-deep`` passed on
+each: the floorplan and its self-test, the SRAM clock offsets in their window of 0.9 to 1.5 ns, the spare leaf
+slots, scan shift through 9 chains, the reset X check and the proof of the final netlist against the RTL. The
+floorplan DEF kept its digest in both, and ``make check-deep-floorplan`` passed 63 of 63 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - Attempt 1
+     - Attempt 2
+   * - overflow at global route, in all
+     - 575
+     - 224
+     - 166
+   * - worst channel, band
+     - 37 (core 2's), 503
+     - 63 (core 1's), 114
+     - 39 (core 1's), 96
+   * - wire at global route (um)
+     - 2,362,008
+     - 2,523,756
+     - 2,336,865
+   * - collection, bank read at global route (ns)
+     - +1.451, +0.881
+     - +1.589, +0.723
+     - +1.618, +0.695
+   * - collection nets at global route
+     - 43.8%, 48.3%
+     - 34.2%, 45.3%
+     - 42.6%, 48.7%
+   * - routed wire (um), vias
+     - not routed
+     - 1,991,814, 196,660
+     - 1,827,463, 191,810
+   * - routed setup, hold (ns)
+     - not routed
+     - +0.600, +0.047
+     - +0.627, +0.098
+   * - SRAM clocks ahead of the registers (ns)
+     - not routed
+     - 1.272 to 1.292
+     - 1.195 to 1.450
+
+Both routed layouts end with no DRC fault and no antenna. On the flow's own extraction of attempt 2's routed
+layout the collection keeps +1.516 ns, the bank read +0.627 ns and the collection nets 53.3% and 54.5%; these are
+not sign-off's parasitics. We keep attempt 2, which has the most margin on every overflow figure and the least
+wire. The partial blockage is a setting of its own, ``place_blockages``, which the project's settings must give
+empty for the other configurations, so that their layouts do not change.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+* ``make check-deep-collection`` was not run, since it reads the slow parasitics of a sign-off run, and sign-off
+  is run later on the integrated tree. Release 1.7's collection nets rose from 47.3% at global route to 67.1%
+  extracted, and attempt 2 starts from 48.7%.
+* Core 1's banks lead the registers by 1.450 ns, 0.05 ns inside the window's top, since the registers' mean
+  clock arrival fell from 2.257 ns in attempt 1 to 1.969 ns.
+* Power, IR and the shift-mode reset were not read. Attempt 2's wire is 3% longer than release 1.7's routed
+  1,773,594 um.
 
 Release 1.7
 -----------

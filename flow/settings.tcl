@@ -84,6 +84,7 @@ set scan_stitch_start {}               ;# stage whose layout the chains are stit
 set place_density 0.60
 set routability_target {}             ;# ratio of route demand to capacity that the placer swells cells to (empty: the placer's own)
 set unit_regions {}                  ;# name, register patterns, box in um: each unit's registers kept inside its box
+set place_blockages {}               ;# box in um and highest density in percent, held in global placement only
 set held_cells {}                    ;# instance pattern, point in um: cells moved there after global placement
 set held_port_buffers {rst_n}        ;# input ports whose buffer repair may not remove (rst_n: its loads sit beside the pin)
 set repair_margins {}                ;# percent of each slew and load limit that repair keeps in hand, or none

@@ -1,3 +1,3 @@
-# Spares whose output net leaves the metal-only stage no segment on Metal2 to Metal4 with room for a branch,
-# once every other net is held. scripts/eco_c.py passes over them.
-spare_west_2_27
+# Spares that the metal-only stage cannot use on the spared base. scripts/eco_c.py passes over them.
+# A branch to the inputs of this one meets a VSS shape on Metal3 and leaves a short.
+spare_decoder0_0_21

@@ -10,8 +10,10 @@ set row_strap_overlap 1.26
 
 # GLOBAL PLACEMENT
 # The placer swells cells until its own route of them fits the tracks, but that route has no clock tree, reset tree
-# or repair buffers, which later take about 17% of a middle channel's vertical tracks. It aims at 85% of them.
-set routability_target 0.85
+# or repair buffers, which later take about 17% of a middle channel's vertical tracks. The repaired netlist's
+# first route puts 152 mm of vertical demand in core 2's channel against release 1.9's 143 mm, so the placer aims at
+# 80% of the tracks.
+set routability_target 0.80
 
 # SCAN
 # Every clock gate's enable takes the core reset, so in shift mode rst_n reaches 64 enables besides the flops
@@ -39,3 +41,8 @@ set repair_shift_mode 1
 # The swelled placement stretches the reconstruction's paths, and repair that aims at zero leaves them short of
 # release 1.6's slack at this stage less 0.2 ns.
 set route_setup_aim 1.0
+
+# With 64 gates the builder leaves whole gated subtrees about 0.1 ns ahead of the mean register arrival, and the
+# registers' arrivals spread over 0.196 ns against the compact derivative's 0.171 ns. A branch more than 0.05 ns
+# ahead is delayed once repair has sized the tree.
+set clock_early_bound 0.05

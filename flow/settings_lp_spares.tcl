@@ -55,6 +55,7 @@ set spare_clusters {
   channel1 channel {{g_ring\[1\].*}} 2
   channel2 channel {{g_ring\[2\].*}} 2
   channel3 channel {{g_ring\[3\].*}} 2
+  drain    channel {u_ring_drain.*} 2
 }
 
 # A cluster goes to the nearest window around its registers' centre where it takes no more than this share of the

@@ -302,7 +302,11 @@ for core in range(CORES):
     if len(response) != 1:
         raise LookupError(f"response_data[{24 + core}]: {len(response)} registers")
     response_point = place(response[0])
+    # A spare flop whose output net offers no segment for the flag's branches is passed over.
     flop = take("sg13g2_sdfrbpq_1", west, response_point)
+    while not branchable(netlist.instances[flop][1]["Q"]):
+        avoid_names.add(flop)
+        flop = take("sg13g2_sdfrbpq_1", west, response_point)
     flag = netlist.instances[flop][1]["Q"]
     data_net, inverted = command_data[24 + core]
     if inverted:

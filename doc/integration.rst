@@ -813,8 +813,8 @@ figures, not the compact derivative's. The rest of "What integration
 must do" holds unchanged.
 
 From release 1.6 the stepping's database is the spared base: the same
-function, die, pins, straps and budgets, with 476 spare cells and their
-148 tie cells placed in 20 clusters and an ``ID`` whose 32 bits each sit
+function, die, pins, straps and budgets, with 508 spare cells and their
+158 tie cells placed in 22 clusters and an ``ID`` whose 32 bits each sit
 on a pair of tie cells (*Trace decoder specification*, Spare-cell fabric
 and ECO C). The spares are counted apart from the 21,085 placed cells.
 The latencies above are those of release 1.5's views and were not taken
@@ -856,10 +856,9 @@ the abstract's pins to the compact derivative's (234 of 234 match). Its
 clock to output is within 0.02 ns of the spared base's at every corner
 (``clk`` 1.77 to 2.45 ns at slow in release 1.9).
 
-The ECO takes 75 of the 476 spares. What is left for the next change, by
-region, after ECO C was made again on release 1.9's base, where every pin
-of every spare that it leaves is reachable under its wiring
-(``runs/eco_c.rst``):
+The ECO takes 75 of the 508 spares and passes over one. What is left for
+the next change, by region, where every pin of every spare that ECO C
+leaves is reachable under its wiring (``runs/eco_c.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -869,31 +868,31 @@ of every spare that it leaves is reachable under its wiring
      - Left
      - By type
    * - register file and ring (``west_0`` to ``west_3``)
-     - 86 of 116
-     - inv 12, nor2 12, mux2 7, a21oi 4, a22oi 8, nand3 4, nand2 4,
+     - 83 of 116
+     - inv 12, nor2 12, mux2 4, a21oi 4, a22oi 8, nand3 4, nand2 4,
        o21ai 4, nor3 4, nor4 4, and4 4, xnor2 4, buf_4 3, buf_8 4, delay 4,
        scan flops 4
    * - state registers (``state_0`` to ``state_3``)
-     - 101 of 116
-     - inv 16, nor2 12, mux2 13, a21oi 8, a22oi 8, nand3 4, nand2 4,
+     - 104 of 116
+     - inv 16, nor2 12, mux2 16, a21oi 8, a22oi 8, nand3 4, nand2 4,
        o21ai 4, nor3 4, nor4 4, and4 4, xnor2 4, buf_4 4, buf_8 0, delay 4,
        scan flops 8
-   * - field decoder 0 (``decoder0_0``, ``decoder0_1``)
-     - 43 of 58
-     - inv 6, nor2 4, mux2 4, a21oi 4, a22oi 4, nand3 2, nand2 2, o21ai 2,
-       nor3 1, nor4 1, and4 1, xnor2 2, buf_4 2, buf_8 2, delay 2, scan
-       flops 4
-   * - field decoder 1 (``decoder1_0``, ``decoder1_1``)
-     - 43 of 58
-     - as field decoder 0
+   * - field decoders (``decoder0_0`` to ``decoder1_1``)
+     - 86 of 116
+     - inv 12, nor2 8, mux2 8, a21oi 8, a22oi 8, nand3 4, nand2 4, o21ai 4,
+       nor3 2, nor4 2, and4 2, xnor2 4, buf_4 4, buf_8 4, delay 4, scan
+       flops 8
    * - each ring's channel (``channelN_0``, ``channelN_1``)
      - 32 of 32 each
      - two of every type
+   * - the drain (``drain_0``, ``drain_1``)
+     - 32 of 32
+     - two of every type
    * - all
-     - 401 of 476
-     - inv 48, nor2 40, mux2 36, a21oi 28, a22oi 32, nand3 20, nand2 20,
-       o21ai 20, nor3 18, nor4 18, and4 18, xnor2 20, buf_4 19, buf_8 16,
-       delay 20, scan flops 28
+     - 433 of 508
+     - inv 50, nor2 42, mux2 38, a21oi 30, a22oi 34, nand3 22, nand2 22,
+       o21ai 22, nor3 20, nor4 20, and4 20, xnor2 22, buf_4 21, buf_8 18,
+       delay 22, scan flops 30
 
 That is still more than ECO A, the largest change so far, needs of every
 type. The spare flops left sit on free-running leaves, on the core

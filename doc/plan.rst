@@ -2951,69 +2951,69 @@ that size, and every cluster holds every type:
      - 27
      - 5
      - 1
-     - 68
+     - 70
    * - ``nor2_1``
      - 22
      - 4
      - 1
-     - 56
+     - 58
    * - ``mux2_1``
      - 21
      - 4
      - 1
-     - 56
+     - 58
    * - ``a21oi_1``
      - 13
      - 2
      - 1
-     - 32
+     - 34
    * - ``a22oi_1``
      - 10
      - 2
      - 1
-     - 32
+     - 34
    * - ``nand3_1``
      - 7
      - 1
      - 1
-     - 20
+     - 22
    * - ``nand2_1``, ``o21ai_1``
      - 4 each
      - 1 each
      - 1 each
-     - 20 each
+     - 22 each
    * - ``nor3_1``, ``nor4_1``, ``and4_1``, ``xnor2_1``
      - 3, 2, 2, 2
      - 1 each
      - 1 each
-     - 20 each
+     - 22 each
    * - ``buf_4`` and ``buf_8``
      - 14
      - 1 each
      - 1 each
-     - 40
+     - 44
    * - ``dlygate4sd3_1``
      - 1
      - 1
      - 1
-     - 20
+     - 22
    * - ``sdfrbpq_1``
      - 12
      - 2
      - 1
-     - 32
+     - 34
    * - cells, with tie cells
      - 144
      - 29, 38
      - 16, 21
-     - 476, 624
+     - 508, 666
 
-Twelve band clusters and eight channel clusters make 20, which sets the
+Twelve band clusters and ten channel clusters make 22, which sets the
 count of the rarer types. ECO B and ECO C both land in the register file,
 and ECO C alone takes 4 flops, 8 mux2, 8 inverters, 4 nor2 and 4 a21oi
 there, so the west gets four band clusters, which leave half of those
 types after ECO C. A band cluster takes 490 um2 with its nine tie cells
-and a channel cluster 279 um2, 8,112 um2 in all, about one point of
+and a channel cluster 279 um2, 8,670 um2 in all, about one point of
 utilization.
 
 .. list-table::
@@ -3034,12 +3034,14 @@ utilization.
        decode flops sit
    * - ``channel0_0`` to ``channel3_1``
      - channel
-     - each ring's registers in its channel, two clusters along it; the
-       drain shares the channels of cores 2 and 3
+     - each ring's registers in its channel, two clusters along it
+   * - ``drain_0``, ``drain_1``
+     - channel
+     - the drain's registers, which fill most of core 2's channel
 
-The fabric costs about one point of utilization, 8,114 um2 of spares and
-tie cells beside 413,585 um2 of placed cells. The logic spares and ties
-draw only leakage (0.1 uW in all), since their inputs are tied. The 32
+The fabric costs about one point of utilization, 8,670 um2 of spares and
+tie cells beside about 414,000 um2 of placed cells. The logic spares and ties
+draw only leakage (0.1 uW in all), since their inputs are tied. The 34
 spare flops stand on free-running leaves, so their clock pins draw
 0.2 mW at 140 MHz in both windows, about 6 uW each. In the spared base's
 sign-off this was more than made up by a tree of fewer buffers, and the

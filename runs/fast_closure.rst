@@ -703,3 +703,43 @@ Not run
 The antenna deck's stricter copy, density rules and an IR drop at the top level's real feed points were not run,
 as for the other configurations. The race counts ran on the RTL only; the gate-level replays run the same cases but
 are not counted by outcome.
+
+Release 2.0
+-----------
+
+The repaired netlist, laid out with release 1.3.1's settings, missed setup at slow by 0.144 ns on the aligner's
+error path with repair aimed at zero, and by 0.064 ns on ``rec_ready`` into the skid register's enables with repair
+aimed at +0.3 ns (``runs/release_2_0.rst``). The global route stage's log of the second attempt shows the cause.
+Repair at the aim left the worst path at +0.345 ns. The stage then repairs again in shift mode for the reset logic
+behind the test-mode multiplexer, and that repair found no shift-mode violation yet sized 272 cells for area, 153 of
+them down, among them the ``rec_ready`` tree: the stage ended at -0.060 ns.
+
+::
+
+   [INFO RSZ-0098] No setup violations found
+       final |       0 |     272 |      307 |      0 |     1 |    +0.1% |    1.271 |   ...
+   [INFO RSZ-0051] Resized 272 instances: 119 up, 0 up match, 153 down, 0 VT
+   TIMING global_route wns -0.060 tns -0.17 hold 0.101
+
+Attempt 3 repairs in shift mode only when shift mode misses (6e2036c), which the global route stage of every
+configuration that asks for shift-mode repair now does. The grade ends the stage at +0.497 ns and its final stage
+at +0.328 ns on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 3 (kept)
+     - Attempt 2
+   * - setup at slow at global route
+     - +0.497 ns
+     - -0.060 ns
+   * - setup at slow, sign-off, func
+     - +0.080 ns, ``u_beat_aligner.s1_first[2]`` to ``error_events[1]``; ``rec_ready`` paths above +0.35 ns
+     - -0.064 ns, ``rec_ready`` into ``skid_data``
+   * - overflow at the end of global route
+     - 186 tracks
+     - 197 tracks
+
+The first sign-off run of attempt 3 on the working build failed only on the pending row, which no longer had a
+miss, and on the record; both were then brought up to date.

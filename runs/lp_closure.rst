@@ -801,3 +801,135 @@ Not met
   the cause is the drain's place (Attempt 3 above).
 - Streaming power is 36.344 mW against release 1.6's 36.187 mW, and between bursts 2.309 mW against 2.156 mW, for
   the causes above. Both stay far inside the stepping's limits (46.0 and 15.0 mW).
+
+Release 2.0: the spared base on the repaired netlist
+====================================================
+
+The repaired RTL adds three flops to the register ring and changes two gates, and the stepping's netlist, laid out
+with release 1.9's settings, came out with 752 tracks of overflow, a register clock spread of 0.198 ns against the
+compact derivative's new 0.171 ns, and the drain's group 162 um from a full spare cluster against 150 um. Each figure
+below is from the working build at 8 threads (``make lp-congestion``, ``make check-lp-gate-tree``, ``make
+check-lp-spares``), with the global route stage's shift-mode repair skipped where shift mode meets (6e2036c), which
+alone took the count to 726.
+
+Clock spread
+------------
+
+With 64 gates the builder leaves whole gated subtrees ahead of the mean register arrival: on the routed base the
+field decoder's ``u_field2_gate1`` and the aligner's state gate reach their registers 0.10 ns early, the program
+base gates 0.07 to 0.08 ns early, while the latest registers (``ownership`` of cores 0 and 1) are 0.10 ns late.
+The builder's own option for balancing levels behind gates changes nothing here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spread (limit 0.171 ns)
+     - Cause
+   * - a buffer in front of each gate or free leaf more than 0.07 ns early, at the tree stage
+     - 0.339 ns
+     - leaves that drive the bank clock gates were counted as registers and delayed, and repair at global route
+       sized the tree again afterwards
+   * - the same, 0.10 ns
+     - 0.283 ns
+     - as above
+   * - at global route after repair, bank clock gates left out, 0.08 ns
+     - 0.180 ns
+     - the gates that were early only on the routed wires were not caught
+   * - at global route, 0.05 ns, a branch left alone when the buffer would take it past the latest register
+     - 0.129 ns
+     - kept (``clock_early_bound``)
+
+The step is ``delay_early_branches`` in ``flow/common.tcl``, run in the global route stage before hold repair and off
+unless a layout sets the bound.
+
+Drain and spare clusters
+------------------------
+
+The drain's 156 registers fill core 2's channel from 340 to 770 um, where the channel is too full for a cluster
+window within reach of their centre. Anchoring core 2's channel clusters on the drain as well left the group at
+162 um (one window 104 um off), and one cluster of the drain's own at 152 um (115 um off). Two clusters of the
+drain's own, each on half of its registers by place, bring it to 79 to 110 um. They add 32 spares and 10 tie cells
+(508 spares in 22 clusters).
+
+Overflow
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (with the spread and drain changes unless said)
+     - Overflow, in all (router's figure)
+     - Core 1's and core 2's channels
+     - Setup at global route
+     - Cause
+   * - routability ratio 0.85, as released
+     - 766 (delay step alone), 1,218 (with the drain clusters)
+     - 282, 597
+     - +1.111 ns
+     - core 2's channel carries 152 mm of vertical demand at the first route against release 1.9's 143 mm, most of
+       it data into and out of the drain
+   * - 1: ratio 0.80
+     - 598 (without the drain clusters), 701 (kept)
+     - 233, 411
+     - +1.374 ns
+     - the placer swells the channels' cells further; core 2's channel still carries the drain's 128 output bits
+       down to the band
+   * - 2: ratio 0.80, core 1's and core 2's channels held to 70% of cells during global placement
+     - 589
+     - 8, 446
+     - +1.373 ns
+     - core 1's channel clears; core 2's channel is at 55% of cells and still overflows, so its demand is wire
+       passing through, not cells; the spread rose to 0.199 ns. Core 1's channel held alone sent 848 tracks into
+       core 2's
+   * - 3: the drain's 128 data registers held half in core 2's channel and half in core 3's
+     - 5,237 (boxes at the banks' mid height), 7,500 (full height)
+     - 1,686, 1,407
+     - +0.429 ns
+     - the collection's logic stays between the two halves, and every channel fills with its wires
+   * - placement without timing weights (ratio 0.80)
+     - 1,845
+     - 799, 787
+     - +1.088 ns
+     - the reconstruction's and drain's paths stretch across the band
+
+Attempt 1 is kept. Its overflow misses the bar of 325 tracks and core 2's channel the bar of 108, and both stay
+listed with this figure: the cause is the drain's place in core 2's channel, as in release 1.9, where one draw of
+the same settings gave 287 tracks and three others 517 to 720.
+
+ECO C on the new base
+---------------------
+
+The list was written again from the new base. Its generator now passes over a spare flop whose output net offers
+no segment for a branch (``spare_west_1_27`` and ``spare_west_2_28`` on the trial layouts), so the avoid list no
+longer names ``spare_west_2_27``. On the kept base the metal-only route left one short between VSS and the branch
+to ``spare_decoder0_0_21``'s inputs on Metal3, and the avoid list now names that spare. ECO C takes 75 spares and
+passes over one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (working build)
+     - Kept base
+     - Release 2.0's first layout
+     - Bar
+   * - overflow at the end of global route; core 1, core 2
+     - 701; 233, 411
+     - 752; 272, 429
+     - 325; 108
+   * - setup at slow at global route; hold
+     - +1.374 ns; +0.100 ns
+     - +1.211 ns at sign-off
+     - +0.947 ns
+   * - register clock spread at slow, extracted; with ECO C
+     - 0.157 ns; 0.169 ns
+     - 0.198 ns; 0.198 ns
+     - 0.171 ns (compact derivative)
+   * - the drain's mean distance to a full cluster, routed; before the tree
+     - 110 um; 110 um
+     - 162 um; 162 um
+     - 150 um
+   * - spare pins reachable; after ECO C
+     - 1,634 of 508 spares; 1,408 of 433 spares
+     - 1,528 of 476; 1,302 of 401
+     - all

@@ -71,65 +71,65 @@ trace_decoder_deep,bench_drain_words_per_cycle,0.4286
 trace_decoder_deep,bench_latency_max_cycles,9
 trace_decoder_deep,bench_message_bits_per_cycle,64
 trace_decoder_deep,bench_messages_per_cycle,2
-trace_decoder_deep,cell_area_um2,414772
+trace_decoder_deep,cell_area_um2,410951
 trace_decoder_deep,core_area_um2,2.05676e+06
 trace_decoder_deep,die_area_um2,2.12271e+06
 trace_decoder_deep,die_aspect,1.82902
 trace_decoder_deep,excepted_endpoints,8894
 trace_decoder_deep,exceptions,14
-trace_decoder_deep,hold_slack_ns,0.073452
+trace_decoder_deep,hold_slack_ns,0.092845
 trace_decoder_deep,max_delays_ns,7.14
 trace_decoder_deep,period_ns,7.14
-trace_decoder_deep,power_mw,56.997
-trace_decoder_deep,setup_slack_ns,0.400275
+trace_decoder_deep,power_mw,56.4335
+trace_decoder_deep,setup_slack_ns,0.320657
 trace_decoder_deep,synth_cells,16950
 trace_decoder_deep,timed_endpoints,25271
-trace_decoder_deep,wire_length_um,1.84014e+06
+trace_decoder_deep,wire_length_um,1.82746e+06
 trace_decoder_fast,bench_latency_max_cycles,9
 trace_decoder_fast,bench_message_bits_per_cycle,64
 trace_decoder_fast,bench_messages_per_cycle,2
-trace_decoder_fast,cell_area_um2,416581
+trace_decoder_fast,cell_area_um2,414930
 trace_decoder_fast,core_area_um2,1.42028e+06
 trace_decoder_fast,die_area_um2,1.47233e+06
 trace_decoder_fast,excepted_endpoints,8794
 trace_decoder_fast,exceptions,14
-trace_decoder_fast,hold_slack_ns,0.079309
+trace_decoder_fast,hold_slack_ns,0.078453
 trace_decoder_fast,max_delays_ns,5.714
 trace_decoder_fast,period_ns,5.714
-trace_decoder_fast,power_mw,67.924
-trace_decoder_fast,setup_slack_ns,-0.064392
+trace_decoder_fast,power_mw,67.8744
+trace_decoder_fast,setup_slack_ns,0.079899
 trace_decoder_fast,synth_cells,16990
 trace_decoder_fast,timed_endpoints,25071
-trace_decoder_fast,wire_length_um,1.62104e+06
+trace_decoder_fast,wire_length_um,1.6196e+06
 trace_decoder_lp,bench_latency_max_cycles,9
 trace_decoder_lp,bench_message_bits_per_cycle,64
 trace_decoder_lp,bench_messages_per_cycle,2
-trace_decoder_lp,cell_area_um2,422476
+trace_decoder_lp,cell_area_um2,428001
 trace_decoder_lp,core_area_um2,1.42028e+06
 trace_decoder_lp,die_area_um2,1.47233e+06
-trace_decoder_lp,excepted_endpoints,8962
+trace_decoder_lp,excepted_endpoints,8966
 trace_decoder_lp,exceptions,14
-trace_decoder_lp,hold_slack_ns,0.05831
+trace_decoder_lp,hold_slack_ns,0.075186
 trace_decoder_lp,max_delays_ns,7.14
 trace_decoder_lp,period_ns,7.14
-trace_decoder_lp,power_mw,36.1662
-trace_decoder_lp,setup_slack_ns,1.19739
+trace_decoder_lp,power_mw,37.1408
+trace_decoder_lp,setup_slack_ns,1.31724
 trace_decoder_lp,synth_cells,16650
-trace_decoder_lp,timed_endpoints,25313
-trace_decoder_lp,wire_length_um,1.6022e+06
+trace_decoder_lp,timed_endpoints,25321
+trace_decoder_lp,wire_length_um,1.60391e+06
 trace_decoder_lp-ecoc,bench_latency_max_cycles,9
 trace_decoder_lp-ecoc,bench_message_bits_per_cycle,64
 trace_decoder_lp-ecoc,bench_messages_per_cycle,2
-trace_decoder_lp-ecoc,cell_area_um2,422476
+trace_decoder_lp-ecoc,cell_area_um2,428001
 trace_decoder_lp-ecoc,core_area_um2,1.42028e+06
 trace_decoder_lp-ecoc,die_area_um2,1.47233e+06
-trace_decoder_lp-ecoc,excepted_endpoints,8978
+trace_decoder_lp-ecoc,excepted_endpoints,8982
 trace_decoder_lp-ecoc,exceptions,14
-trace_decoder_lp-ecoc,hold_slack_ns,0.058312
+trace_decoder_lp-ecoc,hold_slack_ns,0.075759
 trace_decoder_lp-ecoc,max_delays_ns,7.14
 trace_decoder_lp-ecoc,period_ns,7.14
-trace_decoder_lp-ecoc,power_mw,36.2103
-trace_decoder_lp-ecoc,setup_slack_ns,1.19413
+trace_decoder_lp-ecoc,power_mw,37.1865
+trace_decoder_lp-ecoc,setup_slack_ns,0.876817
 trace_decoder_lp-ecoc,synth_cells,16679
-trace_decoder_lp-ecoc,timed_endpoints,25321
-trace_decoder_lp-ecoc,wire_length_um,1.61498e+06
+trace_decoder_lp-ecoc,timed_endpoints,25329
+trace_decoder_lp-ecoc,wire_length_um,1.61664e+06

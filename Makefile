@@ -232,8 +232,8 @@ race-counts: revb-source fast-design
 
 # RELEASED LAYOUTS
 # The eight configurations' floorplans, routed DEFs and GDS must keep their recorded digests, since they are rebuilt
-# by the shared stage scripts. The deep-ring derivative's were written from a clean clone of the commit before
-# release 1.7's run, and the spared base's and ECO C's from a clean clone of the commit before release 1.9's.
+# by the shared stage scripts. The record was written from the build whose layouts release 2.0's sign-off runs
+# recorded.
 check-layouts: gds gds-ecob gds-revb gds-compact gds-fast gds-deep gds-lp gds-lp-ecoc
 	python3 scripts/layout_digests.py --build $(BUILD) --record runs/layout_digests.sha256
 

@@ -549,12 +549,13 @@ rows' area column counts the cells the stage added.
      - router 0, KLayout 0
      - as release 1.8; 425,061 spared base with spares
    * - `release_2_0 <release_2_0.rst>`_
-     - 8869acd
-     - GDS of all eight databases laid out again with the repaired RTL, 21 new digests; SIGNOFF PASS for seven,
-       the 175 MHz grade open on setup; recorded runs, no release-bar run
-     - +0.11 revision B (worst passing), -0.06 the grade
-     - 0.00 but the grade (-0.14)
+     - 96622b8
+     - GDS of all eight databases laid out again with the repaired RTL, 21 digests held; SIGNOFF PASS for all
+       eight under the release bars, both between-burst runs passing, every spare reachable, every supply grid
+       within the current-density limits
+     - +0.08 the grade (worst), +0.11 revision B
+     - 0.00
      - +0.02 revision A and its ECO revisions
-     - 128 compact, 197 grade, 575 deep, 752 spared base tracks; every detailed route clean
+     - 128 compact, 186 grade, 166 deep, 701 spared base tracks; every detailed route clean
      - router 0, KLayout 0
      - see the record

@@ -841,7 +841,10 @@ The builder's own option for balancing levels behind gates changes nothing here.
      - kept (``clock_early_bound``)
 
 The step is ``delay_early_branches`` in ``flow/common.tcl``, run in the global route stage before hold repair and off
-unless a layout sets the bound.
+unless a layout sets the bound. Every later change of the placement moves the tree, so the branches it delays differ
+from layout to layout: on the kept layout below it delayed two free-running leaves (5 registers) and no gate, and
+that layout's tree (661 leaf buffers, 105.2 mm of wire, skew 77 ps by the builder) spreads its registers over
+0.157 ns.
 
 Drain and spare clusters
 ------------------------

@@ -1,5 +1,5 @@
-Release 2.0 (not declared)
-==========================
+Release 2.0
+===========
 
 Release 2.0 repairs three faults of the RTL that every configuration shares and lays out every database again from
 the repaired sources, in the same dies, pin files and pin order. The ECO B, ECO A and ECO C stages are made again on
@@ -23,7 +23,7 @@ and the four-state reset check now holds ``msg_valid`` low through reset, sends 
 Layout
 ------
 
-The first build of the repaired sources showed four things, each mended before the runs below:
+The first build of the repaired sources showed four things, each mended before its recorded runs:
 
 * Revision A and the compact derivative derive their core from the netlist's area. The repaired netlist grew
   revision A's die by a row (1122.66 to 1126.44 um) and the compact derivative's by a site (1333.92 to 1334.40 um),
@@ -37,122 +37,192 @@ The first build of the repaired sources showed four things, each mended before t
   200 fF to the state logic, and revision B missed setup by 0.030 ns on that wire, so each now drives it through a
   strong buffer.
 * ECO C's list took two taps whose base wiring offers no segment that a branch can start from. Its generator now
-  takes taps only from nets that do, and passes over spare ``spare_west_2_27``, whose output net offers none.
+  takes taps only from nets that do, and on the first round's base it passed over spare ``spare_west_2_27``, whose
+  output net offered none.
 
-The 175 MHz grade was laid out twice and is not signed off:
+The first round's recorded runs (8869acd) signed off seven configurations, but the new layouts lost figures that
+release 1.9's databases had met: the 175 MHz grade missed setup at slow by 0.064 ns after two attempts, the spared
+base's and ECO C's register clocks spread over 0.198 ns against the 0.171 ns of the compact derivative's new tree,
+the drain's group lay 162 um from a full spare cluster against 150 um, and global route overflowed 752 tracks in the
+spared base and 575 in the deep-ring derivative against the bar of 325. The second round mends each of them on a new
+layout of the same netlist, in the same dies, pins, macro places and straps:
+
+* The global route stage repaired in shift mode even where shift mode met, and that repair sized 272 cells of the
+  grade for area, 153 down, among them the ``rec_ready`` tree into the skid register's enables. It now repairs in
+  shift mode only where shift mode misses (6e2036c). The grade meets setup at slow by +0.080 ns at sign-off, and the
+  spared base's layout changes with it (``runs/fast_closure.rst``, Release 2.0).
+* The deep-ring derivative's overflow sat in the band below core 2's channel, which global placement filled to 80%
+  to 95% while the band's east end stayed empty. Global placement now holds that box to 60% of cells during the
+  placer's run (``place_blockages``), and the count falls to 166 tracks (``runs/deep_closure.rst``, Release 2.0).
+* In the spared base, a clock gate or free-running leaf whose registers lead the mean arrival by more than
+  0.05 ns is delayed by one buffer once repair at global route has sized the tree (``clock_early_bound``), the
+  drain gets two spare clusters of its own, and the placer aims at 80% of the tracks. On the kept layout the step
+  delayed two free-running leaves; the spread is 0.157 ns (0.169 ns with ECO C) and the drain's distance 110 um. The overflow comes to 701 tracks, 411 in core 2's channel, after three attempts
+  aimed at it, and stays listed (``runs/lp_closure.rst``, Release 2.0).
+* ECO C's generator passes over a spare flop whose output net offers no segment for a branch, and the avoid list
+  names ``spare_decoder0_0_21``, whose input branch met a VSS shape on the new base. ECO C takes 75 of the 508
+  spares and passes over one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
-     - Repair aim at global route
-     - Worst setup at global route
-     - Worst setup at sign-off, slow
-   * - 1
-     - zero, as in release 1.3.1
-     - +0.038 ns
-     - -0.144 ns, the aligner's error path (4 endpoints)
-   * - 2 (kept)
-     - +0.3 ns, the bar its release 1.3 attempts were held to
-     - -0.060 ns, ``rec_ready`` into the skid register's enables
-     - -0.064 ns on the same path (5 endpoints, -0.143 ns in all)
-
-It stays in ``signoff/pending`` with these figures; a third attempt would work on the placement of ``rec_ready``'s
-fanout at the pins, which release 1.3's layout met with +0.416 ns at global route.
+   * - Figure
+     - Release 1.9 (released)
+     - Release 2.0, first round
+     - Release 2.0
+   * - 175 MHz grade: setup at slow, sign-off
+     - +0.322 ns
+     - -0.064 ns
+     - +0.080 ns
+   * - spared base: register clock spread, extracted; limit from the compact derivative's tree
+     - 0.199 ns; 0.221 ns
+     - 0.198 ns; 0.171 ns
+     - 0.157 ns (ECO C 0.169 ns); 0.171 ns
+   * - spared base: the drain's group to a full spare cluster, routed and before the tree (bar 150 um)
+     - within 150 um
+     - 162 um
+     - 110 um
+   * - spared base: global route overflow, in all; worst channel (bars 325; 108)
+     - 287; 155 (core 2)
+     - 752; 429 (core 2)
+     - 701; 411 (core 2)
+   * - deep-ring derivative: the same (bars 325; 108)
+     - 148 to 191; 41 (core 2, in a build of 4bd3c04)
+     - 575; 37 (core 2)
+     - 166; 39 (core 1)
 
 Global route overflow at the end of the stage, counted at revision A's adjustments, is 128 tracks for the compact
-derivative (release 1.2: 104), 197 for the grade, 575 for the deep-ring derivative (release 1.7: 191) and 752 for the
-spared base (release 1.9: 287 with the same settings; the count varies by hundreds of tracks between placements of one
-netlist). Every database routes with no fault.
+derivative (release 1.2: 104) and 186 for the grade. Every database routes with no fault.
 
 Runs
 ----
 
-All runs were made with the machine's ``signoff`` 1.6d. Each configuration was signed off and recorded alone in a
-worktree of the commit of its layout's last change (``--record``, two or three jobs, eight and then four side by side),
-on the working build of the compact derivative, the grade, the deep-ring derivative, the spared base and ECO C, and on
-a second build for revision A and its two ECO revisions after ``rst_n``'s buffer was held (8869acd). Each run changed
-only its own rows of ``runs/signoff.csv``. A first round of runs of the spared base, ECO C and revision A ended on a
-routing-check time-out under the load of ten runs and of CI, and ECO C's on a synthesized netlist not yet built; they
-were run again and passed.
+All runs were made with the machine's ``signoff`` 1.6d.
+
+* Recorded runs (``--record``, three jobs, four side by side, each alone in a worktree of d9d65ae on the working
+  build): ``SIGNOFF PASS`` for the 175 MHz grade, the deep-ring derivative, the spared base and ECO C. A first ECO C
+  run stopped at once on a source copy and synthesized netlist not yet built and was run again. Each run changed only
+  its own rows of ``runs/signoff.csv`` (14cba72). Revision A, the ECO B stepping, revision B and the compact
+  derivative keep their first-round layouts (the same digests) and records (8869acd).
+* ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 96622b8 with ``HOME`` unset rebuilt all eight
+  databases, ran the own checks and judged all eight side by side under the release bars, then the two between-burst
+  runs, the bank energy, the deep-ring derivative's collection nets and the electromigration check of all eight. It
+  exited 0 after 2,644 s, and the machine's used memory peaked at 36.2 GB (sampled every 20 s).
+
+::
+
+   96622b8, SIGNOFF_FLAGS=--release
+   PASS: 21 of 21 layouts equal to runs/layout_digests.sha256
+   PASS register clock spread 0.157 ns at slow, limit 0.171 ns
+   PASS every group within 150.0 um of a full cluster on average
+   PASS every spare pin reachable (508 spares, 1634 pins)
+   PASS register clock spread 0.169 ns at slow, limit 0.171 ns
+   PASS every spare pin reachable (433 spares, 1408 pins)
+   SIGNOFF PASS trace_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder-ecob: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder-revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder_fast: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS trace_decoder_lp-ecoc: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PARTIAL trace_decoder_lp_idle (not signed off): 4 passed; not run: design, bench, ...
+   SIGNOFF PARTIAL trace_decoder_lp_idle-ecoc (not signed off): 4 passed; not run: design, bench, ...
+   PASS collection nets: 1598, worst slew 60.6%, worst load 62.0%, 0 over 75%
+   PASS supply electromigration full: every wire and via within the limits at the judged current
+   ... (the same for ecob, revb, compact, fast, deep, lp and lp_ecoc)
+   make signoff exit 0 after 2644 s
+
+The between-burst configurations are run with ``--only``, so sign-off calls them partial by design; their lock,
+power, IR and goals are the checks they hold.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
-     - Verdict
      - Setup func, shift at slow; hold at fast (ns)
      - ``power_mw``
      - IR drop
      - Placed cells
+     - Judged current (mA)
    * - revision A
-     - ``SIGNOFF PASS``
      - +1.274, +1.101; +0.017
      - 55.507
      - 0.027%
      - 21,801
+     - 76.7
    * - ECO B stepping
-     - ``SIGNOFF PASS``
      - +1.275, +1.099; +0.017
      - 55.557
      - 0.027%
      - 21,839
+     - 76.7
    * - revision B
-     - ``SIGNOFF PASS``
      - +0.113, +1.084; +0.017
      - 55.800
      - 0.027%
      - 21,947
+     - 77.1
    * - compact derivative
-     - ``SIGNOFF PASS``
      - +0.330, +0.330; +0.069
      - 54.186
      - 0.048%
      - 21,401
+     - 74.9
    * - 175 MHz grade
-     - ``SIGNOFF OPEN``
-     - -0.064, +0.218; +0.079
-     - 67.924
+     - +0.080, +0.097; +0.078
+     - 67.874
      - 0.040%
-     - 21,692
+     - 21,384
+     - 93.8
    * - deep-ring derivative
-     - ``SIGNOFF PASS``
-     - +0.400, +0.769; +0.073
-     - 56.997
-     - 0.038%
-     - 21,351
-   * - low-power stepping, spared base
-     - ``SIGNOFF PASS``
-     - +1.211, +1.197; +0.058
-     - 36.166
-     - 0.025%
-     - 22,104
+     - +0.321, +0.788; +0.093
+     - 56.433
+     - 0.035%
+     - 21,025
+     - 82.5
+   * - spared base
+     - +1.317, +1.473; +0.075
+     - 37.141
+     - 0.028%
+     - 22,290
+     - 53.1
    * - ECO C
-     - ``SIGNOFF PASS``
-     - +1.211, +1.194; +0.058
-     - 36.210
-     - 0.025%
-     - 22,104
+     - +0.877, +1.011; +0.076
+     - 37.186
+     - 0.028%
+     - 22,290
+     - 53.2
+   * - spared base, ECO C between bursts
+     - not run
+     - 2.719, 2.726 (limit 15.0)
+     - 
+     - 
+     - not judged
 
-The between-burst runs (``--only power,ir,goals,lock``) gave 2.336 mW for the spared base and 2.339 mW for ECO C
-(limit 15.0 mW), both passing. ECO B added 38 cells and ECO A 108, so revision B holds 146 added cells against
-revision A (bar 150) and moves none. ECO C takes 75 spares and passes over one.
+Every figure equals the recorded row of ``runs/signoff.csv``.
 
-The own checks of ``make signoff`` were run one by one on the same builds: the case checks and their self-test, the
-model tests, the power-window and bank-energy self-tests, the floorplan and layout checks with their self-tests, scan
-shift and the four-state reset check on revision A, and ``check-ecob``, ``check-revb``, ``check-compact``,
-``check-fast``, ``check-deep`` passed. ``check-lp`` and ``check-lp-ecoc`` passed everything (every spare pin
-reachable: 476 spares, 1,528 pins) but the register clock spread (0.198 ns against 0.171 ns) and, in ``check-lp``,
-the drain's distance to a spare cluster (162 um against 150 um), both pending. ``make check-em``, ``make
-bank-energy`` and ``make check-deep-collection`` were not run. The digests in ``runs/layout_digests.sha256`` were
-taken from the same builds, not from a clean clone.
+After the release run, the same clone wrote the hand-off views and ran the figures outside ``make signoff``:
+
+* ``make views views-ecob views-revb views-compact views-fast views-deep views-lp views-lp-ecoc``: every view of all
+  eight reads, carries every port and is fastest at the fast corner, each pin file places every port, and each
+  abstract's pins are those of its reference (revision A's for the ECO revisions, the compact derivative's for the
+  grade, the spared base and ECO C, 234 of 234) or lie on the deep-ring derivative's edges in its order. The
+  self-tests of the comparisons (``make check-views-selftest``, ``check-views-compact-selftest``,
+  ``check-views-fast-selftest``, ``check-views-deep-selftest``, ``check-views-lp-selftest``) each rejected their
+  altered copies. Exit 0 after 75 s.
+* ``make clock-rms`` on the release run's parasitics, fast corner: the highest clock net of revision B is at 64.0% of
+  its narrow wire's DC figure, the spared base's and ECO C's at 83.4% and 83.5% (``clknet_0__00575_``, the first net
+  below a gate), and the grade's root delay net ``clk_root_delay_25193`` has an upper figure of 0.33 to 0.65 mA,
+  55% to 108% of the 0.6 mA DC figure of its 0.20 um wire.
+* ``make race-counts`` on revision B's RTL at 7.14 ns and 5.714 ns: ``race_counts: PASS``; the arm's sweep met the
+  trigger before, in and after its cycle at both periods, and the trigger met the force in all three orders.
+
 
 Not run
 -------
 
-* ``make signoff SIGNOFF_FLAGS=--release`` was not run, and it could not pass with the grade's setup and the two own
-  checks pending, so release 2.0 is not declared and release 1.9 stays the last declared release. The figures come
-  from the recorded runs above, made side by side on the working builds.
-* Views and their abstract-pin comparison against earlier releases, the clock-net RMS estimate (``make clock-rms``)
-  and ``make race-counts`` were not run on the new databases.
-* The pictures in ``doc/`` other than ``doc/layout.png`` show release 1.9's layouts.
+* Between-burst power of revision A, the ECO B stepping, revision B, the compact derivative, the grade and the
+  deep-ring derivative; the README gives release 1.9's figures for them.
+* The release bars leave out the kit's extra DRC rules on designs of over 10,000 cells; the recorded runs ran them.
+* The stricter antenna deck, density rules and IR drop at the top level's feed points, as in earlier releases.

@@ -4,6 +4,24 @@ Release history
 Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
 release was declared, newest first, so their figures and file names are those of that time.
 
+Release 2.0 is commit 96622b8. It repairs three faults of the RTL that
+every configuration shared (an access whose frame spans a core reset, a
+watchpoint in the first armed cycle, the aligner's state after a reset
+without valid beats) and lays out all eight databases again in the same
+dies, pins and pin order, with ECO B, ECO A and ECO C made again. The
+175 MHz grade meets setup at slow by +0.080 ns, the spared base's
+register clocks spread over 0.157 ns against the compact derivative's
+0.171 ns and its drain lies 110 um from a full spare cluster, and the
+deep-ring derivative's global route overflows 166 tracks. The spared
+base's overflows 701 tracks, 411 in core 2's channel, against 325 and
+108 after three attempts, and stays listed with its cause
+(``runs/lp_closure.rst``). ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of 96622b8 gave ``SIGNOFF PASS`` for all eight
+configurations, both between-burst runs passing their lock, power, IR
+and goals, and the project's own checks passing, in 44 minutes with the
+machine's used memory at most 36.2 GB (``runs/release_2_0.rst``). No item
+is pending.
+
 Release 1.9 is commit 4bd3c04. It lays out again the low-power stepping's
 spared base, the database that goes to masks, in release 1.6's die, pins,
 macro places and straps, and makes ECO C again on it in metal alone: its

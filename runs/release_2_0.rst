@@ -200,7 +200,8 @@ power, IR and goals are the checks they hold.
      - 
      - not judged
 
-Every figure equals the recorded row of ``runs/signoff.csv``.
+Every figure equals the recorded row of ``runs/signoff.csv``. CI on a clean clone of 0bacb03 with ``HOME`` unset
+passed 44 steps, none failed or pending, in 484 s.
 
 After the release run, the same clone wrote the hand-off views and ran the figures outside ``make signoff``:
 

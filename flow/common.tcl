@@ -42,7 +42,7 @@ proc read_constraints {} {
 proc open_stage {previous {corners slow}} {
   read_libraries $corners
   read_db $::build_dir/$previous.odb
-  set ::clock_tree_built [expr {$previous in {cts global_route detail_route}}]
+  set ::clock_tree_built [expr {$previous in {cts global_route detail_route route_eco}}]
   read_constraints
 }
 

@@ -19,11 +19,12 @@ set inverter_masters sg13g2_inv_*
 # Fill is taken out first and placed again at the end, so it is counted apart from the cells.
 remove_fillers
 
+# A net is wired again when one of its pins moves, turns or changes cell.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [pin_name $iterm] {*}[$inst getLocation] [$inst getOrient]]
+    lappend pins [list [pin_name $iterm] {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
@@ -394,11 +395,13 @@ foreach flop $new_flops {
 global_connect
 
 # LEGALIZATION
-# Every cell of the start is locked, so only new cells find sites.
+# Every cell of the start is locked unless it was sized, so only new and sized cells find sites.
 proc legalize {} {
   set locked {}
   foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_places [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_places $name]
+        && [lindex [dict get $::start_places $name] 3] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -436,6 +439,26 @@ set touch_held {}
 
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# In shift mode rst_n and the register crossings have a bound of one core period. A layout that sets
+# eco_shift_margin is repaired against that bound less the margin first, since the global routes read these long
+# wires short. Cells of the start may be sized and their nets buffered, but no cell moves and the clock tree stays.
+if {$eco_shift_margin ne ""} {
+  set bound [expr {[get_property [get_clocks clk] period] - $eco_shift_margin}]
+  set mode_sdc $sdc_func
+  set sdc_func $project_dir/constraints/shift.sdc
+  read_constraints
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay $bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  estimate_parasitics -global_routing
+  puts [format "ECO shift-mode slack against %.2f ns before repair %.3f" $bound [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_buffer_removal -skip_size_down
+  puts [format "ECO shift-mode slack against %.2f ns after repair %.3f" $bound [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set sdc_func $mode_sdc
+  read_constraints
+  estimate_parasitics -global_routing
+}
 hold_start 1
 repair_design
 # New logic that lengthens a path is sized up, with margin for the routed wires. Only the new cells may change:
@@ -455,6 +478,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+# Open spare outputs stay clear of the new wires, as in the layout's own detailed route.
+set keepouts [keep_outputs_clear {*}$spare_output_keepout]
 detailed_route -output_drc [report_file ${eco_name}_route_drc.rpt] -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # ANTENNAS
@@ -472,6 +497,7 @@ for {set round 0} {$antenna_count && $round < 3} {incr round} {
   detailed_route -output_drc [report_file ${eco_name}_route_drc.rpt] -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   set antenna_count [check_antennas -report_file [report_file ${eco_name}_antenna.rpt]]
 }
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # CHECKS
 global_connect

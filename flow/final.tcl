@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage detail_route $corners
+open_stage $final_start $corners
 
 global_connect
 check_placement -verbose

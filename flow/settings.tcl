@@ -124,9 +124,13 @@ set route_setup_aim {}                ;# setup slack in ns that repair at global
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set spare_output_keepout {}           ;# instance pattern and layers kept clear over unconnected outputs while routing
 
+# FINAL
+set final_start detail_route          ;# stage whose layout the final stage writes out
+
 # ECO STAGES
 # Setup slack read 0.25 ns worse after the detailed route of an ECO than on its global routes.
 set eco_setup_margin 0.3
+set eco_shift_margin {}               ;# ns by which an ECO stage tightens the crossings and raw resets in shift mode (empty: no such repair)
 
 # METAL ECO
 # A metal-only change is routed on Metal2 to Metal4, with Metal1 for pin access, and the masks from Via4 up are

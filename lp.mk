@@ -23,7 +23,7 @@ LP_ENV := FLOW_BUILD=$(abspath $(LP_LAYOUT_DIR)) NETLIST=$(abspath $(LP_NETLIST)
 LP_FLOORPLAN_ARGS := --floorplan $(LP_LAYOUT_DIR)/scan_swap.def $(foreach file,$(LP_SETTINGS_ALL),--settings $(file)) \
   --pins $(LP_PINS)
 
-.PHONY: lp-source lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-route gds-lp views-lp check-lp \
+.PHONY: lp-source lp-synth lp-floorplan lp-ci-flow lp-place lp-cts lp-global-route lp-route-eco lp-route gds-lp views-lp check-lp \
   check-lp-floorplan check-lp-floorplan-selftest early-lp equiv-lp equiv-lp-placed lp-congestion lp-congestion-first lp-picture \
   lp-unit-picture check-views-lp-selftest check-lp-gate-tree check-lp-spares check-lp-spares-selftest \
   check-lp-spares-placed lp-spare-picture check-lp-spare-access check-lp-spare-access-selftest lp-spare-window \
@@ -64,13 +64,30 @@ $(eval $(call lp_stage,detail_place,$(LP_LAYOUT_DIR)/scan_stitch.stamp))
 $(eval $(call lp_stage,cts,$(LP_LAYOUT_DIR)/detail_place.stamp))
 $(eval $(call lp_stage,global_route,$(LP_LAYOUT_DIR)/cts.stamp))
 $(eval $(call lp_stage,detail_route,$(LP_LAYOUT_DIR)/global_route.stamp))
-$(eval $(call lp_stage,final,$(LP_LAYOUT_DIR)/detail_route.stamp))
+
+# The detailed route's layout goes through the ECO stage with the edits of lp/route_eco.tcl and a shift-mode repair
+# (eco_shift_margin), and the final stage writes out its result (final_start).
+LP_ROUTE_ECO_DIR := $(LP_LAYOUT_DIR)/route_eco
+$(LP_LAYOUT_DIR)/route_eco.stamp: $(LP_LAYOUT_DIR)/detail_route.stamp FORCE
+	@$(STAMP) $@ flow/eco.tcl scripts/eco_record.py lp/route_eco.tcl $(LP_COMMON) $(LP_LAYOUT_DIR)/detail_route.stamp -- \
+	  sh -c 'mkdir -p $(LP_ROUTE_ECO_DIR) && FLOW_BUILD=$(abspath $(LP_ROUTE_ECO_DIR)) \
+	    FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" ECO_START=$(abspath $(LP_LAYOUT_DIR))/detail_route.odb \
+	    ECO_EDITS=$(abspath lp/route_eco.tcl) ECO_NAME=route_eco $(PNR_RUN) flow/eco.tcl > $(LP_LAYOUT_DIR)/route_eco.log 2>&1 \
+	    || { tail -30 $(LP_LAYOUT_DIR)/route_eco.log; exit 1; }; \
+	  cp $(LP_ROUTE_ECO_DIR)/$(DESIGN).odb $(LP_LAYOUT_DIR)/route_eco.odb && \
+	  cp $(LP_ROUTE_ECO_DIR)/$(DESIGN).def $(LP_LAYOUT_DIR)/route_eco.def && \
+	  python3 scripts/eco_record.py --start $(LP_LAYOUT_DIR)/detail_route.def --result $(LP_LAYOUT_DIR)/route_eco.def \
+	    --title "Route ECO against the detailed route" --rst $(LP_ROUTE_ECO_DIR)/record.rst \
+	    --json $(LP_ROUTE_ECO_DIR)/record.json'
+
+$(eval $(call lp_stage,final,$(LP_LAYOUT_DIR)/route_eco.stamp))
 
 lp-floorplan: $(LP_LAYOUT_DIR)/pdn.stamp
 lp-ci-flow: $(LP_LAYOUT_DIR)/scan_stitch.stamp
 lp-place: $(LP_LAYOUT_DIR)/detail_place.stamp
 lp-cts: $(LP_LAYOUT_DIR)/cts.stamp
 lp-global-route: $(LP_LAYOUT_DIR)/global_route.stamp
+lp-route-eco: $(LP_LAYOUT_DIR)/route_eco.stamp
 lp-route: $(LP_LAYOUT_DIR)/final.stamp
 
 # GDS
@@ -201,17 +218,17 @@ check-lp-spare-access-selftest: $(LP_LAYOUT_DIR)/final.stamp
 	PNR_RUN="$(PNR_RUN)" FLOW_SETTINGS="$(abspath $(LP_SETTINGS_ALL))" \
 	  scripts/spare_access_selftest.sh $(LP_LAYOUT_DIR)/$(DESIGN).def $(LP_LAYOUT_DIR)/spare_access_selftest
 
-# The committed window around the decoder1_0 cluster, on which the check and its self-test run in seconds without the
+# The committed window around the west_1 cluster, on which the check and its self-test run in seconds without the
 # routed base, for CI. make lp-spare-window writes it again from the routed base into the build folder and fails when
 # the committed window differs.
-SPARE_WINDOW := lp/spare_window_decoder1_0.def
+SPARE_WINDOW := lp/spare_window_west_1.def
 
-$(LP_DIR)/spare_window_decoder1_0.def: $(LP_LAYOUT_DIR)/final.stamp scripts/spare_window.py scripts/def_wiring.py \
+$(LP_DIR)/spare_window_west_1.def: $(LP_LAYOUT_DIR)/final.stamp scripts/spare_window.py scripts/def_wiring.py \
   scripts/hold_nets.py
 	python3 scripts/spare_window.py --def $(LP_LAYOUT_DIR)/$(DESIGN).def --lef $(TECH_LEF) --cells $(STDCELL_LEF) \
-	  --cluster decoder1_0 --out $@
+	  --cluster west_1 --out $@
 
-lp-spare-window: $(LP_DIR)/spare_window_decoder1_0.def
+lp-spare-window: $(LP_DIR)/spare_window_west_1.def
 	@cmp -s $(SPARE_WINDOW) $< && echo "PASS $(SPARE_WINDOW) is what scripts/spare_window.py writes from the spared base" \
 	  || { echo "FAIL $(SPARE_WINDOW) differs from what scripts/spare_window.py writes"; exit 1; }
 

@@ -46,3 +46,11 @@ set route_setup_aim 1.0
 # registers' arrivals spread over 0.196 ns against the compact derivative's 0.171 ns. A branch more than 0.05 ns
 # ahead is delayed once repair has sized the tree.
 set clock_early_bound 0.05
+
+# ROUTE ECO
+# On the sign-off's parasitics the first routed layout kept +1.47 ns in shift mode against the bar of +1.85 ns, on
+# the register crossings and on rst_n through the test-mode multiplexer, where the global routes had given 0.13 ns
+# to more than 0.6 ns more. The routed layout goes through the ECO stage (lp/route_eco.tcl), which repairs these
+# paths against the one-period bound less 2.2 ns.
+set final_start route_eco
+set eco_shift_margin 2.2

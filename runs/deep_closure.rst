@@ -139,16 +139,80 @@ not sign-off's parasitics. We keep attempt 2, which has the most margin on every
 wire. The partial blockage is a setting of its own, ``place_blockages``, which the project's settings must give
 empty for the other configurations, so that their layouts do not change.
 
+Sign-off
+~~~~~~~~
+
+The release run of 96622b8 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, ``runs/release_2_0.rst``)
+gave ``SIGNOFF PASS`` for the derivative, and ``make check-deep-collection`` in that run read the collection nets
+on its slow parasitics. The path classes were read on the same parasitics afterwards, by ``scripts/path_classes.tcl``
+on the run's routed layout (``CHECK_SPEF`` set to its slow SPEF, ``CHECK_MODE`` func and shift), and the pointer
+clock gates by a query of every path into their enables on the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 34
+
+   * - Bar (sign-off, slow)
+     - Limit
+     - Release 2.0
+     - Path
+   * - collection class
+     - at least +0.648 ns
+     - +1.231 ns
+     - ``g_ring[3].u_ring.half_from[1]`` to ``u_ring_drain.word_high[1]``
+   * - bank read
+     - at least +0.514 ns
+     - +0.666 ns
+     - ``g_ring[2].u_ring.u_bank1.u_macro`` to ``g_ring[2].u_ring.bank1_read[3]``
+   * - collection nets, share of the slew and load limits
+     - at most 75%
+     - 60.6%, 62.0%
+     - 1,598 nets, none over 75%
+   * - shift mode: reset into the pointer clock gates
+     - at least +0.5 ns
+     - no path
+     - the gates' worst path is the register crossing, +3.37 ns
+
+Every bar is met. The other classes and the worst paths of the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Mode, corner
+     - Slack (ns)
+     - Path
+   * - func, slow, setup
+     - +0.321
+     - ``u_field_decoder0.decoded[116]`` to ``u_reconstruction.out1[81]``, lane 1's address into its record
+       field (class ``decoder_recon``)
+   * - func, slow, setup, register crossing
+     - +0.788
+     - ``u_register_ring.command_address[0]`` to ``u_register_file.response_data[13]``
+   * - shift, slow, setup
+     - +0.788
+     - the same crossing, under its one-period bound
+   * - shift, slow, reset
+     - +1.603
+     - ``rst_n`` to the reset of ``u_reconstruction.program_base[0][12]``
+   * - func, slow, hold
+     - +0.278
+     - ``msg_data[19]`` to ``beat_data[19]``
+   * - func and shift, fast, hold
+     - +0.093
+     - ``ring_frame`` to ``u_register_ring.frame_sample``
+
+The worst setup path is no longer the bank read (+0.684 ns in release 1.7) but the field decoder into the
+reconstruction's lane 1 output, +0.321 ns, which carries no bar of its own. On attempt 2's global routes the same
+class kept +0.869 ns (``u_field_decoder0.decoded[129]`` to ``u_reconstruction.timestamp[2][31]``), above the bank
+read's +0.695 ns, so it lost 0.55 ns to the extracted wires.
+
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-* ``make check-deep-collection`` was not run, since it reads the slow parasitics of a sign-off run, and sign-off
-  is run later on the integrated tree. Release 1.7's collection nets rose from 47.3% at global route to 67.1%
-  extracted, and attempt 2 starts from 48.7%.
 * Core 1's banks lead the registers by 1.450 ns, 0.05 ns inside the window's top, since the registers' mean
   clock arrival fell from 2.257 ns in attempt 1 to 1.969 ns.
-* Power, IR and the shift-mode reset were not read. Attempt 2's wire is 3% longer than release 1.7's routed
-  1,773,594 um.
+* Attempt 2's wire is 3% longer than release 1.7's routed 1,773,594 um.
 
 Release 1.7
 -----------

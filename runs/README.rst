@@ -559,3 +559,14 @@ rows' area column counts the cells the stage added.
      - 128 compact, 186 grade, 166 deep, 701 spared base tracks; every detailed route clean
      - router 0, KLayout 0
      - see the record
+   * - `lp 2.0 route ECO <lp_closure.rst#shift-mode-at-sign-off-the-route-eco>`_
+     - 605cf16
+     - the spared base's detailed route through the ECO stage: ``rst_n``'s own buffer to the test-mode multiplexer,
+       19 response register inputs buffered, 113 cells sized in shift mode; ECO C made again on it; both SIGNOFF
+       PASS recorded alone
+     - +1.31 func, +2.32 shift; ECO C +1.22, +2.03
+     - 0.00
+     - +0.07
+     - 701 tracks, 411 in core 2's channel (global route unchanged), detailed route clean
+     - router 0, KLayout 0
+     - 428,890 with spares

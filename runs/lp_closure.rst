@@ -936,3 +936,135 @@ passes over one.
      - 1,634 of 508 spares; 1,408 of 433 spares
      - 1,528 of 476; 1,302 of 401
      - all
+
+Shift mode at sign-off: the route ECO
+-------------------------------------
+
+The release run of 96622b8 gave the kept base +1.473 ns of setup at slow in shift mode, against the bar of +1.85 ns
+(plan, Spared base laid out again, Estimates), where release 1.9's base had +2.003 ns. In shift mode every clocked
+path but two kinds has a 40 ns period: the register crossings and the paths from ``rst_n`` and ``ring_rst_n`` keep
+their bound of one core period, 7.14 ns, so the shift figure is the worst of these. On the run's slow parasitics
+1,531 endpoints were under +1.85 ns, in three groups::
+
+   u_register_file.response_data[3]/D         1.473   crossing, command_address[1] through the read multiplexer
+   u_held_gate.u_cell/GATE                     1.543   rst_n through the test-mode multiplexer into a gate enable
+   u_reconstruction.data_base[0][23]/RESET_B   1.659   rst_n through the test-mode multiplexer and the reset tree
+   g_ring[3].u_ring.record_count[9]/D          1.768   crossing, command_address[7] through the command decode
+
+* ``rst_n``. The pin's net was buffered at placement as one net with the core reset synchronizer's flops at the
+  west end (x 122 um) and the synchronizer's test-mode multiplexer, which stands 287 um above the pin at x 689 um.
+  Its buffers ran 430 um west to the flops and then back east and north to the multiplexer, 1.16 ns from the pin
+  to the multiplexer's input, 0.61 ns of it in the last four buffers. Every flop's reset and every clock gate's
+  enable in shift mode lies behind that multiplexer, so all of them shared the loss.
+* The response register's inputs. The register stands beside the register ring at the west end, and 19 of its 32
+  inputs come from ``nand4_1`` gates of the read multiplexer 170 to 360 um away. Bit 3's gate drove 68 fF with a
+  1.24 ns slew, 1.17 ns of delay and 0.62 ns of setup time at the flop.
+* The decode of the command into ring 3's counters and pointers, a chain of 19 gates and inverters across the
+  band.
+
+The global routes had given these paths 0.13 ns (``record_count[9]``) to more than 0.6 ns (``response_data[3]``)
+more than sign-off's parasitics, so repair at global route, aiming at +1.0 ns, left them alone.
+
+The fix is a scripted ECO on the detailed route's layout, in the ECO stage (``flow/eco.tcl``) with the edits of
+``lp/route_eco.tcl``, before the final stage writes the layout out (``final_start``):
+
+* ``rst_n`` reaches the multiplexer through a buffer of its own on the pin's net, and the four buffers of the old
+  branch are removed. The edit finds the multiplexer as the ``mux2`` behind ``test_mode`` that ``rst_n`` reaches
+  through buffers, and the branch as the buffers in front of it that drive nothing else.
+* Each response register input whose wire is over 150 um long and driven by a single-strength gate gets a buffer
+  beside the gate.
+* The stage then repairs in shift mode against the one-period bound less 2.2 ns (``eco_shift_margin``), with no
+  cell moves, no buffer removal, no down-sizing and no change of the clock tree. Sized cells find new sites,
+  their nets are routed again, and the open spare outputs keep their obstructions while the stage routes.
+
+Three trials on the same detailed route, each read on sign-off's parasitics (``signoff run ... --only
+parasitics,slack`` on a build folder that held the trial's DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup at slow, shift; func (ns)
+     - Hold at fast (ns)
+     - Cells changed
+   * - reset branch and repair with buffer removal and down-sizing; the response buffers' query missed the
+       register's escaped names
+     - +2.257; +1.252
+     - +0.074
+     - 381 sized, 45 buffers added, 60 removed, 192 moved
+   * - the same with the response buffers and no buffer removal
+     - +2.619; +1.237
+     - +0.076
+     - 402 sized, 16 buffers added, 76 moved
+   * - the same with no down-sizing (kept)
+     - +2.330; +1.314
+     - +0.073
+     - 114 sized, 79 moved
+
+Down-sizing took about 0.07 ns from the functional worst path (the field decoder into the timestamp) in the first
+two trials, so the kept stage sizes up only. On the kept stage ECO C's metal-only route then found no access
+point on ``spare_west_2_0``'s output, which a wire of the ECO's own route covered: the ECO stage routed without the
+obstructions that the base's detailed route keeps over open spare outputs. The stage now sets them too, and the
+layout below is that stage's. ECO C's connection list written from the new base is the committed one, line for
+line.
+
+The stage's record against the detailed route (``build/lp/layout/route_eco/record.rst``): 26 cells added (the
+reset buffer, 19 response buffers and 6 that the stage's own repair added), 4 removed, 113 sized, 79 moved, 319
+nets routed again, clock tree unchanged. The detailed route, antenna check and DRC of the stage are clean, and
+``make check-lp`` passed in full on the result: the floorplan and its self-test, SRAM clocks 0.61 to 0.70 ns ahead
+of the registers, spare slots, the gated tree's spread 0.162 ns against 0.171 ns, all 508 spares in place with the
+drain's group 109 um from a full cluster, every one of their 1,634 pins reachable, scan shift, the reset X check
+and the proof. ``make check-lp-ecoc`` passed on ECO C made again on it: spread 0.170 ns, every one of the 433
+unused spares' 1,408 pins reachable, the proof and only Metal1 to Metal4 and Via1 to Via3 changed against the
+base.
+
+Both were then recorded alone (``--record``, six jobs, side by side, each in a worktree of 50dee8f on the working
+build), and each run changed only its own rows of ``runs/signoff.csv``::
+
+   PASS  slack        39 of 39 items passed, 87 s
+   PASS  drc          3 of 3 items passed, 730 s
+   SIGNOFF PASS trace_decoder_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS trace_decoder_lp-ecoc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - Before the ECO (release run of 96622b8)
+     - After the ECO
+     - ECO C after
+     - Bar
+   * - setup at slow, func
+     - +1.317 ns
+     - +1.314 ns
+     - +1.216 ns
+     - +0.86 ns
+   * - setup at slow, shift
+     - +1.473 ns
+     - +2.315 ns (crossing into ``response_data[10]``)
+     - +2.031 ns
+     - +1.85 ns
+   * - recovery at slow, shift (``rst_n``)
+     - +1.659 ns
+     - +2.764 ns
+     - +2.761 ns
+     -
+   * - hold at fast
+     - +0.075 ns
+     - +0.073 ns
+     - +0.074 ns
+     - +0.05 ns
+   * - power on streaming traffic
+     - 37.141 mW
+     - 37.147 mW
+     - 37.192 mW
+     - 36.19 mW
+   * - static IR drop, VDD and VSS
+     - 0.028%
+     - 0.025%, 0.028%
+     - 0.025%, 0.028%
+     - 3%, 1% kept by the block
+
+The shift and hold bars are met again. The global route, and so its overflow of 701 tracks (411 in core 2's
+channel), is the same as before, and the two power bars stay missed (Release 2.0, above).
+

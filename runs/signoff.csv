@@ -104,32 +104,32 @@ trace_decoder_fast,wire_length_um,1.6196e+06
 trace_decoder_lp,bench_latency_max_cycles,9
 trace_decoder_lp,bench_message_bits_per_cycle,64
 trace_decoder_lp,bench_messages_per_cycle,2
-trace_decoder_lp,cell_area_um2,428001
+trace_decoder_lp,cell_area_um2,428890
 trace_decoder_lp,core_area_um2,1.42028e+06
 trace_decoder_lp,die_area_um2,1.47233e+06
 trace_decoder_lp,excepted_endpoints,8966
 trace_decoder_lp,exceptions,14
-trace_decoder_lp,hold_slack_ns,0.075186
+trace_decoder_lp,hold_slack_ns,0.073402
 trace_decoder_lp,max_delays_ns,7.14
 trace_decoder_lp,period_ns,7.14
-trace_decoder_lp,power_mw,37.1408
-trace_decoder_lp,setup_slack_ns,1.31724
+trace_decoder_lp,power_mw,37.1467
+trace_decoder_lp,setup_slack_ns,1.31404
 trace_decoder_lp,synth_cells,16650
 trace_decoder_lp,timed_endpoints,25321
-trace_decoder_lp,wire_length_um,1.60391e+06
+trace_decoder_lp,wire_length_um,1.60597e+06
 trace_decoder_lp-ecoc,bench_latency_max_cycles,9
 trace_decoder_lp-ecoc,bench_message_bits_per_cycle,64
 trace_decoder_lp-ecoc,bench_messages_per_cycle,2
-trace_decoder_lp-ecoc,cell_area_um2,428001
+trace_decoder_lp-ecoc,cell_area_um2,428890
 trace_decoder_lp-ecoc,core_area_um2,1.42028e+06
 trace_decoder_lp-ecoc,die_area_um2,1.47233e+06
 trace_decoder_lp-ecoc,excepted_endpoints,8982
 trace_decoder_lp-ecoc,exceptions,14
-trace_decoder_lp-ecoc,hold_slack_ns,0.075759
+trace_decoder_lp-ecoc,hold_slack_ns,0.07393
 trace_decoder_lp-ecoc,max_delays_ns,7.14
 trace_decoder_lp-ecoc,period_ns,7.14
-trace_decoder_lp-ecoc,power_mw,37.1865
-trace_decoder_lp-ecoc,setup_slack_ns,0.876817
+trace_decoder_lp-ecoc,power_mw,37.1917
+trace_decoder_lp-ecoc,setup_slack_ns,1.21561
 trace_decoder_lp-ecoc,synth_cells,16679
 trace_decoder_lp-ecoc,timed_endpoints,25329
-trace_decoder_lp-ecoc,wire_length_um,1.61664e+06
+trace_decoder_lp-ecoc,wire_length_um,1.61867e+06

@@ -838,6 +838,14 @@ must take release 1.9's views. The static drop is 0.053% on VDD, its
 worst point in core 1's channel, and 0.024% on VSS, and the block draws
 36.3 mW streaming and 2.31 mW between bursts (Supply current above).
 
+Release 2.1 changes the spared base's routed layout by a route ECO that
+sizes and buffers cells on the register crossings and on ``rst_n``'s path
+to the test-mode multiplexer, so that shift mode keeps +2.32 ns at slow.
+Its die, pins, straps, spares and clock tree are unchanged, and the
+abstract's pins equal the compact derivative's (234 of 234, ``make
+views-lp`` on the release run's clone of e4bf008). The top level must take
+release 2.1's views, whose netlist and parasitics carry the ECO's cells.
+
 ECO C
 -----
 

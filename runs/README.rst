@@ -570,3 +570,14 @@ rows' area column counts the cells the stage added.
      - 701 tracks, 411 in core 2's channel (global route unchanged), detailed route clean
      - router 0, KLayout 0
      - 428,890 with spares
+   * - `release_2_1 <release_2_1.rst>`_
+     - e4bf008
+     - GDS of all eight databases, 21 digests held (the spared base's and ECO C's four new); SIGNOFF PASS for all
+       eight under the release bars, both between-burst runs passing, every spare reachable, every supply grid
+       within the current-density limits
+     - as release 2.0; +1.31 func, +2.32 shift spared base, +1.22 and +2.03 ECO C
+     - 0.00
+     - as release 2.0; +0.07 spared base and ECO C
+     - as release 2.0; 701 tracks spared base, detailed route clean
+     - router 0, KLayout 0
+     - as release 2.0; 428,890 spared base with spares

@@ -146,7 +146,8 @@ The release run of 96622b8 (``make signoff SIGNOFF_FLAGS=--release`` on a clean 
 gave ``SIGNOFF PASS`` for the derivative, and ``make check-deep-collection`` in that run read the collection nets
 on its slow parasitics. The path classes were read on the same parasitics afterwards, by ``scripts/path_classes.tcl``
 on the run's routed layout (``CHECK_SPEF`` set to its slow SPEF, ``CHECK_MODE`` func and shift), and the pointer
-clock gates by a query of every path into their enables on the same files.
+clock gates by a query of every path into their enables on the same files. The release run of e4bf008
+(``runs/release_2_1.rst``) rebuilt the same layout, and the classes read on its parasitics gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -1065,6 +1065,13 @@ build), and each run changed only its own rows of ``runs/signoff.csv``::
      - 0.025%, 0.028%
      - 3%, 1% kept by the block
 
+The CI window of the spare access check (``lp/spare_window_west_1.def``, ``make lp-spare-window``) was written
+from the new base around cluster ``west_1``. Windows around 15 of the 22 clusters were tried on the new base. On
+seven the check could not run on the unmodified window: ``decoder1_0``'s, the cluster of release 2.0's window, takes
+in a spare of ``state_3`` whose tie net it does not hold, and the other six were not traced. Seven keep one or two
+route faults at the window's edge on no spare, and only ``west_1``'s passes unmodified; its self-test rejects a
+covered output and a covered input.
+
 The shift and hold bars are met again. The global route, and so its overflow of 701 tracks (411 in core 2's
 channel), is the same as before, and the two power bars stay missed (Release 2.0, above).
 

@@ -4,6 +4,19 @@ Release history
 Each release is the commit named in its paragraph. The paragraphs are kept as they were written when each
 release was declared, newest first, so their figures and file names are those of that time.
 
+Release 2.1 is commit e4bf008. It is release 2.0 with the spared base's
+routed layout mended by a scripted route ECO, so that its setup at slow in
+shift mode is +2.32 ns against its bar of +1.85 ns (release 2.0: +1.47 ns),
+and ECO C made again on it. The six other databases keep release 2.0's
+layouts and digests. The spared base's global route overflow (701 tracks,
+411 in core 2's channel) and its power (37.15 mW streaming, 2.72 mW between
+bursts, against 36.19 and 2.16 mW) stay listed with their causes
+(``runs/lp_closure.rst``). ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of e4bf008 gave ``SIGNOFF PASS`` for all eight configurations,
+both between-burst runs passing their lock, power, IR and goals, and the
+project's own checks passing, in 42 minutes with the machine's used memory
+at most 37.3 GB (``runs/release_2_1.rst``). No item is pending.
+
 Release 2.0 is commit 96622b8. It repairs three faults of the RTL that
 every configuration shared (an access whose frame spans a core reset, a
 watchpoint in the first armed cycle, the aligner's state after a reset

@@ -7,34 +7,13 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 proc loads_through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
-      lappend loads {*}[loads_through_buffers [[output_of $inst] getNet]]
+      lappend loads {*}[loads_through_buffers [[$inst findITerm X] getNet]]
     } else {
       lappend loads $iterm
     }
@@ -46,7 +25,7 @@ proc nets_through_buffers {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      lappend nets {*}[nets_through_buffers [[output_of [$iterm getInst]] getNet]]
+      lappend nets {*}[nets_through_buffers [[[$iterm getInst] findITerm X] getNet]]
     }
   }
   return $nets
@@ -72,7 +51,7 @@ foreach iterm $bypass {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} { break }
     lappend chain [$driver getInst]
-    set net [[input_of [$driver getInst]] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {![llength $chain]} { continue }
   puts "route_eco: rst_n reached [pin_name $iterm] through [join [lmap inst $chain { $inst getName }] { }], from [$net getName]"
@@ -82,7 +61,7 @@ foreach iterm $bypass {
   eco_reconnect $name [[$iterm getMTerm] getName] test_reset_$bypassed
   set chain_nets {}
   foreach inst $chain {
-    lappend chain_nets [[output_of $inst] getNet]
+    lappend chain_nets [[$inst findITerm X] getNet]
     odb::dbInst_destroy $inst
   }
   foreach net $chain_nets {

@@ -92,6 +92,9 @@ Every figure equals the recorded row of ``runs/signoff.csv``. Against the spared
 core 2's channel, against 325 and 108) and both power bars (37.15 and 2.72 mW against 36.19 and 2.16 mW), which
 stay listed with their causes (``runs/lp_closure.rst``, Release 2.0).
 
+CI on a clean clone of 7af1cc4 with ``HOME`` unset passed 44 steps, none failed or pending, in 502 s, the spare
+access self-test on the new ``west_1`` window among them.
+
 After the release run, the same clone wrote the hand-off views and ran the figures outside ``make signoff``:
 
 * ``make views views-ecob views-revb views-compact views-fast views-deep views-lp views-lp-ecoc`` with the five view

@@ -11,7 +11,8 @@ of ``eco/eco_c_avoid.txt``. The RTL, model, bench and
 case changes are ``eco/eco_c.patch`` on the stepping's sources. ECO C was made first on release 1.6's spared base and
 made again in release 1.9 on the base laid out again (``runs/lp_closure.rst``); the figures below are those of
 release 1.9, from the build of the working tree at 8d0aa10 and the recorded runs, with release 1.6's beside them.
-Release 2.0 made it again on the repaired base, passing over one spare (``runs/release_2_0.rst``).
+Release 2.0 made it again on the repaired base, passing over one spare (``runs/release_2_0.rst``), and release 2.1
+on that base after its route ECO, with the same connection list (``runs/release_2_1.rst``).
 
 Mapping
 -------
